@@ -1,0 +1,19 @@
+// ==============================================================
+//  gdr_clock_gate.sv | latch-based clock gate with test enable
+// ==============================================================
+
+module gdr_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gclk
+);
+
+    sky130_fd_sc_hd__sdlclkp_2 u_gate (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gclk)
+    );
+
+endmodule

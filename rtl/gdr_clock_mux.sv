@@ -1,0 +1,19 @@
+// ==============================================================
+//  gdr_clock_mux.sv | scan clock select at a domain root
+// ==============================================================
+
+module gdr_clock_mux (
+    input  logic clk_func,
+    input  logic clk_scan,
+    input  logic scan_mode,
+    output logic clk_out
+);
+
+    sky130_fd_sc_hd__mux2_2 u_mux (
+        .A0 (clk_func),
+        .A1 (clk_scan),
+        .S  (scan_mode),
+        .X  (clk_out)
+    );
+
+endmodule
