@@ -1,0 +1,19 @@
+# ==============================================================
+#  gdr_clocks_func.sdc | functional clocks at their ports
+# ==============================================================
+
+# Clocks
+create_clock -name clk_core -period 12.000 [get_ports clk_core]
+create_clock -name clk_pix  -period 16.666 [get_ports clk_pix]
+create_clock -name hclk     -period 20.000 [get_ports hclk]
+
+# Uncertainty
+set_clock_uncertainty -setup 0.360 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.500 [get_clocks clk_pix]
+set_clock_uncertainty -setup 0.600 [get_clocks hclk]
+set_clock_uncertainty -hold  0.050 [get_clocks {clk_core clk_pix hclk}]
+
+# Built trees
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
