@@ -216,7 +216,9 @@ Bits    Field        Content
 ======  ===========  ===================================================
 
 Records leave in column order. The frame_start and dropped flags of the
-done message go to the first record of that row group.
+done message go to the first record of that row group. A row group lost to
+a reset sets no dropped flag, because every handshake starts afresh after a
+reset (8.2).
 
 6 Output link
 =============
@@ -305,4 +307,5 @@ accepts no transfer. Every handshake between domains restarts from one known
 state at both ends after either end's reset. After any reset both banks are
 free and capture restarts at the next pix_sof. A reset of clk_pix alone
 abandons the row group being read, and records already issued still leave.
-A reset of clk_core alone abandons the row group being written.
+A reset of clk_core alone abandons the row group being written, and capture
+then waits for the next pix_sof without flagging an error.

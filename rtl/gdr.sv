@@ -218,12 +218,22 @@ module gdr #(
         .acknowledge        (pix_cfg_acknowledge)
     );
 
+    logic pix_core_ready;
+
+    gdr_sync u_core_ready_pix_sync (
+        .clk   (pix_clk),
+        .rst_n (pix_rst_n),
+        .d     (core_ready),
+        .q     (pix_core_ready)
+    );
+
     gdr_pix_capture u_pix_capture (
         .clk             (pix_clk),
         .rst_n           (pix_rst_n),
         .cfg_valid       (pix_cfg_valid),
         .cfg_enable      (pix_cfg[0]),
         .cfg_par_inject  (pix_cfg[1]),
+        .core_ready      (pix_core_ready),
         .pix_valid       (pix_valid),
         .pix_data        (pix_data),
         .pix_slice       (pix_slice),

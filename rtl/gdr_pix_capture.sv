@@ -8,6 +8,7 @@ module gdr_pix_capture (
     input  logic        cfg_valid,
     input  logic        cfg_enable,
     input  logic        cfg_par_inject,
+    input  logic        core_ready,
     input  logic        pix_valid,
     input  logic [19:0] pix_data,
     input  logic [3:0]  pix_slice,
@@ -135,6 +136,15 @@ module gdr_pix_capture (
                     state_next     = DISCARD;
                 end
             end
+        end
+
+        // A reset of clk_core abandons the row group, and capture then
+        // waits for the next frame start without flagging an error.
+        if (!core_ready) begin
+            state_next     = WAIT_FRAME;
+            begin_row      = 1'b0;
+            take_beat      = 1'b0;
+            sequence_error = 1'b0;
         end
     end
 

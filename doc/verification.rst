@@ -1,0 +1,312 @@
+==============================================================
+ verification.rst | gdr top-level testbench and its runs
+==============================================================
+
+1 Testbench
+===========
+
+The testbench tb/gdr_tb.sv drives the gdr top through its ports alone and
+checks every record that leaves on the DMA link. It holds the design once,
+as dut, with its default parameters. It reaches no signal inside the design
+and writes no file. It runs under Verilator (--binary --timing) as ten runs,
+each selected by a plusarg +test=NAME and, where named, +seed=N.
+
+The four clocks run at their specified periods (clk_core 12.000 ns, clk_pix
+16.666 ns, hclk 20.000 ns, clk_scan 40.000 ns), each with a start phase drawn
+from the seed. The inputs change 1 ns after the rising edge of their clock,
+and the outputs are sampled at the falling edge, so a value sampled there is
+the one that the next rising edge takes. scan_mode and scan_en stay low.
+
+Every run starts with all three resets low for 200 ns. rst_pix_n and
+rst_core_n are released asynchronously, and hresetn is released with the
+address phase of an ID read, which is checked. A watchdog ends each run with
+a failure when it overruns its simulated time. The last line is BENCH PASS
+only when no check failed.
+
+1.1 Stimulus
+------------
+
+The pixel stream sends row groups from tests/cases/workload.pix.hex, six row
+groups of 512 columns written by the reference model's case generator. A
+row group is 3,072 beats, two slices per beat. Unless a run asks for idle
+cycles, beats are continuous, and the next row group follows its
+predecessor with no blanking. A frame is a list of row groups whose first
+carries pix_sof. Variants of a row group carry a beat out of sequence, end
+early at a chosen column, lack the row start, or start a frame with pix_sof
+alone.
+
+The AHB-Lite master issues pipelined transfers, back to back where a run
+asks for it. It can release hresetn together with the first address phase,
+hold ahb_hready low for a wait state of another slave, and issue IDLE, BUSY,
+SEQ and byte-sized transfers. dma_ready is high, or low for a stall of a
+given length that starts in the cycle after a transfer, or random.
+
+1.2 Scoreboard
+--------------
+
+The bench keeps a ledger of every row group sent, with its workload index,
+the AMP_MIN and PAR_INJ in force at its frame start (from the writes it made
+before it), and its fate. A run changes CTRL or AMP_MIN only at least 2 us
+before a frame start, and starts no frame within 2 us of a reset, so that
+the copy in force is never in doubt. The bench fails itself when it breaks
+this rule. The fates are listed in the following table.
+
+==========  =====================================================================
+Fate        Meaning
+==========  =====================================================================
+MUST        Delivered whole.
+MAY_DROP    Delivered whole, or dropped. A drop requires the dropped flag on the
+            next delivered row group and carries its frame start there.
+DROP        Never delivered. Used for a row group abandoned for a protocol error
+            and for the drop required by a stall. Flags as for MAY_DROP.
+TRUNCATE    Cut by a reset of clk_pix or clk_core after its last beat. An exact
+            prefix of its records, possibly none, may leave.
+ABSENT      Never captured: sent while not enabled, before the first pix_sof
+            after a reset, in progress at such a reset, or without a row start.
+==========  =====================================================================
+
+Each record is compared in all 64 bits. Bits 59 to 0 come from
+workload_a64.rec.hex or workload_a200.rec.hex, chosen by the AMP_MIN of the
+frame. The bench adds the parity flag (bit 60) from PAR_INJ, the row-start
+flag (61) on column 0, and on column 0 the frame-start (62) and dropped (63)
+flags from the row groups skipped since the last delivered one. After a
+TRUNCATE or ABSENT row group the dropped flag is not judged, and neither is
+the frame-start flag when it would come only from such a row group. A row
+group that is delivered while it must not be, is missing while it must come,
+or stops early, fails the run.
+
+The DMA link is also checked for dma_valid low while rst_core_n is low, no
+unknown value after reset, and a record held unchanged while dma_ready is
+low. The AHB-Lite slave is checked for ahb_hreadyout high and ahb_hresp OKAY
+in every cycle after hresetn, ahb_irq known, and ahb_hrdata zero outside the
+data phase of a read.
+
+1.3 Throughput figure
+---------------------
+
+The specification times a row group from the swap seen in clk_core to the
+acceptance of its last record. The swap is not visible at the ports, so the
+bench counts the clk_core rising edges from the edge that takes the last
+beat of the row group at the pixel port to the edge that transfers its last
+record, with dma_ready high. This includes the write bus and the done
+synchronizer, about 14 cycles, and so bounds the specified figure from
+above. The workload run prints the worst over its row groups as
+FIGURE rowgroup_cycles and fails above 4,266.
+
+2 Runs
+======
+
+The runs are listed in the following table with the review findings (R1 to
+R12) and the second-round cases (S1 to S6) of the design review that each
+covers.
+
+==================  ===============================================================  ================
+Run                 Checks                                                           Covers
+==================  ===============================================================  ================
+workload            Two frames of six row groups, back to back at the full sensor   R1, R2, R3, R5,
+                    rate, dma_ready high. Every record, no drop, CNT_DONE = 12,      S2, S3
+                    STATUS clear. Prints rowgroup_cycles.
+backpressure        Stall trials (section 4). A stall within the slack keeps the     R8, R10, S1
+seed 2              first row group of the next frame, one over it drops it, with
+                    frame start and dropped flag on the next. STATUS.DROPPED,
+                    CNT_DROP after each trial, ahb_irq with IRQ_ENABLE[1]. Random
+                    stalls of 1 to 120 cycles, no multiple of 8, at most 128 in any
+                    4,266 cycles, then short random stalls: no drop, records exact.
+                    hresetn afterwards leaves no status.
+protocol            Beats before ENABLE and from mid-frame: no error. A beat out of  R4, R7, R8
+                    sequence, a row start at column 300, a missing row start, an
+                    abandoned first row group of a frame (frame start carried), an
+                    early pix_sof, then four normal row groups, all delivered.
+                    STATUS.PROTO_ERR, CNT_DROP = 0. hresetn and rst_pix_n with the
+                    protocol-error toggle at 1 leave no status.
+parity              PAR_INJ for one frame: parity flag on every record of it,        --
+                    STATUS.PARITY_ERR, CNT_PARITY = 1,024, ahb_irq against
+                    IRQ_ENABLE and the clear. A second frame without PAR_INJ and
+                    with 30% idle cycles between beats.
+registers           Reset values, first-cycle read and write after hresetn, a write  S5
+                    whose address phase is in reset, read/write masks, W1C, write
+                    clears of the counters, unmapped and aliased addresses, byte
+                    size, address bits 1:0, IDLE, BUSY, SEQ, an unselected slave,
+                    a wait state of another slave, back-to-back transfers with a
+                    read in a write's data phase. Under a stream of parity events:
+                    counter clears with the reads around them (exact total of
+                    1,024, a read of 1 after a clear that meets an increment),
+                    STATUS W1C against a set (the set wins), back-to-back counter
+                    reads step by 0 or 1.
+threshold           AMP_MIN = 200 taken at the next frame start. rst_core_n alone    S4, R8
+                    in mid-frame: AMP_MIN read in the first hclk cycle after it,
+                    the next frame still at 200, no protocol error. rst_pix_n alone
+                    in mid-frame with PAR_INJ: the next frame has the parity flag,
+                    AMP_MIN written in the first hclk cycle after it applies.
+reset_pix           34 rounds of rst_pix_n alone (section 3). No missing, duplicate  R7, R8, S6
+                    or phantom row group, STATUS clear and counters consistent
+                    after each, CTRL written in the first hclk cycle after it.
+reset_core          The same with rst_core_n alone, AMP_MIN 200 and 64 written in    R7, S4, S6
+seed 3              turn in the first hclk cycle. Then rst_core_n with the parity
+                    toggle at 1.
+reset_bus           The same with hresetn alone, traffic undisturbed, CTRL written   R7, S5, S6
+seed 4              and STATUS read in the first cycle, AMP_MIN back to its reset
+                    value at the next frame. Then hresetn with the parity toggle
+                    at 1.
+reset_all           The same with all three resets together.                         R7, S6
+seed 5
+==================  ===============================================================  ================
+
+R6, R9 and R12 are covered by the scan simulation, the first placement run
+and the IR check, not by this bench. R11 is covered by the assertion in
+gdr_fit_lane on the spacing of a lane's starts, which is active in every run
+(a planted violation stops the run with a failed assertion).
+
+3 Reset rounds
+==============
+
+Each round of the reset runs sends a frame and asserts the reset for 100 ns,
+the specification's minimum. hresetn is released at the next hclk rising
+edge after that, together with the address phase of the first transfer. The
+other resets are released asynchronously and the first transfer takes the
+first whole hclk cycle after the release.
+
+The rounds sweep two windows in steps of 8 ns, shorter than both clock
+periods, with a random part within each step, so that the assertion falls in
+every cycle of both handshakes.
+
+* Done handshake: 96 to 200 ns after the clk_pix edge that takes the last
+  beat of the second row group of the frame. The done toggle moves 8
+  clk_pix cycles (133 ns) after that edge and is taken in clk_core 2 or 3
+  cycles later (the line-buffer document, section 4.1). The frame then goes
+  on with a third row group, so the reset meets traffic at the pixel port.
+  The done toggle is 1 before its move and 0 after.
+* Release handshake: 540 to 680 ns before the last record of the first row
+  group. The release toggle moves about 53 clk_core cycles before that
+  record and is taken in clk_pix 3 or 4 cycles later (the line-buffer
+  document, sections 4.2 and 8.2, and the fit schedule, L = 45). The second
+  row group is then being written.
+
+Each run has 14 rounds in the done window, 18 in the release window and 2 at
+random points of the second row group. After each round the bench waits
+3 us and checks STATUS = 0, CNT_DROP = 0, CNT_PARITY = 0 and CNT_DONE within
+the row groups that can have been handed over since the last clear, then
+clears the status. A row group whose last beat came before the reset is
+TRUNCATE, one in progress or sent before the next pix_sof is ABSENT, and
+the first frame after the reset must be delivered whole. After hresetn alone
+nothing may be lost. A last frame after all rounds must be delivered whole.
+
+The parity toggle is left at 1 by a row group with injected parity errors
+that rst_pix_n cuts during its read. Every pixel issued before the reset
+leaves, so CNT_PARITY must equal the parity-flagged records delivered, and
+the cut is repeated until that count is odd. rst_core_n or hresetn is then
+asserted while the block is quiet, and STATUS must stay clear and the
+counters unchanged (or zero after hresetn).
+
+4 Stall trials
+==============
+
+The line-buffer document (section 8.2) derives the slack as 159 cycles of
+issue delay at every clock phase, so that the bank of row group n is free
+when the last issue of n comes within 4,260 cycles of its done event, and is
+not when it comes 4,262 cycles or more after it. The issue is not visible at
+the ports, but the transfer of the last record follows the last issue by
+L + 3 cycles (L = 45), and the done event follows the last beat by 8 clk_pix
+cycles and 2 or 3 clk_core cycles. From the last beat to the last record,
+counted in clk_core edges, row group n must therefore be safe at 4,320
+cycles or fewer and drops the next row group but one from 4,327 cycles on.
+
+Each trial sends a frame x, y and a frame z, z2 back to back, holds
+dma_ready low during y while x is read, and checks the outcome for z
+against the time x took. The stall lengths are 208 (well within the slack:
+z must be delivered), 256 (well over it: z must be dropped) and 223 to 239 in
+steps of 4, around 231 = 159 + 8 x (16 - ceil((L + 5) / 8)), where a stall
+of dma_ready starts to delay the issue once the spare credit is spent. A
+stall reaches the issue only in whole slots, so the time x takes moves in
+steps, and the trials near the limit show both outcomes. When z is dropped,
+z2 must carry the frame start and the dropped flag.
+
+5 Checks seen to fail
+=====================
+
+Each check below was seen to fail on a copy of the RTL with one planted
+fault, built and run outside the repository. The faults and the first
+failure of each are listed in the following table.
+
+=======================================================  ============  ==================================================
+Planted fault                                            Run           First failure
+=======================================================  ============  ==================================================
+Abandoned bank kept busy (gdr_lb_write)                  protocol      a later row group missing
+Frame start of a dropped row group not carried           backpressure  frame-start flag missing on the next row group
+Event receiver ignores the partner's ready flag          reset_pix     CNT_DONE 2, expected 0 to 1 (phantom done)
+(both gates in gdr_event_sync)                           reset_core    STATUS.PARITY_ERR after rst_core_n, toggle at 1
+                                                         protocol      STATUS.PROTO_ERR after rst_pix_n, toggle at 1
+Event sender ignores the partner's ready flag            reset_bus     CNT_DONE 2, expected 1 (phantom after hresetn)
+                                                         protocol      STATUS.PROTO_ERR after hresetn
+Configuration not sent again after a partner's reset     reset_core    STATUS.DROPPED (reader stalled, drops)
+                                                         threshold     watchdog (first pixel of a frame held)
+W1C clear wins over a set in the same cycle              registers     no clear met a set
+Counter clear wins over an increment                     registers     947 parity errors counted, expected 1,024
+ahb_hready ignored                                       registers     read in the data phase shows the early write
+Address bit 11 not decoded                               registers     0x800 reads ID
+ahb_hrdata held after a read                             registers     ahb_hrdata not zero outside a read
+PAR_INJ not applied                                      parity        parity flag missing
+Record FIFO credit 17 (one too many)                     backpressure  a record lost under a stall
+Record FIFO credit 6 (issue too slow)                    workload      row groups dropped
+A lane start off its slot (assertion)                    parity        failed assertion in gdr_fit_lane
+=======================================================  ============  ==================================================
+
+One fault was not caught: the receiver's second gate alone (the event held
+for one cycle and dropped when the ready flag falls then). In a zero-delay
+simulation the ready flag and the toggle of a reset sender reach the
+receiver in the same cycle, so the case of S6 in which they resolve one cycle
+apart cannot arise, and the first gate alone suppresses every stale event.
+That gate rests on the crossing check, not on this bench.
+
+6 Results
+=========
+
+The runs were made with the sign-off command (--only lock,design,bench) on
+the RTL as it stood in the working tree. The results are listed in the
+following table, with the processor time that Verilator reports.
+
+==================  ======  ========  ========  ================================================
+Run                 Result  Sim time  CPU s     Figures and notes
+==================  ======  ========  ========  ================================================
+workload            pass    670 us    0.7       12 row groups, 6,144 records, rowgroup_cycles
+                                                4,170
+backpressure        pass    2.0 ms    1.8       stalls of 208, 223, 227, 231 and 235 cycles
+                                                delivered z (x took 4,293 to 4,323 cycles), 239
+                                                and 256 dropped it (4,327 and 4,344)
+protocol            pass    986 us    0.8       19 row groups sent, 5,632 records
+parity              pass    306 us    0.5       2,048 records, 1,024 parity errors counted
+registers           pass    163 us    0.1       302 counter trials (52 met an increment), 150
+                                                status trials (25 met a set)
+threshold           pass    613 us    0.5       AMP_MIN 200 kept through rst_core_n alone, no
+                                                protocol error after it
+reset_pix           pass    4.0 ms    2.8       34 rounds, 84 row groups sent
+reset_core          pass    4.7 ms    3.3       34 rounds, CNT_PARITY 369 (odd) before the last
+reset_bus           pass    4.9 ms    4.9       34 rounds, CNT_PARITY 357 (odd) before the last
+reset_all           pass    4.0 ms    2.7       34 rounds, 84 row groups sent
+==================  ======  ========  ========  ================================================
+
+All runs together took 18 s of processor time. The threshold run first
+failed with STATUS.PROTO_ERR set after rst_core_n alone, because the capture
+unit ran on through the core reset and flagged the row group that the next
+pix_sof cut short. The capture unit now waits for pix_sof while clk_core is
+in reset, and the run passes.
+
+7 Open points
+=============
+
+The following are not checked, or are checked less tightly than they could
+be.
+
+* A row group lost to a reset sets no dropped flag (specification, section
+  5), and the bench leaves that flag unjudged on the first row group after a
+  reset.
+* The stall limit is judged through the time the stalled row group took,
+  with a band of 6 cycles (4,321 to 4,326) in which either outcome passes.
+  The band covers the done synchronizer's 2 or 3 cycles and the clock phase.
+* The counters' wrap at 16 bits needs 65,536 events and is not run.
+* The drop toggle is not forced to 1 before hresetn. The backpressure run
+  ends its trials with an even number of drops on the seed used.
+* The scan modes and N_LANES other than 4 are not run by this bench.
+* The reset windows are placed from the latencies of the line-buffer
+  document and the fit schedule. A change of those latencies needs the
+  windows moved with it.

@@ -1,0 +1,1887 @@
+// ==============================================================
+//  gdr_tb.sv | self-checking top-level testbench of gdr
+// ==============================================================
+
+`timescale 1ns/1ps
+
+module gdr_tb;
+
+    // ==========================================================
+    //  Constants
+    // ==========================================================
+
+    localparam int COLUMNS      = 512;
+    localparam int BEATS        = 6;
+    localparam int DATA_GROUPS  = 6;
+    localparam int BUDGET       = 4266;
+    localparam int MAX_ERRORS   = 25;
+
+    localparam logic [11:0] ID_REG       = 12'h000;
+    localparam logic [11:0] CTRL_REG     = 12'h004;
+    localparam logic [11:0] AMP_MIN_REG  = 12'h008;
+    localparam logic [11:0] STATUS_REG   = 12'h00C;
+    localparam logic [11:0] IRQ_EN_REG   = 12'h010;
+    localparam logic [11:0] CNT_DONE_REG = 12'h014;
+    localparam logic [11:0] CNT_DROP_REG = 12'h018;
+    localparam logic [11:0] CNT_PAR_REG  = 12'h01C;
+
+    localparam logic [31:0] ID_VALUE     = 32'h6D72_0104;
+
+    localparam logic [31:0] PROTO_ERR    = 32'h1;
+    localparam logic [31:0] DROPPED      = 32'h2;
+    localparam logic [31:0] PARITY_ERR   = 32'h4;
+
+    localparam int PARITY_BIT      = 60;
+    localparam int ROW_START_BIT   = 61;
+    localparam int FRAME_START_BIT = 62;
+    localparam int DROPPED_BIT     = 63;
+
+    // Fate of a row group sent to the pixel port
+    //   MUST      delivered whole
+    //   MAY_DROP  delivered whole, or dropped with the dropped flag on the next
+    //   DROP      never delivered, dropped flag and frame start carried on
+    //   TRUNCATE  cut by a reset: an exact prefix of it, possibly empty
+    //   ABSENT    never captured, so never delivered
+    typedef enum int {MUST, MAY_DROP, DROP, TRUNCATE, ABSENT} fate_t;
+
+    // ==========================================================
+    //  Ports and design
+    // ==========================================================
+
+    logic        clk_pix    = 1'b0;
+    logic        rst_pix_n  = 1'b0;
+    logic        pix_valid  = 1'b0;
+    logic [19:0] pix_data   = '0;
+    logic [3:0]  pix_slice  = '0;
+    logic        pix_sor    = 1'b0;
+    logic        pix_sof    = 1'b0;
+    logic        clk_core   = 1'b0;
+    logic        rst_core_n = 1'b0;
+    logic        dma_valid;
+    logic [63:0] dma_data;
+    logic        dma_ready  = 1'b0;
+    logic        hclk       = 1'b0;
+    logic        hresetn    = 1'b0;
+    logic        ahb_hsel   = 1'b0;
+    logic [11:0] ahb_haddr  = '0;
+    logic [1:0]  ahb_htrans = '0;
+    logic        ahb_hwrite = 1'b0;
+    logic [2:0]  ahb_hsize  = 3'b010;
+    logic [31:0] ahb_hwdata = '0;
+    logic        ahb_hready = 1'b1;
+    logic        ahb_hreadyout;
+    logic        ahb_hresp;
+    logic [31:0] ahb_hrdata;
+    logic        ahb_irq;
+    logic        clk_scan   = 1'b0;
+    logic        scan_mode  = 1'b0;
+    logic        scan_en    = 1'b0;
+    logic [9:0]  scan_in    = '0;
+    logic [9:0]  scan_out;
+
+    gdr dut (
+        .clk_pix       (clk_pix),
+        .rst_pix_n     (rst_pix_n),
+        .pix_valid     (pix_valid),
+        .pix_data      (pix_data),
+        .pix_slice     (pix_slice),
+        .pix_sor       (pix_sor),
+        .pix_sof       (pix_sof),
+        .clk_core      (clk_core),
+        .rst_core_n    (rst_core_n),
+        .dma_valid     (dma_valid),
+        .dma_data      (dma_data),
+        .dma_ready     (dma_ready),
+        .hclk          (hclk),
+        .hresetn       (hresetn),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
+        .ahb_hsize     (ahb_hsize),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hready    (ahb_hready),
+        .ahb_hreadyout (ahb_hreadyout),
+        .ahb_hresp     (ahb_hresp),
+        .ahb_hrdata    (ahb_hrdata),
+        .ahb_irq       (ahb_irq),
+        .clk_scan      (clk_scan),
+        .scan_mode     (scan_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+    // ==========================================================
+    //  Run options
+    // ==========================================================
+
+    string   test_name   = "workload";
+    string   case_folder = "tests/cases";
+    int      seed        = 1;
+    real     core_period = 12.0;
+    real     pix_period  = 16.666;
+    real     bus_period  = 20.0;
+    real     scan_period = 40.0;
+
+    // Reset sweep windows in ns. The done toggle moves 8 clk_pix cycles
+    // after the last beat of a row group and reaches clk_core 2 or 3
+    // cycles later. The release toggle moves about 53 clk_core cycles
+    // before the last record of its row group and reaches clk_pix 3 or 4
+    // cycles later.
+    real     done_from    = 96.0;
+    real     done_to      = 200.0;
+    real     release_from = 540.0;
+    real     release_to   = 680.0;
+    real     sweep_step   = 8.0;
+
+    // ==========================================================
+    //  Random numbers
+    // ==========================================================
+
+    longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+    function automatic int unsigned random32();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 7);
+        random_state = random_state ^ (random_state << 17);
+        return random_state[47:16];
+    endfunction
+
+    function automatic int random_range(int low, int high);
+        return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    function automatic real random_real(real low, real high);
+        return low + (high - low) * real'(random32() % 100000) / 100000.0;
+    endfunction
+
+    // ==========================================================
+    //  Reporting
+    // ==========================================================
+
+    int errors  = 0;
+    bit verbose = 1'b0;
+
+    function automatic string now();
+        return $sformatf("%0.3f ns", $realtime);
+    endfunction
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= MAX_ERRORS) begin
+            $display("ERROR at %s [%s] %s", now(), test_name, message);
+        end
+        if (errors == MAX_ERRORS) begin
+            $display("BENCH FAIL: %0d errors in %s, stopped", errors, test_name);
+            $finish;
+        end
+    endtask
+
+    task automatic note(input string message);
+        $display("note  at %s [%s] %s", now(), test_name, message);
+    endtask
+
+    task automatic finish_bench();
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+        end
+        $finish;
+    endtask
+
+    // ==========================================================
+    //  Clocks
+    // ==========================================================
+
+    real core_phase;
+    real pix_phase;
+    real bus_phase;
+
+    initial begin
+        void'($value$plusargs("seed=%d", seed));
+        random_state = random_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
+        repeat (4) void'(random32());
+        void'($value$plusargs("period_ns=%f", core_period));
+        core_phase = random_real(0.0, core_period);
+        pix_phase  = random_real(0.0, pix_period);
+        bus_phase  = random_real(0.0, bus_period);
+    end
+
+    initial begin
+        #(0.001);
+        #(core_phase);
+        forever begin
+            clk_core = 1'b1;
+            #(core_period / 2.0);
+            clk_core = 1'b0;
+            #(core_period / 2.0);
+        end
+    end
+
+    initial begin
+        #(0.001);
+        #(pix_phase);
+        forever begin
+            clk_pix = 1'b1;
+            #(pix_period / 2.0);
+            clk_pix = 1'b0;
+            #(pix_period / 2.0);
+        end
+    end
+
+    initial begin
+        #(0.001);
+        #(bus_phase);
+        forever begin
+            hclk = 1'b1;
+            #(bus_period / 2.0);
+            hclk = 1'b0;
+            #(bus_period / 2.0);
+        end
+    end
+
+    initial begin
+        forever begin
+            #(scan_period / 2.0);
+            clk_scan = ~clk_scan;
+        end
+    end
+
+    longint core_cycle = 0;
+
+    always @(posedge clk_core) begin
+        core_cycle <= core_cycle + 1;
+    end
+
+    // ==========================================================
+    //  Workload and expected records
+    // ==========================================================
+
+    logic [119:0] pixel_memory   [0:DATA_GROUPS*COLUMNS-1];
+    logic [63:0]  records_a64    [0:DATA_GROUPS*COLUMNS-1];
+    logic [63:0]  records_a200   [0:DATA_GROUPS*COLUMNS-1];
+
+    task automatic load_cases();
+        for (int i = 0; i < DATA_GROUPS * COLUMNS; i++) begin
+            records_a64[i]  = '1;
+            records_a200[i] = '1;
+            pixel_memory[i] = 'x;
+        end
+        $readmemh({case_folder, "/workload.pix.hex"}, pixel_memory);
+        $readmemh({case_folder, "/workload_a64.rec.hex"}, records_a64);
+        $readmemh({case_folder, "/workload_a200.rec.hex"}, records_a200);
+
+        // A short or missing file leaves the fill values in place
+        for (int i = 0; i < DATA_GROUPS * COLUMNS; i++) begin
+            if ($isunknown(pixel_memory[i]) || records_a64[i][63:60] != 4'd0 || records_a200[i][63:60] != 4'd0) begin
+                fail($sformatf("test case files in %s are missing or short at line %0d", case_folder, i));
+                finish_bench();
+            end
+        end
+    endtask
+
+    function automatic logic [63:0] model_record(int data, int amp, int column);
+        int index = data * COLUMNS + column;
+        return (amp == 200) ? records_a200[index] : records_a64[index];
+    endfunction
+
+    // ==========================================================
+    //  Row-group ledger
+    // ==========================================================
+
+    class RowGroup;
+        int      serial;
+        int      data;
+        int      amp;
+        bit      parity;
+        bit      frame_start;
+        fate_t   fate;
+        real     last_beat_time;
+        longint  last_beat_cycle;
+        int      received;
+        real     first_record_time;
+        longint  last_record_cycle;
+    endclass
+
+    RowGroup ledger [$];
+
+    // ==========================================================
+    //  Configuration as written
+    // ==========================================================
+
+    bit  config_enable = 1'b0;
+    bit  config_parity = 1'b0;
+    int  config_amp    = 64;
+    real config_time   = 0.0;
+    real reset_time    = 0.0;
+
+    // ==========================================================
+    //  Pixel stream
+    // ==========================================================
+
+    typedef struct {
+        int    data;
+        bit    sof;
+        bit    sor;
+        int    columns;
+        int    bad_column;
+        int    gaps;
+        fate_t fate;
+    } job_t;
+
+    job_t jobs [$];
+
+    bit  awaiting_frame = 1'b1;
+    bit  frame_enabled  = 1'b0;
+    bit  frame_parity   = 1'b0;
+    int  frame_amp      = 64;
+    int  stream_serial  = -1;
+    int  stream_column  = 0;
+    bit  stream_busy    = 1'b0;
+
+    function automatic job_t row_job(int data, bit sof);
+        job_t job;
+        job.data       = data % DATA_GROUPS;
+        job.sof        = sof;
+        job.sor        = 1'b1;
+        job.columns    = COLUMNS;
+        job.bad_column = -1;
+        job.gaps       = 0;
+        job.fate       = MUST;
+        return job;
+    endfunction
+
+    task automatic push_frame(int first_data, int count, int gaps = 0);
+        for (int i = 0; i < count; i++) begin
+            jobs.push_back(row_job(first_data + i, i == 0));
+            jobs[jobs.size() - 1].gaps = gaps;
+        end
+    endtask
+
+    function automatic RowGroup open_row_group(job_t job);
+        RowGroup group = new();
+        group.serial          = ledger.size();
+        group.data            = job.data;
+        group.last_beat_time  = 0.0;
+        group.received        = 0;
+        if (job.sof) begin
+            frame_enabled = config_enable;
+            frame_parity  = config_parity;
+            frame_amp     = config_amp;
+            awaiting_frame = !config_enable;
+        end
+        group.amp         = frame_amp;
+        group.parity      = frame_parity;
+        group.frame_start = job.sof;
+        group.fate        = job.fate;
+        if (awaiting_frame || !frame_enabled || rst_pix_n == 1'b0 || rst_core_n == 1'b0 || !(job.sor || job.sof)) begin
+            group.fate = ABSENT;
+        end else if (job.bad_column >= 0 || job.columns < COLUMNS) begin
+            group.fate = DROP;
+        end
+        ledger.push_back(group);
+        return group;
+    endfunction
+
+    task automatic check_frame_start_spacing();
+        if ($realtime - config_time < 2000.0) begin
+            fail("bench: configuration changed less than 2 us before a frame start");
+        end
+        if ($realtime - reset_time < 2000.0) begin
+            fail("bench: a frame start less than 2 us after a reset");
+        end
+    endtask
+
+    task automatic pixel_stream();
+        RowGroup pending = null;
+        RowGroup group;
+        job_t    job;
+        logic [119:0] samples;
+        int      slice;
+
+        forever begin
+            @(posedge clk_pix);
+            if (pending != null) begin
+                pending.last_beat_time  = $realtime;
+                pending.last_beat_cycle = core_cycle;
+                pending = null;
+            end
+            #1;
+            pix_valid = 1'b0;
+            pix_sor   = 1'b0;
+            pix_sof   = 1'b0;
+            if (jobs.size() == 0) begin
+                stream_busy = 1'b0;
+                continue;
+            end
+
+            stream_busy = 1'b1;
+            job = jobs.pop_front();
+            if (job.sof) begin
+                check_frame_start_spacing();
+            end
+            group = open_row_group(job);
+            stream_serial = group.serial;
+            for (int column = 0; column < job.columns; column++) begin
+                stream_column = column;
+                samples = pixel_memory[job.data * COLUMNS + column];
+                for (int beat = 0; beat < BEATS; beat++) begin
+                    if (column != 0 || beat != 0) begin
+                        @(posedge clk_pix);
+                        #1;
+
+                        // Idle cycles between beats, gaps in a hundred
+                        while (random_range(0, 99) < job.gaps) begin
+                            pix_valid = 1'b0;
+                            pix_sor   = 1'b0;
+                            pix_sof   = 1'b0;
+                            @(posedge clk_pix);
+                            #1;
+                        end
+                    end
+                    slice     = 2 * beat;
+                    pix_valid = 1'b1;
+                    pix_slice = (column == job.bad_column && beat == 2) ? 4'd8 : slice[3:0];
+                    pix_data  = {samples[10*(slice+1) +: 10], samples[10*slice +: 10]};
+                    pix_sor   = (column == 0 && beat == 0) ? job.sor : 1'b0;
+                    pix_sof   = (column == 0 && beat == 0) ? job.sof : 1'b0;
+                end
+            end
+            if (job.columns == COLUMNS) begin
+                pending = group;
+            end
+        end
+    endtask
+
+    task automatic wait_stream_at(int serial, int column);
+        while (stream_serial < serial || (stream_serial == serial && stream_column < column)) begin
+            @(posedge clk_pix);
+        end
+    endtask
+
+    task automatic wait_stream_idle();
+        while (stream_busy || jobs.size() != 0) begin
+            @(posedge clk_pix);
+        end
+    endtask
+
+    // ==========================================================
+    //  DMA link: ready patterns
+    // ==========================================================
+
+    // 0 high, 1 short random bursts, 2 long random stalls within a budget
+    int ready_mode   = 0;
+    int stall_cycles = 0;
+    int stall_armed  = 0;
+    int burst_left   = 0;
+    int stall_budget = 0;
+    int window_low   = 0;
+    bit low_history [0:BUDGET-1];
+    int history_at   = 0;
+    longint ready_low_cycles = 0;
+
+    initial begin
+        for (int i = 0; i < BUDGET; i++) begin
+            low_history[i] = 1'b0;
+        end
+    end
+
+    function automatic int burst_length(int low, int high);
+        int length = random_range(low, high);
+        if (length % 8 == 0) begin
+            length = length + 1;
+        end
+        return length;
+    endfunction
+
+    always @(posedge clk_core) begin
+        bit low;
+        #1;
+        low = 1'b0;
+        if (stall_cycles > 0) begin
+            low = 1'b1;
+            stall_cycles--;
+        end else if (ready_mode == 1) begin
+            if (burst_left == 0 && random_range(0, 99) < 12) begin
+                burst_left = burst_length(1, 13);
+            end
+            if (burst_left > 0) begin
+                low = 1'b1;
+                burst_left--;
+            end
+        end else if (ready_mode == 2) begin
+            if (burst_left == 0 && random_range(0, 999) < 3) begin
+                burst_left = burst_length(1, 120);
+                if (window_low + burst_left > stall_budget) begin
+                    burst_left = 0;
+                end
+            end
+            if (burst_left > 0) begin
+                low = 1'b1;
+                burst_left--;
+            end
+        end
+
+        // Low cycles in the last 4,266, so that random stalls stay within the slack
+        window_low = window_low - int'(low_history[history_at]) + int'(low);
+        low_history[history_at] = low;
+        history_at = (history_at + 1) % BUDGET;
+        if (low) begin
+            ready_low_cycles++;
+        end
+        dma_ready = !low;
+    end
+
+    // ==========================================================
+    //  DMA link: monitor and scoreboard
+    // ==========================================================
+
+    bit      checks_on      = 1'b0;
+    bit      held_valid     = 1'b0;
+    logic [63:0] held_data;
+    int      next_candidate = 0;
+    RowGroup current        = null;
+    bit      carry_dropped  = 1'b0;
+    bit      carry_frame    = 1'b0;
+    bit      free_dropped   = 1'b0;
+    bit      free_frame     = 1'b0;
+    longint  records_seen   = 0;
+    int      worst_cycles   = 0;
+
+    function automatic logic [63:0] expected_record(RowGroup group, int column);
+        logic [63:0] value = model_record(group.data, group.amp, column);
+        value[PARITY_BIT]    = group.parity;
+        value[ROW_START_BIT] = (column == 0);
+        return value;
+    endfunction
+
+    function automatic bit first_matches(RowGroup group, logic [63:0] record);
+        logic [63:0] value = expected_record(group, 0);
+        return value[61:0] == record[61:0];
+    endfunction
+
+    function automatic string describe(RowGroup group);
+        return $sformatf("row group #%0d (data %0d, AMP_MIN %0d, fate %s)", group.serial, group.data, group.amp, group.fate.name());
+    endfunction
+
+    // Which sent row group a stray first record belongs to, for the report
+    function automatic string identify(logic [63:0] record);
+        for (int i = ledger.size() - 1; i >= 0; i--) begin
+            if (first_matches(ledger[i], record)) begin
+                return describe(ledger[i]);
+            end
+        end
+        for (int data = 0; data < DATA_GROUPS; data++) begin
+            if (model_record(data, 64, 0) == {4'd0, record[59:0]} || model_record(data, 200, 0) == {4'd0, record[59:0]}) begin
+                return $sformatf("workload row group %0d", data);
+            end
+        end
+        return "no row group sent";
+    endfunction
+
+    task automatic skip_row_group(RowGroup group);
+        if (group.fate == DROP || group.fate == MAY_DROP) begin
+            carry_dropped = 1'b1;
+            carry_frame   = carry_frame | group.frame_start;
+        end else begin
+            free_dropped = 1'b1;
+            free_frame   = free_frame | group.frame_start;
+        end
+    endtask
+
+    task automatic accept_record(logic [63:0] record, longint cycle);
+        logic [63:0] expected;
+        logic [63:0] care;
+        RowGroup     pick;
+        records_seen++;
+        care = '1;
+
+        if (record[ROW_START_BIT]) begin
+
+            // Close the row group in progress
+            if (current != null) begin
+                if (current.received < COLUMNS) begin
+                    if (current.fate != TRUNCATE) begin
+                        fail($sformatf("%s stopped after %0d records", describe(current), current.received));
+                    end
+                    free_dropped = 1'b1;
+                end
+            end
+
+            // Find the row group this one must be
+            pick = null;
+            while (next_candidate < ledger.size() && pick == null) begin
+                RowGroup group = ledger[next_candidate];
+                next_candidate++;
+                if (group.fate == MUST) begin
+                    pick = group;
+                end else if ((group.fate == MAY_DROP || group.fate == TRUNCATE) && first_matches(group, record)) begin
+                    pick = group;
+                end else begin
+                    skip_row_group(group);
+                end
+            end
+            if (pick == null) begin
+                fail($sformatf("a row group arrived that was not expected: record %h, looks like %s", record, identify(record)));
+                current = null;
+                return;
+            end
+            if (!first_matches(pick, record)) begin
+                fail($sformatf("expected %s, got a first record %h that looks like %s", describe(pick), record, identify(record)));
+            end
+
+            expected = expected_record(pick, 0);
+            expected[FRAME_START_BIT] = pick.frame_start | carry_frame;
+            expected[DROPPED_BIT]     = carry_dropped;
+            if (free_dropped && !carry_dropped) begin
+                care[DROPPED_BIT] = 1'b0;
+            end
+            if (free_frame && !expected[FRAME_START_BIT]) begin
+                care[FRAME_START_BIT] = 1'b0;
+            end
+            carry_dropped = 1'b0;
+            carry_frame   = 1'b0;
+            free_dropped  = 1'b0;
+            free_frame    = 1'b0;
+            current = pick;
+            current.first_record_time = $realtime;
+        end else begin
+            if (current == null) begin
+                fail($sformatf("record %h without a row start, with no row group open", record));
+                return;
+            end
+            if (current.received >= COLUMNS) begin
+                fail($sformatf("record %h without a row start, after %s", record, describe(current)));
+                return;
+            end
+            expected = expected_record(current, current.received);
+        end
+
+        if ((record & care) !== (expected & care)) begin
+            fail($sformatf("%s column %0d: expected %h, got %h (differs in %h)", describe(current), current.received,
+                           expected, record, (record ^ expected) & care));
+        end
+        current.received++;
+        if (current.received == COLUMNS) begin
+            current.last_record_cycle = cycle;
+            if (verbose) begin
+                note($sformatf("%s whole: last beat %0.3f ns, first record %0.3f ns, %0d cycles", describe(current),
+                               current.last_beat_time, current.first_record_time, int'(cycle - current.last_beat_cycle)));
+            end
+            if (current.last_beat_time > 0.0) begin
+                int cycles = int'(cycle - current.last_beat_cycle);
+                if (cycles > worst_cycles) begin
+                    worst_cycles = cycles;
+                end
+            end
+        end
+    endtask
+
+    always @(negedge clk_core) begin
+        if (checks_on) begin
+            if (!rst_core_n) begin
+                if (dma_valid !== 1'b0) begin
+                    fail("dma_valid is not low while rst_core_n is asserted");
+                end
+                held_valid = 1'b0;
+            end else begin
+                if ($isunknown(dma_valid) || (dma_valid && $isunknown(dma_data))) begin
+                    fail($sformatf("DMA link unknown: dma_valid %b, dma_data %h", dma_valid, dma_data));
+                end
+                if (held_valid && (dma_valid !== 1'b1 || dma_data !== held_data)) begin
+                    fail($sformatf("record %h withdrawn or changed to %b/%h before it was taken", held_data, dma_valid, dma_data));
+                end
+                if (dma_valid && dma_ready) begin
+                    accept_record(dma_data, core_cycle + 1);
+
+                    // A stall starts in the cycle after a transfer, so
+                    // that it meets the issue slots in one phase
+                    if (stall_armed != 0) begin
+                        stall_cycles = stall_armed;
+                        stall_armed  = 0;
+                    end
+                end
+                held_valid = dma_valid && !dma_ready;
+                held_data  = dma_data;
+            end
+        end
+    end
+
+    // Row groups that must still arrive
+    function automatic int outstanding();
+        int count = 0;
+        for (int i = 0; i < ledger.size(); i++) begin
+            if (ledger[i].fate == MUST && ledger[i].received < COLUMNS) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
+    task automatic wait_drained(input real limit_ns);
+        real start;
+        wait_stream_idle();
+        start = $realtime;
+        while (outstanding() != 0) begin
+            if ($realtime - start > limit_ns) begin
+                fail($sformatf("%0d row groups still outstanding after %0.0f ns", outstanding(), limit_ns));
+                return;
+            end
+            #1000;
+        end
+        // A little longer, so that a stray record shows
+        #2000;
+    endtask
+
+    task automatic final_ledger_check();
+        if (current != null) begin
+            if (current.received < COLUMNS && current.fate != TRUNCATE) begin
+                fail($sformatf("%s ended after %0d records", describe(current), current.received));
+            end
+        end
+        for (int i = next_candidate; i < ledger.size(); i++) begin
+            if (ledger[i].fate == MUST) begin
+                fail($sformatf("%s was never delivered", describe(ledger[i])));
+            end
+        end
+    endtask
+
+    // ==========================================================
+    //  AHB-Lite master
+    // ==========================================================
+
+    typedef struct {
+        bit          write;
+        logic [11:0] address;
+        logic [31:0] data;
+        logic [2:0]  size;
+        logic [1:0]  trans;
+    } transfer_t;
+
+    logic [31:0] read_data [$];
+    bit          bus_open   = 1'b0;
+    bit          read_phase = 1'b0;
+
+    function automatic transfer_t write_op(logic [11:0] address, logic [31:0] data);
+        transfer_t op;
+        op.write   = 1'b1;
+        op.address = address;
+        op.data    = data;
+        op.size    = 3'b010;
+        op.trans   = 2'b10;
+        return op;
+    endfunction
+
+    function automatic transfer_t read_op(logic [11:0] address);
+        transfer_t op = write_op(address, 32'h0);
+        op.write = 1'b0;
+        return op;
+    endfunction
+
+    task automatic drive_address(transfer_t op);
+        ahb_hsel   = 1'b1;
+        ahb_haddr  = op.address;
+        ahb_htrans = op.trans;
+        ahb_hwrite = op.write;
+        ahb_hsize  = op.size;
+    endtask
+
+    task automatic drive_idle();
+        ahb_hsel   = 1'b0;
+        ahb_haddr  = 12'h0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+        ahb_hsize  = 3'b010;
+    endtask
+
+    // Shadow of what the design takes, for the frame expectations
+    task automatic note_write(transfer_t op);
+        if (op.write && op.trans[1]) begin
+            case (op.address[11:2])
+                CTRL_REG[11:2]: begin
+                    config_enable = op.data[0];
+                    config_parity = op.data[1];
+                    config_time   = $realtime;
+                end
+                AMP_MIN_REG[11:2]: begin
+                    config_amp  = int'(op.data[9:0]);
+                    config_time = $realtime;
+                end
+                default: ;
+            endcase
+        end
+    endtask
+
+    // Transfers back to back, the first address phase in the next hclk
+    // cycle. With release set, hresetn rises with that address phase.
+    task automatic ahb_run(input transfer_t ops [$], input bit release_bus = 1'b0);
+        int count = ops.size();
+        read_data.delete();
+        if (bus_open) begin
+            fail("bench: two AHB sequences at once");
+        end
+        bus_open = 1'b1;
+        for (int i = 0; i <= count; i++) begin
+            @(posedge hclk);
+            #1;
+            if (i == 0 && release_bus) begin
+                hresetn = 1'b1;
+                reset_time = $realtime;
+            end
+            if (i < count) begin
+                drive_address(ops[i]);
+            end else begin
+                drive_idle();
+            end
+            read_phase = i > 0 && !ops[i-1].write && ops[i-1].trans[1];
+            if (i > 0) begin
+                ahb_hwdata = ops[i-1].write ? ops[i-1].data : 32'h0;
+                @(negedge hclk);
+                if (!ops[i-1].write && ops[i-1].trans[1]) begin
+                    read_data.push_back(ahb_hrdata);
+                end
+                note_write(ops[i-1]);
+            end
+        end
+        bus_open = 1'b0;
+        @(posedge hclk);
+        #1;
+        read_phase = 1'b0;
+    endtask
+
+    task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+        transfer_t ops [$];
+        ops.push_back(write_op(address, data));
+        ahb_run(ops);
+    endtask
+
+    task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+        transfer_t ops [$];
+        ops.push_back(read_op(address));
+        ahb_run(ops);
+        data = read_data[0];
+    endtask
+
+    task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+        logic [31:0] value;
+        ahb_read(address, value);
+        if (value !== expected) begin
+            fail($sformatf("%s: register %03h reads %h, expected %h", what, address, value, expected));
+        end
+    endtask
+
+    always @(negedge hclk) begin
+        if (checks_on && hresetn) begin
+            if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+                fail($sformatf("ahb_hreadyout %b and ahb_hresp %b: the slave must answer OKAY with no wait", ahb_hreadyout, ahb_hresp));
+            end
+            if ($isunknown(ahb_irq)) begin
+                fail("ahb_irq is unknown");
+            end
+            if (!read_phase && ahb_hrdata !== 32'h0) begin
+                fail($sformatf("ahb_hrdata is %h outside the data phase of a read", ahb_hrdata));
+            end
+        end
+    end
+
+    // ==========================================================
+    //  Resets
+    // ==========================================================
+
+    // Row groups that a reset of clk_pix or clk_core may cut. Those not
+    // yet whole at the port are abandoned, the rest may leave in part.
+    task automatic cut_ledger();
+        for (int i = (next_candidate > 0 ? next_candidate - 1 : 0); i < ledger.size(); i++) begin
+            RowGroup group = ledger[i];
+            if (group.received < COLUMNS && group.fate != ABSENT) begin
+                group.fate = (group.last_beat_time > 0.0) ? TRUNCATE : ABSENT;
+            end
+        end
+        awaiting_frame = 1'b1;
+    endtask
+
+    task automatic assert_resets(bit pix, bit core, bit bus);
+        if (pix) begin
+            rst_pix_n = 1'b0;
+        end
+        if (core) begin
+            rst_core_n = 1'b0;
+        end
+        if (bus) begin
+            hresetn = 1'b0;
+            drive_idle();
+            config_enable = 1'b0;
+            config_parity = 1'b0;
+            config_amp    = 64;
+            config_time   = $realtime;
+        end
+        if (pix || core) begin
+            cut_ledger();
+        end
+        reset_time = $realtime;
+    endtask
+
+    // Resets held for the minimum length. hresetn rises together with
+    // the address phase of the first transfer of ops.
+    task automatic pulse_resets(bit pix, bit core, bit bus, input transfer_t ops [$]);
+        assert_resets(pix, core, bus);
+        #100;
+        if (pix) begin
+            rst_pix_n = 1'b1;
+        end
+        if (core) begin
+            rst_core_n = 1'b1;
+        end
+        reset_time = $realtime;
+        if (bus) begin
+            if (ops.size() == 0) begin
+                ops.push_back(read_op(ID_REG));
+            end
+            ahb_run(ops, 1'b1);
+        end else if (ops.size() != 0) begin
+            ahb_run(ops);
+        end
+    endtask
+
+    task automatic start_design();
+        transfer_t ops [$];
+        rst_pix_n  = 1'b0;
+        rst_core_n = 1'b0;
+        hresetn    = 1'b0;
+        #200;
+        checks_on  = 1'b1;
+        rst_pix_n  = 1'b1;
+        #(random_real(0.0, 20.0));
+        rst_core_n = 1'b1;
+        ops.push_back(read_op(ID_REG));
+        ahb_run(ops, 1'b1);
+        if (read_data[0] !== ID_VALUE) begin
+            fail($sformatf("ID reads %h in the first cycle after hresetn, expected %h", read_data[0], ID_VALUE));
+        end
+        #500;
+    endtask
+
+    task automatic configure(bit enable, bit parity, int amp);
+        transfer_t ops [$];
+        ops.push_back(write_op(AMP_MIN_REG, amp));
+        ops.push_back(write_op(CTRL_REG, {30'd0, parity, enable}));
+        ahb_run(ops);
+    endtask
+
+    task automatic clear_status();
+        transfer_t ops [$];
+        ops.push_back(write_op(STATUS_REG, 32'h7));
+        ops.push_back(write_op(CNT_DONE_REG, 32'h0));
+        ops.push_back(write_op(CNT_DROP_REG, 32'h0));
+        ops.push_back(write_op(CNT_PAR_REG, 32'h0));
+        ahb_run(ops);
+    endtask
+
+    // Row groups handed to clk_core between two times, as a range, since
+    // one near either end or cut by a reset may or may not count
+    function automatic void done_range(real from, real to, output int low, output int high);
+        low  = 0;
+        high = 0;
+        for (int i = 0; i < ledger.size(); i++) begin
+            RowGroup group = ledger[i];
+            if (group.last_beat_time == 0.0 || group.fate == ABSENT || group.fate == DROP) begin
+                continue;
+            end
+            if (group.last_beat_time > from + 1000.0 && group.last_beat_time < to - 1000.0 && group.fate == MUST) begin
+                low++;
+                high++;
+            end else if (group.last_beat_time > from - 1000.0 && group.last_beat_time < to + 1000.0) begin
+                high++;
+            end
+        end
+    endfunction
+
+    task automatic expect_done_count(real from, string what);
+        logic [31:0] value;
+        int          low;
+        int          high;
+        ahb_read(CNT_DONE_REG, value);
+        done_range(from, $realtime, low, high);
+        if (value < low || value > high) begin
+            fail($sformatf("%s: CNT_DONE reads %0d, expected %0d to %0d", what, value, low, high));
+        end
+    endtask
+
+    // ==========================================================
+    //  Stale toggles
+    // ==========================================================
+
+    // A reset while the block is quiet must leave STATUS clear and the
+    // counters as they were, or at zero after hresetn, whatever state the
+    // status toggles were left in.
+    task automatic quiet_reset_check(bit pix, bit core, bit bus, string what);
+        transfer_t   ops [$];
+        logic [31:0] done_count;
+        logic [31:0] drop_count;
+        logic [31:0] parity_count;
+        ahb_write(STATUS_REG, 32'h7);
+        ahb_read(CNT_DONE_REG, done_count);
+        ahb_read(CNT_DROP_REG, drop_count);
+        ahb_read(CNT_PAR_REG, parity_count);
+        note($sformatf("%s with CNT_DONE %0d, CNT_DROP %0d, CNT_PARITY %0d", what, done_count, drop_count, parity_count));
+        if (bus) begin
+            ops.push_back(write_op(CTRL_REG, {30'd0, config_parity, config_enable}));
+            ops.push_back(write_op(AMP_MIN_REG, config_amp));
+            done_count   = 0;
+            drop_count   = 0;
+            parity_count = 0;
+        end
+        #(random_real(0.0, 20.0));
+        pulse_resets(pix, core, bus, ops);
+        #3000;
+        expect_register(STATUS_REG, 32'h0, $sformatf("STATUS after %s", what));
+        expect_register(CNT_DONE_REG, done_count, $sformatf("CNT_DONE after %s", what));
+        expect_register(CNT_DROP_REG, drop_count, $sformatf("CNT_DROP after %s", what));
+        expect_register(CNT_PAR_REG, parity_count, $sformatf("CNT_PARITY after %s", what));
+    endtask
+
+    // A row group with injected parity errors cut by rst_pix_n in its
+    // read: every pixel issued leaves, each counted once. Tried until the
+    // count is odd, which leaves the parity toggle at 1.
+    task automatic odd_parity_count();
+        logic [31:0] value;
+        int          first;
+        for (int attempt = 0; attempt < 4; attempt++) begin
+            ahb_write(CNT_PAR_REG, 32'h0);
+            ahb_write(CTRL_REG, 32'h3);
+            #2500;
+            first = ledger.size();
+            push_frame(attempt, 1);
+            wait_first_record(first);
+            #(random_real(1000.0, 40000.0));
+            pulse_resets(1'b1, 1'b0, 1'b0, {write_op(CTRL_REG, 32'h1)});
+            wait_stream_idle();
+            #3000;
+            ahb_read(CNT_PAR_REG, value);
+            if (value != ledger[first].received) begin
+                fail($sformatf("CNT_PARITY reads %0d after a row group cut at %0d records with parity errors", value, ledger[first].received));
+            end
+            if (value % 2 == 1) begin
+                return;
+            end
+        end
+        note("no odd parity count in four attempts");
+    endtask
+
+    // ==========================================================
+    //  Test: workload
+    // ==========================================================
+
+    task automatic test_workload();
+        int frames = 2;
+        void'($value$plusargs("frames=%d", frames));
+        start_design();
+        configure(1'b1, 1'b0, 64);
+        clear_status();
+        #2500;
+        for (int frame = 0; frame < frames; frame++) begin
+            push_frame(0, DATA_GROUPS);
+        end
+        wait_drained(3.0 * BUDGET * core_period);
+        note($sformatf("%0d row groups, %0d records, worst %0d clk_core cycles from last beat to last record",
+                       ledger.size(), records_seen, worst_cycles));
+        if (worst_cycles > BUDGET) begin
+            fail($sformatf("a row group took %0d clk_core cycles, over the %0d the sensor allows", worst_cycles, BUDGET));
+        end
+        $display("FIGURE rowgroup_cycles %0d", worst_cycles);
+        expect_register(STATUS_REG, 32'h0, "workload status");
+        expect_register(CNT_DONE_REG, frames * DATA_GROUPS, "workload row groups done");
+        expect_register(CNT_DROP_REG, 32'h0, "workload drops");
+        expect_register(CNT_PAR_REG, 32'h0, "workload parity errors");
+    endtask
+
+    // ==========================================================
+    //  Test: backpressure
+    // ==========================================================
+
+    // Each trial sends a frame x, y and then a frame z, z2, and holds
+    // dma_ready low during y, while x is read. The bank of x must then be
+    // released before the row start of z. Its last issue is seen from
+    // outside as the transfer of its last record, lane_latency + 3
+    // cycles later, and the done event 8 clk_pix cycles and 2 or 3
+    // clk_core cycles after its last beat. So z must be delivered when x
+    // took at most safe cycles from its last beat to its last record, and
+    // dropped when it took drop cycles or more. The lane latency L is that
+    // of the lane schedule with four lanes.
+    int lane_latency  = 45;
+    int issue_safe    = 4260;
+    int issue_drop    = 4262;
+    int stall_slack;
+
+    task automatic stall_trial(int stall, int data, input int drops_before, output int drops_after);
+        int      first;
+        int      cycles;
+        int      safe;
+        int      drop;
+        bit      lost;
+        RowGroup x;
+        RowGroup z;
+
+        safe = int'($floor(8.0 * pix_period / core_period)) + 2 + issue_safe + lane_latency + 3 - 1;
+        drop = int'($ceil(8.0 * pix_period / core_period)) + 4 + issue_drop + lane_latency + 4;
+        first = ledger.size();
+        push_frame(data, 2);
+        push_frame(data + 2, 2);
+        jobs[jobs.size() - 2].fate = MAY_DROP;
+        wait_stream_at(first + 1, 256);
+        stall_armed = stall;
+        wait_drained(4.0 * BUDGET * core_period);
+
+        x = ledger[first];
+        z = ledger[first + 2];
+        cycles = int'(x.last_record_cycle - x.last_beat_cycle);
+        lost   = (z.received == 0);
+        drops_after = drops_before + int'(lost);
+        note($sformatf("stall of %0d cycles: x took %0d cycles (safe up to %0d, dropping from %0d), z %s",
+                       stall, cycles, safe, drop, lost ? "dropped" : "delivered"));
+        if (lost && cycles <= safe) begin
+            fail($sformatf("a stall of %0d cycles dropped a row group, though the one read took only %0d cycles", stall, cycles));
+        end
+        if (!lost && cycles >= drop) begin
+            fail($sformatf("a stall of %0d cycles dropped nothing, though the row group read took %0d cycles", stall, cycles));
+        end
+        expect_register(CNT_DROP_REG, drops_after, $sformatf("drops after a stall of %0d cycles", stall));
+    endtask
+
+    task automatic test_backpressure();
+        int drops = 0;
+        int low   = 208;
+        int high  = 256;
+        void'($value$plusargs("lane_latency=%d", lane_latency));
+        void'($value$plusargs("stall_low=%d", low));
+        void'($value$plusargs("stall_high=%d", high));
+        start_design();
+        configure(1'b1, 1'b0, 64);
+        ahb_write(IRQ_EN_REG, 32'h2);
+        clear_status();
+        #2500;
+
+        // Below the slack the first frame start is kept, above it is
+        // dropped and carried to the next row group with the dropped flag
+        stall_trial(low, 0, drops, drops);
+        if (drops != 0) begin
+            fail($sformatf("a stall of %0d cycles, within the slack, dropped a row group", low));
+        end
+        stall_trial(high, 1, drops, drops);
+        if (drops != 1) begin
+            fail($sformatf("a stall of %0d cycles, over the slack, dropped no row group", high));
+        end
+        expect_register(STATUS_REG, DROPPED, "after a drop");
+        if (ahb_irq !== 1'b1) begin
+            fail("ahb_irq is low with STATUS.DROPPED and its enable set");
+        end
+        ahb_write(STATUS_REG, DROPPED);
+        repeat (3) @(posedge hclk);
+        if (ahb_irq !== 1'b0) begin
+            fail("ahb_irq stays high after STATUS.DROPPED was cleared");
+        end
+
+        // Stalls across the slack. A stall delays the issue by about its
+        // length less the credit not in use, 8 x (16 - ceil((L + 5) / 8))
+        // cycles, rounded to whole slots.
+        stall_slack = issue_safe - 4101 + 8 * (16 - (lane_latency + 5 + 7) / 8);
+        void'($value$plusargs("slack=%d", stall_slack));
+        for (int stall = stall_slack - 8; stall <= stall_slack + 8; stall += 4) begin
+            stall_trial(stall, stall, drops, drops);
+        end
+
+        // Random stalls that are no multiple of the slot, within the slack
+        clear_status();
+        stall_budget = low - 80;
+        ready_mode = 2;
+        push_frame(1, 3);
+        wait_stream_at(ledger.size() - 1, 0);
+        ready_mode = 1;
+        wait_drained(4.0 * BUDGET * core_period);
+        ready_mode = 0;
+        note($sformatf("dma_ready was low for %0d cycles in all", ready_low_cycles));
+        expect_register(STATUS_REG, 32'h0, "random stalls");
+        expect_register(CNT_DROP_REG, 32'h0, "random stalls");
+        quiet_reset_check(1'b0, 1'b0, 1'b1, "hresetn after the stall trials");
+    endtask
+
+    // ==========================================================
+    //  Test: protocol errors
+    // ==========================================================
+
+    task automatic test_protocol();
+        job_t job;
+        start_design();
+
+        // Beats while capture is not enabled, then from mid-frame
+        job = row_job(5, 1'b0);
+        job.columns = 40;
+        jobs.push_back(job);
+        wait_stream_idle();
+        configure(1'b1, 1'b0, 64);
+        #2500;
+        job = row_job(4, 1'b0);
+        job.columns = 60;
+        jobs.push_back(job);
+        push_frame(0, 1);
+        wait_drained(3.0 * BUDGET * core_period);
+        expect_register(STATUS_REG, 32'h0, "beats before enable and before the first pix_sof");
+
+        // A beat out of sequence in mid-row
+        job = row_job(1, 1'b0);
+        job.bad_column = 200;
+        jobs.push_back(job);
+        jobs.push_back(row_job(2, 1'b0));
+
+        // A row start before column 511 is complete
+        job = row_job(3, 1'b0);
+        job.columns = 300;
+        jobs.push_back(job);
+        jobs.push_back(row_job(4, 1'b0));
+
+        // No row start where one is due
+        jobs.push_back(row_job(5, 1'b0));
+        jobs[jobs.size() - 1].sor = 1'b0;
+        jobs.push_back(row_job(0, 1'b0));
+
+        // The first row group of a frame abandoned: frame start carried on
+        job = row_job(1, 1'b1);
+        job.bad_column = 10;
+        jobs.push_back(job);
+        jobs.push_back(row_job(2, 1'b0));
+
+        // An early row start by pix_sof alone
+        job = row_job(3, 1'b0);
+        job.columns = 100;
+        jobs.push_back(job);
+        job = row_job(4, 1'b1);
+        job.sor = 1'b0;
+        jobs.push_back(job);
+
+        // Four normal row groups
+        for (int i = 0; i < 4; i++) begin
+            jobs.push_back(row_job(5 + i, 1'b0));
+        end
+        wait_drained(4.0 * BUDGET * core_period);
+        expect_register(STATUS_REG, PROTO_ERR, "after protocol errors");
+        expect_register(CNT_DROP_REG, 32'h0, "after protocol errors");
+        ahb_write(STATUS_REG, PROTO_ERR);
+        expect_register(STATUS_REG, 32'h0, "after clearing PROTO_ERR");
+
+        // Five errors leave the protocol-error toggle at 1: hresetn, then
+        // one more error and rst_pix_n
+        quiet_reset_check(1'b0, 1'b0, 1'b1, "hresetn after five protocol errors");
+        job = row_job(3, 1'b0);
+        job.bad_column = 7;
+        jobs.push_back(job);
+        jobs.push_back(row_job(4, 1'b0));
+        wait_drained(3.0 * BUDGET * core_period);
+        expect_register(STATUS_REG, PROTO_ERR, "after one more protocol error");
+        quiet_reset_check(1'b1, 1'b0, 1'b0, "rst_pix_n after one more protocol error");
+    endtask
+
+    // ==========================================================
+    //  Test: parity
+    // ==========================================================
+
+    task automatic test_parity();
+        int first;
+        start_design();
+        configure(1'b1, 1'b1, 64);
+        ahb_write(IRQ_EN_REG, 32'h4);
+        clear_status();
+        #2500;
+        if (ahb_irq !== 1'b0) begin
+            fail("ahb_irq is high before any parity error");
+        end
+
+        // Frame with injected parity errors, then a clean one
+        first = ledger.size();
+        push_frame(0, 2);
+        while (ledger.size() <= first || ledger[first].received == 0) begin
+            #1000;
+        end
+        ahb_write(CTRL_REG, 32'h1);
+        #1000;
+        if (ahb_irq !== 1'b1) begin
+            fail("ahb_irq is low after parity errors with IRQ_ENABLE[2] set");
+        end
+        push_frame(2, 2, 30);
+        wait_drained(4.0 * BUDGET * core_period);
+        expect_register(STATUS_REG, PARITY_ERR, "after injected parity errors");
+        expect_register(CNT_PAR_REG, 2 * COLUMNS, "records with a parity error");
+        expect_register(CNT_DONE_REG, 4, "row groups done");
+
+        // Interrupt follows the enable and the clear
+        ahb_write(IRQ_EN_REG, 32'h3);
+        repeat (3) @(posedge hclk);
+        if (ahb_irq !== 1'b0) begin
+            fail("ahb_irq is high with IRQ_ENABLE[2] clear");
+        end
+        ahb_write(IRQ_EN_REG, 32'h4);
+        repeat (3) @(posedge hclk);
+        if (ahb_irq !== 1'b1) begin
+            fail("ahb_irq is low with STATUS.PARITY_ERR and IRQ_ENABLE[2] set");
+        end
+        ahb_write(STATUS_REG, PARITY_ERR);
+        repeat (3) @(posedge hclk);
+        if (ahb_irq !== 1'b0) begin
+            fail("ahb_irq is high after STATUS.PARITY_ERR was cleared");
+        end
+        expect_register(STATUS_REG, 32'h0, "after clearing PARITY_ERR");
+        ahb_write(CNT_PAR_REG, 32'h1234);
+        expect_register(CNT_PAR_REG, 32'h0, "CNT_PARITY after a write");
+    endtask
+
+    // ==========================================================
+    //  Test: registers
+    // ==========================================================
+
+    task automatic check_reset_values(string what);
+        expect_register(ID_REG,       ID_VALUE, what);
+        expect_register(CTRL_REG,     32'h0,    what);
+        expect_register(AMP_MIN_REG,  32'h40,   what);
+        expect_register(STATUS_REG,   32'h0,    what);
+        expect_register(IRQ_EN_REG,   32'h0,    what);
+        expect_register(CNT_DONE_REG, 32'h0,    what);
+        expect_register(CNT_DROP_REG, 32'h0,    what);
+        expect_register(CNT_PAR_REG,  32'h0,    what);
+    endtask
+
+    task automatic bus_reset_with(input transfer_t ops [$]);
+        @(posedge hclk);
+        #(random_real(2.0, 18.0));
+        pulse_resets(1'b0, 1'b0, 1'b1, ops);
+    endtask
+
+    task automatic test_registers();
+        transfer_t ops [$];
+        transfer_t op;
+        logic [31:0] value;
+        int   trials;
+        int   coincident;
+        int   status_trials;
+        int   status_coincident;
+        int   first;
+        longint total;
+
+        // First cycle after hresetn: a read, then a write
+        rst_pix_n  = 1'b0;
+        rst_core_n = 1'b0;
+        hresetn    = 1'b0;
+        #200;
+        checks_on  = 1'b1;
+        rst_pix_n  = 1'b1;
+        rst_core_n = 1'b1;
+        ops.push_back(read_op(AMP_MIN_REG));
+        ahb_run(ops, 1'b1);
+        if (read_data[0] !== 32'h40) begin
+            fail($sformatf("AMP_MIN reads %h in the first cycle after hresetn, expected 00000040", read_data[0]));
+        end
+        check_reset_values("reset value");
+
+        ops.delete();
+        ops.push_back(write_op(AMP_MIN_REG, 32'h0C8));
+        bus_reset_with(ops);
+        expect_register(AMP_MIN_REG, 32'h0C8, "write in the first cycle after hresetn");
+
+        // A transfer whose address phase is still in reset is not taken
+        @(posedge hclk);
+        #1;
+        hresetn = 1'b0;
+        repeat (5) @(posedge hclk);
+        #1;
+        drive_address(write_op(AMP_MIN_REG, 32'h155));
+        @(posedge hclk);
+        #1;
+        hresetn = 1'b1;
+        drive_idle();
+        ahb_hwdata = 32'h155;
+        @(posedge hclk);
+        #1;
+        ahb_hwdata = 32'h0;
+        expect_register(AMP_MIN_REG, 32'h40, "write with its address phase in reset");
+        config_amp = 64;
+
+        ops.delete();
+        ops.push_back(read_op(ID_REG));
+        ops.push_back(write_op(CTRL_REG, 32'h2));
+        ops.push_back(read_op(CTRL_REG));
+        ops.push_back(read_op(CTRL_REG));
+        bus_reset_with(ops);
+        if (read_data[0] !== ID_VALUE || read_data[1] !== 32'h0 || read_data[2] !== 32'h2) begin
+            fail($sformatf("after hresetn: ID, CTRL, CTRL read %h %h %h, expected %h 00000000 00000002",
+                           read_data[0], read_data[1], read_data[2], ID_VALUE));
+        end
+
+        // Read and write, with the unused bits
+        expect_register(ID_REG, ID_VALUE, "ID");
+        ahb_write(ID_REG, 32'hFFFF_FFFF);
+        expect_register(ID_REG, ID_VALUE, "ID after a write");
+        ahb_write(CTRL_REG, 32'hFFFF_FFFF);
+        expect_register(CTRL_REG, 32'h3, "CTRL all ones");
+        ahb_write(CTRL_REG, 32'h0);
+        expect_register(CTRL_REG, 32'h0, "CTRL zero");
+        ahb_write(AMP_MIN_REG, 32'hFFFF_FFFF);
+        expect_register(AMP_MIN_REG, 32'h3FF, "AMP_MIN all ones");
+        ahb_write(AMP_MIN_REG, 32'h2AA);
+        expect_register(AMP_MIN_REG, 32'h2AA, "AMP_MIN 2AA");
+        ahb_write(AMP_MIN_REG, 32'h155);
+        expect_register(AMP_MIN_REG, 32'h155, "AMP_MIN 155");
+        ahb_write(IRQ_EN_REG, 32'hFFFF_FFFF);
+        expect_register(IRQ_EN_REG, 32'h7, "IRQ_ENABLE all ones");
+        ahb_write(IRQ_EN_REG, 32'h5);
+        expect_register(IRQ_EN_REG, 32'h5, "IRQ_ENABLE 5");
+        ahb_write(STATUS_REG, 32'hFFFF_FFFF);
+        expect_register(STATUS_REG, 32'h0, "STATUS after a write with nothing set");
+        ahb_write(CNT_DONE_REG, 32'hFFFF);
+        expect_register(CNT_DONE_REG, 32'h0, "CNT_DONE after a write");
+        ahb_write(CNT_DROP_REG, 32'hFFFF);
+        expect_register(CNT_DROP_REG, 32'h0, "CNT_DROP after a write");
+        ahb_write(CNT_PAR_REG, 32'hFFFF);
+        expect_register(CNT_PAR_REG, 32'h0, "CNT_PARITY after a write");
+        if (ahb_irq !== 1'b0) begin
+            fail("ahb_irq is high with STATUS clear");
+        end
+
+        // Unmapped addresses read zero and take no write
+        for (int i = 0; i < 12; i++) begin
+            logic [11:0] address;
+            case (i)
+                0:       address = 12'h020;
+                1:       address = 12'h024;
+                2:       address = 12'h03C;
+                3:       address = 12'h100;
+                4:       address = 12'h7FC;
+                5:       address = 12'h800;
+                6:       address = 12'h804;
+                7:       address = 12'h808;
+                8:       address = 12'hFFC;
+                9:       address = 12'h404;
+                10:      address = 12'h208;
+                default: address = {random_range(8, 1023), 2'b00};
+            endcase
+            ahb_write(address, 32'hFFFF_FFFF);
+            expect_register(address, 32'h0, "unmapped address");
+        end
+        expect_register(CTRL_REG, 32'h0, "CTRL after writes to unmapped addresses");
+        expect_register(AMP_MIN_REG, 32'h155, "AMP_MIN after writes to unmapped addresses");
+        expect_register(IRQ_EN_REG, 32'h5, "IRQ_ENABLE after writes to unmapped addresses");
+
+        // Whole registers whatever the size, bits 1:0 of the address ignored
+        op = write_op(12'h00A, 32'h0000_00C3);
+        op.size = 3'b000;
+        ops.delete();
+        ops.push_back(op);
+        op = read_op(12'h009);
+        op.size = 3'b000;
+        ops.push_back(op);
+        ops.push_back(read_op(12'h008));
+        ahb_run(ops);
+        if (read_data[1] !== 32'h0C3) begin
+            fail($sformatf("a byte write to 00A and read of 008 give %h, expected 000000c3", read_data[1]));
+        end
+
+        // IDLE and BUSY transfers and an unselected slave take no write
+        ops.delete();
+        op = write_op(AMP_MIN_REG, 32'h111);
+        op.trans = 2'b00;
+        ops.push_back(op);
+        op.trans = 2'b01;
+        ops.push_back(op);
+        ops.push_back(read_op(AMP_MIN_REG));
+        ahb_run(ops);
+        if (read_data[0] !== 32'h0C3) begin
+            fail($sformatf("AMP_MIN reads %h after IDLE and BUSY writes, expected 000000c3", read_data[0]));
+        end
+        @(posedge hclk);
+        #1;
+        drive_address(write_op(AMP_MIN_REG, 32'h222));
+        ahb_hsel = 1'b0;
+        @(posedge hclk);
+        #1;
+        drive_idle();
+        ahb_hwdata = 32'h222;
+        expect_register(AMP_MIN_REG, 32'h0C3, "write to an unselected slave");
+
+        // An address phase held through a wait state of another slave
+        // is taken once, when ahb_hready is high. The read in its data
+        // phase shows a write taken early.
+        @(posedge hclk);
+        #1;
+        drive_address(write_op(AMP_MIN_REG, 32'h1A5));
+        ahb_hready = 1'b0;
+        ahb_hwdata = 32'h3FF;
+        @(posedge hclk);
+        #1;
+        ahb_hready = 1'b1;
+        @(posedge hclk);
+        #1;
+        drive_address(read_op(AMP_MIN_REG));
+        ahb_hwdata = 32'h1A5;
+        @(posedge hclk);
+        #1;
+        drive_idle();
+        ahb_hwdata = 32'h0;
+        read_phase = 1'b1;
+        @(negedge hclk);
+        if (ahb_hrdata !== 32'h0C3) begin
+            fail($sformatf("AMP_MIN reads %h in the data phase of a write held through a wait state, expected 000000c3", ahb_hrdata));
+        end
+        @(posedge hclk);
+        #1;
+        read_phase = 1'b0;
+        expect_register(AMP_MIN_REG, 32'h1A5, "write held through a wait state");
+
+        // Back to back: a read in the data phase of a write to the same
+        // register returns the value before the write
+        ops.delete();
+        ops.push_back(write_op(AMP_MIN_REG, 32'h0AB));
+        ops.push_back(read_op(AMP_MIN_REG));
+        ops.push_back(read_op(AMP_MIN_REG));
+        ops.push_back(write_op(IRQ_EN_REG, 32'h2));
+        ops.push_back(write_op(AMP_MIN_REG, 32'h040));
+        ops.push_back(read_op(IRQ_EN_REG));
+        ops.push_back(read_op(AMP_MIN_REG));
+        op = write_op(CTRL_REG, 32'h1);
+        op.trans = 2'b11;
+        ops.push_back(op);
+        op = read_op(CTRL_REG);
+        op.trans = 2'b11;
+        ops.push_back(op);
+        ops.push_back(read_op(CTRL_REG));
+        ahb_run(ops);
+        if (read_data[0] !== 32'h1A5 || read_data[1] !== 32'h0AB || read_data[2] !== 32'h2 || read_data[3] !== 32'h40
+            || read_data[4] !== 32'h0 || read_data[5] !== 32'h1) begin
+            fail($sformatf("back-to-back reads %h %h %h %h %h %h, expected 1a5 0ab 2 40 0 1", read_data[0], read_data[1],
+                           read_data[2], read_data[3], read_data[4], read_data[5]));
+        end
+
+        // Events against reads and clears: two row groups with injected
+        // parity errors give one event every 8 clk_core cycles
+        configure(1'b1, 1'b1, 64);
+        ahb_write(IRQ_EN_REG, 32'h0);
+        clear_status();
+        #2500;
+        first = ledger.size();
+        push_frame(2, 2);
+        wait_first_record(first);
+        ahb_write(CTRL_REG, 32'h1);
+        total = 0;
+        trials = 0;
+        coincident = 0;
+        status_trials = 0;
+        status_coincident = 0;
+        while (ledger[ledger.size() - 1].received < COLUMNS - 8) begin
+            ops.delete();
+            if (trials % 3 != 2) begin
+                // Clear the counter between two reads. The read after the
+                // clear shows an increment of the same cycle as 1.
+                ops.push_back(write_op(CNT_PAR_REG, 32'h0));
+                ops.push_back(read_op(CNT_PAR_REG));
+                ops.push_back(read_op(CNT_PAR_REG));
+                ahb_run(ops);
+                total += read_data[0];
+                if (read_data[1] > 1) begin
+                    fail($sformatf("CNT_PARITY reads %0d in the cycle after its clear", read_data[1]));
+                end
+                coincident += (read_data[1] == 1);
+            end else begin
+                ops.push_back(write_op(STATUS_REG, PARITY_ERR));
+                ops.push_back(read_op(STATUS_REG));
+                ops.push_back(read_op(STATUS_REG));
+                for (int i = 0; i < 4; i++) begin
+                    ops.push_back(read_op(CNT_PAR_REG));
+                end
+                ahb_run(ops);
+                status_trials++;
+                status_coincident += (read_data[1] == PARITY_ERR);
+                for (int i = 3; i < 6; i++) begin
+                    if (read_data[i] < read_data[i-1] || read_data[i] > read_data[i-1] + 1) begin
+                        fail($sformatf("CNT_PARITY steps from %0d to %0d in one cycle", read_data[i-1], read_data[i]));
+                    end
+                end
+            end
+            trials++;
+            repeat (random_range(0, 9)) @(posedge hclk);
+        end
+        wait_drained(3.0 * BUDGET * core_period);
+        ahb_read(CNT_PAR_REG, value);
+        total += value;
+        note($sformatf("%0d counter trials (%0d met an increment), %0d status trials (%0d met a set), %0d parity errors counted",
+                       trials - status_trials, coincident, status_trials, status_coincident, total));
+        if (total != 2 * COLUMNS) begin
+            fail($sformatf("parity errors counted across clears: %0d, expected %0d", total, 2 * COLUMNS));
+        end
+        if (coincident == 0) begin
+            fail("no counter clear met an increment in the same cycle, so that case was not tested");
+        end
+        if (status_coincident == 0) begin
+            fail("no STATUS clear met a set in the same cycle (or the clear won)");
+        end
+        expect_register(STATUS_REG, PARITY_ERR, "STATUS after the parity frame");
+        expect_register(CNT_DONE_REG, 32'h2, "row groups done");
+        ahb_write(IRQ_EN_REG, 32'h4);
+        repeat (3) @(posedge hclk);
+        if (ahb_irq !== 1'b1) begin
+            fail("ahb_irq is low with STATUS.PARITY_ERR and IRQ_ENABLE[2] set");
+        end
+        ahb_write(IRQ_EN_REG, 32'h3);
+        repeat (3) @(posedge hclk);
+        if (ahb_irq !== 1'b0) begin
+            fail("ahb_irq is high with only IRQ_ENABLE[1:0] set and STATUS.PARITY_ERR");
+        end
+    endtask
+
+    // ==========================================================
+    //  Test: threshold and configuration after a reset
+    // ==========================================================
+
+    task automatic wait_first_record(int serial);
+        while (ledger.size() <= serial || ledger[serial].received == 0) begin
+            #500;
+        end
+    endtask
+
+    task automatic reset_in_frame(bit pix, bit core, int serial, int column, input transfer_t ops [$]);
+        job_t job;
+        wait_stream_at(serial, column);
+        #(random_real(0.0, 16.666));
+        pulse_resets(pix, core, 1'b0, ops);
+        job = row_job(0, 1'b0);
+        job.columns = 90;
+        jobs.push_back(job);
+    endtask
+
+    task automatic test_threshold();
+        transfer_t ops [$];
+        int first;
+        start_design();
+        configure(1'b1, 1'b0, 64);
+        clear_status();
+        #2500;
+
+        // AMP_MIN = 200 is taken at the next frame start
+        first = ledger.size();
+        push_frame(0, 2);
+        wait_first_record(first);
+        ahb_write(AMP_MIN_REG, 200);
+        push_frame(2, 2);
+
+        // rst_core_n alone: the threshold stays 200
+        ops.push_back(read_op(AMP_MIN_REG));
+        reset_in_frame(1'b0, 1'b1, first + 3, 300, ops);
+        if (read_data[0] !== 200) begin
+            fail($sformatf("AMP_MIN reads %0d in the first cycle after rst_core_n, expected 200", read_data[0]));
+        end
+        wait_stream_idle();
+        first = ledger.size();
+        push_frame(4, 2, 20);
+        wait_first_record(first);
+
+        // The sensor cut the row group in progress with a frame start
+        // after the reset, which the block waits for without an error
+        expect_register(STATUS_REG, 32'h0, "STATUS after rst_core_n alone and a frame start in mid-row");
+        ahb_write(STATUS_REG, 32'h7);
+
+        // rst_pix_n alone: ENABLE and PAR_INJ stay in force
+        ahb_write(CTRL_REG, 32'h3);
+        #2000;
+        wait_stream_idle();
+        first = ledger.size();
+        push_frame(1, 2);
+        ops.delete();
+        ops.push_back(write_op(AMP_MIN_REG, 64));
+        reset_in_frame(1'b1, 1'b0, first + 1, 100, ops);
+        wait_stream_idle();
+        push_frame(3, 2);
+        wait_drained(4.0 * BUDGET * core_period);
+        expect_register(STATUS_REG, PARITY_ERR, "status after the threshold run");
+        expect_register(CNT_DROP_REG, 32'h0, "drops in the threshold run");
+    endtask
+
+    // ==========================================================
+    //  Test: resets in mid-traffic
+    // ==========================================================
+
+    // Each round sends a frame and asserts the reset in the done
+    // handshake of its second row group, in the release handshake of its
+    // first, or at a random point of the second. The windows are in ns
+    // after the last beat of the second row group (done) and before the
+    // last record of the first (release), and are swept in steps shorter
+    // than either clock period, with a random part within each step.
+    task automatic test_resets(bit pix, bit core, bit bus);
+        transfer_t ops [$];
+        int    rounds;
+        int    done_points;
+        int    release_points;
+        int    first;
+        real   target;
+        real   cleared;
+        string kind;
+
+        void'($value$plusargs("done_from=%f", done_from));
+        void'($value$plusargs("done_to=%f", done_to));
+        void'($value$plusargs("release_from=%f", release_from));
+        void'($value$plusargs("release_to=%f", release_to));
+        void'($value$plusargs("step=%f", sweep_step));
+        done_points    = int'($floor((done_to - done_from) / sweep_step)) + 1;
+        release_points = int'($floor((release_to - release_from) / sweep_step)) + 1;
+        rounds = done_points + release_points + 2;
+        void'($value$plusargs("rounds=%d", rounds));
+        kind = pix ? "rst_pix_n" : "";
+        if (core) begin
+            kind = {kind, kind.len() != 0 ? " and " : "", "rst_core_n"};
+        end
+        if (bus) begin
+            kind = {kind, kind.len() != 0 ? " and " : "", "hresetn"};
+        end
+
+        start_design();
+        configure(1'b1, 1'b0, 64);
+        clear_status();
+        #2500;
+        for (int round = 0; round < rounds; round++) begin
+            bit at_done;
+            bit at_release;
+            int point;
+
+            at_done    = round < done_points;
+            at_release = !at_done && round < done_points + release_points;
+            point      = at_done ? round : round - done_points;
+            cleared    = $realtime;
+            first      = ledger.size();
+
+            // Traffic goes on through a reset in the done handshake. A row
+            // group cut short is a protocol error unless clk_pix is reset,
+            // so it is whole for the other resets.
+            push_frame(3 * round, 2);
+            if (at_done) begin
+                jobs.push_back(row_job(3 * round + 2, 1'b0));
+                if (pix) begin
+                    jobs[jobs.size() - 1].columns = 90;
+                end
+            end
+
+            // Where the reset falls
+            if (at_done) begin
+                while (ledger.size() <= first + 1 || ledger[first + 1].last_beat_time == 0.0) begin
+                    @(posedge clk_pix);
+                end
+                target = ledger[first + 1].last_beat_time + done_from + point * sweep_step + random_real(0.0, sweep_step);
+            end else if (at_release) begin
+                wait_first_record(first);
+                target = ledger[first].first_record_time + (COLUMNS - 1) * 8.0 * core_period
+                         - release_from - point * sweep_step - random_real(0.0, sweep_step);
+            end else begin
+                wait_stream_at(first + 1, 0);
+                target = $realtime + random_real(1000.0, 48000.0);
+            end
+            if (target > $realtime) begin
+                #(target - $realtime);
+            end
+
+            // A transfer in the first hclk cycle after the release
+            ops.delete();
+            if (bus) begin
+                ops.push_back(write_op(CTRL_REG, 32'h1));
+                ops.push_back(read_op(STATUS_REG));
+            end else if (core) begin
+                ops.push_back(write_op(AMP_MIN_REG, (round % 4 < 2) ? 200 : 64));
+            end else begin
+                ops.push_back(write_op(CTRL_REG, 32'h1));
+            end
+            pulse_resets(pix, core, bus, ops);
+            if (bus) begin
+                if (read_data[0] !== 32'h0) begin
+                    fail($sformatf("round %0d: STATUS reads %h right after hresetn", round, read_data[0]));
+                end
+                cleared = $realtime;
+            end
+
+            // No phantom status or row group
+            wait_stream_idle();
+            #3000;
+            expect_register(STATUS_REG, 32'h0, $sformatf("round %0d: status after %s", round, kind));
+            expect_register(CNT_DROP_REG, 32'h0, $sformatf("round %0d: drops after %s", round, kind));
+            expect_register(CNT_PAR_REG, 32'h0, $sformatf("round %0d: parity errors after %s", round, kind));
+            expect_done_count(cleared, $sformatf("round %0d after %s", round, kind));
+            clear_status();
+
+            // After hresetn the frames go back to the reset AMP_MIN
+            if (bus && round % 2 == 0) begin
+                ahb_write(AMP_MIN_REG, 200);
+            end
+            #2500;
+        end
+
+        // A stale parity toggle at 1, then the reset while quiet
+        if (!pix) begin
+            odd_parity_count();
+            quiet_reset_check(1'b0, core, bus, $sformatf("%s with the parity toggle at 1", kind));
+        end
+
+        // A last frame that must arrive whole
+        push_frame(1, 2);
+        wait_drained(4.0 * BUDGET * core_period);
+        expect_register(STATUS_REG, 32'h0, "status after the last frame");
+        note($sformatf("%0d rounds: %0d in the done handshake, %0d in the release handshake", rounds,
+                       rounds < done_points ? rounds : done_points,
+                       rounds < done_points ? 0 : (rounds - done_points < release_points ? rounds - done_points : release_points)));
+    endtask
+
+    // ==========================================================
+    //  Main
+    // ==========================================================
+
+    real watchdog_ns;
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("cases=%s", case_folder));
+        verbose = $test$plusargs("verbose");
+        #(0.002);
+        load_cases();
+        fork
+            pixel_stream();
+        join_none
+
+        case (test_name)
+            "workload":     watchdog_ns = 1.5e6;
+            "backpressure": watchdog_ns = 3.0e6;
+            "protocol":     watchdog_ns = 1.5e6;
+            "parity":       watchdog_ns = 1.0e6;
+            "registers":    watchdog_ns = 1.0e6;
+            "threshold":    watchdog_ns = 1.5e6;
+            default:        watchdog_ns = 7.0e6;
+        endcase
+        void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+        fork
+            begin
+                #(watchdog_ns);
+                fail($sformatf("watchdog: no verdict after %0.0f ns", watchdog_ns));
+                finish_bench();
+            end
+        join_none
+
+        case (test_name)
+            "workload":     test_workload();
+            "backpressure": test_backpressure();
+            "protocol":     test_protocol();
+            "parity":       test_parity();
+            "registers":    test_registers();
+            "threshold":    test_threshold();
+            "reset_pix":    test_resets(1'b1, 1'b0, 1'b0);
+            "reset_core":   test_resets(1'b0, 1'b1, 1'b0);
+            "reset_bus":    test_resets(1'b0, 1'b0, 1'b1);
+            "reset_all":    test_resets(1'b1, 1'b1, 1'b1);
+            default:        fail($sformatf("unknown test %s", test_name));
+        endcase
+        final_ledger_check();
+        note($sformatf("%0d row groups sent, %0d records checked", ledger.size(), records_seen));
+        finish_bench();
+    end
+
+endmodule
