@@ -335,7 +335,9 @@ core_ready falls at once, and the writer sees it within three clk_pix
 cycles. While it is low the writer frees both banks, holds done_toggle at 0,
 abandons the open row group without owing its flags, and stops the done of
 a row group still on the write bus. It then ignores words until a row start
-that carries a frame start. The capture unit goes on undisturbed.
+that carries a frame start. The capture unit sees core_ready through its
+own synchronizer, drops the row group it is packing without flagging an
+error, and waits for the next pix_sof.
 
 9.3 Reset length
 ----------------
@@ -351,7 +353,7 @@ reset synchronizer has released, so the specification's minimum reset of
 
 The four units were compiled with Verilator --lint-only -Wall without a
 warning, for N_LANES of 3 to 6. A unit testbench, kept outside the
-repository, drove the pixel stream through all four units, eight macros
+repository and run before the capture unit took core_ready, drove the pixel stream through all four units, eight macros
 (gdr_sram with the kit's OpenRAM model) and a fixed-latency stand-in for
 the lanes. It checked every word at issue, every record and its flags, the
 slot rule, the FIFO bound, the DMA link and the bank handshake. The runs
