@@ -145,7 +145,7 @@ A fit of v with threshold AMP_MIN runs these steps.
    The return is valid when p is not zero and p >= AMP_MIN.
 2. The fit index is k = min(max(k1, 1), 10), and a = L(v[k-1]), b = L(v[k]),
    c = L(v[k+1]). N = c - a and D = 2b - a - c.
-3. When D <= 0, d = 0. Otherwise q = floor(|N| * 2048 / D), limited to 8,192,
+3. When D <= 0, d = 0. Otherwise q = floor(abs(N) * 2048 / D), limited to 8,192,
    and d = -q when N < 0, else d = q.
 4. Let x = 4096 k + d. The range is x held within 0 and 49,151, and the return
    is held when x lies outside that interval. The edge flag is set when k1 is

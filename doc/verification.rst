@@ -100,57 +100,43 @@ The runs are listed in the following table with the review findings (R1 to
 R12) and the second-round cases (S1 to S6) of the design review that each
 covers.
 
-==================  ===============================================================  ================
-Run                 Checks                                                           Covers
-==================  ===============================================================  ================
-workload            Two frames of six row groups, back to back at the full sensor   R1, R2, R3, R5,
-                    rate, dma_ready high. Every record, no drop, CNT_DONE = 12,      S2, S3
-                    STATUS clear. Prints rowgroup_cycles.
-backpressure        Stall trials (section 4). A stall within the slack keeps the     R8, R10, S1
-seed 2              first row group of the next frame, one over it drops it, with
-                    frame start and dropped flag on the next. STATUS.DROPPED,
-                    CNT_DROP after each trial, ahb_irq with IRQ_ENABLE[1]. Random
-                    stalls of 1 to 120 cycles, no multiple of 8, at most 128 in any
-                    4,266 cycles, then short random stalls: no drop, records exact.
-                    hresetn afterwards leaves no status.
-protocol            Beats before ENABLE and from mid-frame: no error. A beat out of  R4, R7, R8
-                    sequence, a row start at column 300, a missing row start, an
-                    abandoned first row group of a frame (frame start carried), an
-                    early pix_sof, then four normal row groups, all delivered.
-                    STATUS.PROTO_ERR, CNT_DROP = 0. hresetn and rst_pix_n with the
-                    protocol-error toggle at 1 leave no status.
-parity              PAR_INJ for one frame: parity flag on every record of it,        --
-                    STATUS.PARITY_ERR, CNT_PARITY = 1,024, ahb_irq against
-                    IRQ_ENABLE and the clear. A second frame without PAR_INJ and
-                    with 30% idle cycles between beats.
-registers           Reset values, first-cycle read and write after hresetn, a write  S5
-                    whose address phase is in reset, read/write masks, W1C, write
-                    clears of the counters, unmapped and aliased addresses, byte
-                    size, address bits 1:0, IDLE, BUSY, SEQ, an unselected slave,
-                    a wait state of another slave, back-to-back transfers with a
-                    read in a write's data phase. Under a stream of parity events:
-                    counter clears with the reads around them (exact total of
-                    1,024, a read of 1 after a clear that meets an increment),
-                    STATUS W1C against a set (the set wins), back-to-back counter
-                    reads step by 0 or 1.
-threshold           AMP_MIN = 200 taken at the next frame start. rst_core_n alone    S4, R8
-                    in mid-frame: AMP_MIN read in the first hclk cycle after it,
-                    the next frame still at 200, no protocol error. rst_pix_n alone
-                    in mid-frame with PAR_INJ: the next frame has the parity flag,
-                    AMP_MIN written in the first hclk cycle after it applies.
-reset_pix           34 rounds of rst_pix_n alone (section 3). No missing, duplicate  R7, R8, S6
-                    or phantom row group, STATUS clear and counters consistent
-                    after each, CTRL written in the first hclk cycle after it.
-reset_core          The same with rst_core_n alone, AMP_MIN 200 and 64 written in    R7, S4, S6
-seed 3              turn in the first hclk cycle. Then rst_core_n with the parity
-                    toggle at 1.
-reset_bus           The same with hresetn alone, traffic undisturbed, CTRL written   R7, S5, S6
-seed 4              and STATUS read in the first cycle, AMP_MIN back to its reset
-                    value at the next frame. Then hresetn with the parity toggle
-                    at 1.
-reset_all           The same with all three resets together.                         R7, S6
-seed 5
-==================  ===============================================================  ================
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - Run
+     - Checks
+     - Covers
+   * - workload
+     - Two frames of six row groups, back to back at the full sensor rate, dma_ready high. Every record, no drop, CNT_DONE = 12, STATUS clear. Prints rowgroup_cycles.
+     - R1, R2, R3, R5, S2, S3
+   * - backpressure
+     - Seed 2. Stall trials (section 4). A stall within the slack keeps the first row group of the next frame, one over it drops it, with frame start and dropped flag on the next. STATUS.DROPPED, CNT_DROP after each trial, ahb_irq with IRQ_ENABLE[1]. Random stalls of 1 to 120 cycles, no multiple of 8, at most 128 in any 4,266 cycles, then short random stalls: no drop, records exact. hresetn afterwards leaves no status.
+     - R8, R10, S1
+   * - protocol
+     - Beats before ENABLE and from mid-frame: no error. A beat out of sequence, a row start at column 300, a missing row start, an abandoned first row group of a frame (frame start carried), an early pix_sof, then four normal row groups, all delivered. STATUS.PROTO_ERR, CNT_DROP = 0. hresetn and rst_pix_n with the protocol-error toggle at 1 leave no status.
+     - R4, R7, R8
+   * - parity
+     - PAR_INJ for one frame: parity flag on every record of it, STATUS.PARITY_ERR, CNT_PARITY = 1,024, ahb_irq against IRQ_ENABLE and the clear. A second frame without PAR_INJ and with 30% idle cycles between beats.
+     - --
+   * - registers
+     - Reset values, first-cycle read and write after hresetn, a write whose address phase is in reset, read/write masks, W1C, write clears of the counters, unmapped and aliased addresses, byte size, address bits 1:0, IDLE, BUSY, SEQ, an unselected slave, a wait state of another slave, back-to-back transfers with a read in a write's data phase. Under a stream of parity events: counter clears with the reads around them (exact total of 1,024, a read of 1 after a clear that meets an increment), STATUS W1C against a set (the set wins), back-to-back counter reads step by 0 or 1.
+     - S5
+   * - threshold
+     - AMP_MIN = 200 taken at the next frame start. rst_core_n alone in mid-frame: AMP_MIN read in the first hclk cycle after it, the next frame still at 200, no protocol error. rst_pix_n alone in mid-frame with PAR_INJ: the next frame has the parity flag, AMP_MIN written in the first hclk cycle after it applies.
+     - S4, R8
+   * - reset_pix
+     - 34 rounds of rst_pix_n alone (section 3). No missing, duplicate or phantom row group, STATUS clear and counters consistent after each, CTRL written in the first hclk cycle after it.
+     - R7, R8, S6
+   * - reset_core
+     - The same with rst_core_n alone, AMP_MIN 200 and 64 written in turn in the first hclk cycle. Then rst_core_n with the parity toggle at 1.
+     - R7, S4, S6
+   * - reset_bus
+     - The same with hresetn alone, traffic undisturbed, CTRL written and STATUS read in the first cycle, AMP_MIN back to its reset value at the next frame. Then hresetn with the parity toggle at 1.
+     - R7, S5, S6
+   * - reset_all
+     - The same with all three resets together.
+     - R7, S6
 
 R6, R9 and R12 are covered by the scan simulation, the first placement run
 and the IR check, not by this bench. R11 is covered by the assertion in
