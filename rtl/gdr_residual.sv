@@ -275,9 +275,16 @@ module gdr_residual (
     assign equal  = (value == peak);
     assign better = kept_first || (at_least && !equal) || (kept_down && equal);
 
+    // Each slice decodes its own write enable instead of taking an indexed
+    // part-select write. Yosys writes that as a negative shift which reads
+    // outside a 10-bit vector, and Verilator loses the shifted bits there.
     always_ff @(posedge clk) begin
         if (kept_valid) begin
-            residual[10*kept_index +: 10] <= value;
+            for (int slice = 0; slice < 12; slice++) begin
+                if (kept_index == 4'(slice)) begin
+                    residual[10*slice +: 10] <= value;
+                end
+            end
             if (better) begin
                 peak       <= value;
                 peak_index <= kept_index;
