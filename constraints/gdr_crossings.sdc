@@ -27,6 +27,7 @@ set pix_receivers [get_pins {
     u_lb_write.release_rx*.u_release_sync.u_ready_sync.meta_reg/D
     u_pix_cfg_rx.u_request_sync.u_toggle_sync.meta_reg/D
     u_pix_cfg_rx.u_request_sync.u_ready_sync.meta_reg/D
+    u_core_ready_pix_sync.meta_reg/D
     u_pix_cfg_rx.cfg_data*_reg/D
     u_proto_error_tx.u_ready_sync.meta_reg/D
     u_dropped_tx.u_ready_sync.meta_reg/D

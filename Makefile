@@ -1,0 +1,123 @@
+# ==============================================================
+#  Makefile | gdr build from RTL to placement
+# ==============================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+TIME      = /usr/bin/time -f "elapsed %e s, peak memory %M KB"
+
+B      := $(FLOW_DIR)
+LOGS   := $(B)/logs
+STAMPS := $(B)/stamps
+
+# --------------------------------------------------------------
+#  Settings by stage
+# --------------------------------------------------------------
+
+# The variables of a stage are those of its block in flow/config.mk,
+# and every stage also sees the design and kit block.
+block_vars = $(shell awk '/^\#  $(1)$$/{f=1;next} /^\#  [A-Z]/{f=0} f && /^[A-Z0-9_]+ *=/{print $$1}' flow/config.mk)
+
+KIT_VARS       := $(call block_vars,Design and kit)
+SYNTH_VARS     := $(KIT_VARS) $(call block_vars,Synthesis)
+FLOORPLAN_VARS := $(KIT_VARS) $(call block_vars,Floorplan)
+PDN_VARS       := $(KIT_VARS) $(call block_vars,Power grid)
+SCAN_VARS      := $(KIT_VARS) $(call block_vars,Scan replacement)
+PLACE_VARS     := $(KIT_VARS) $(call block_vars,Placement) $(call block_vars,Floorplan)
+
+export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) $(PLACE_VARS))
+
+# A stamp is rewritten only when the checksum of its inputs changes,
+# so a stage reruns after a change of content and never after a touch.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ md5sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $(basename $@))"; fi
+endef
+
+FORCE:
+
+# --------------------------------------------------------------
+#  Stages
+# --------------------------------------------------------------
+
+.PHONY: synth floorplan pdn scan place ci-place ci units report-modes check-floorplan clean-flow
+
+synth:     $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+pdn:       $(B)/3_pdn.odb
+scan:      $(B)/4_scan.odb
+place:     $(B)/5_place.odb
+
+$(STAMPS)/synth.md5: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(SYNTH_VARS))
+
+$(B)/1_synth.v: $(STAMPS)/synth.md5
+	@mkdir -p $(LOGS)
+	$(TIME) -o $(LOGS)/1_synth.time $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
+	    || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@cat $(B)/reports/synth_cells.txt | tail -3; cat $(LOGS)/1_synth.time
+
+$(STAMPS)/floorplan.md5: FORCE
+	$(call stamp,$(B)/1_synth.v flow/load.tcl flow/floorplan.tcl,$(FLOORPLAN_VARS))
+
+$(B)/2_floorplan.odb: $(STAMPS)/floorplan.md5 $(B)/1_synth.v
+	$(call openroad,2_floorplan,flow/floorplan.tcl)
+
+$(STAMPS)/pdn.md5: FORCE
+	$(call stamp,$(B)/2_floorplan.odb flow/load.tcl flow/pdn.tcl,$(PDN_VARS))
+
+$(B)/3_pdn.odb: $(STAMPS)/pdn.md5 $(B)/2_floorplan.odb
+	$(call openroad,3_pdn,flow/pdn.tcl)
+
+$(STAMPS)/scan.md5: FORCE
+	$(call stamp,$(B)/3_pdn.odb flow/load.tcl flow/scan.tcl,$(SCAN_VARS))
+
+$(B)/4_scan.odb: $(STAMPS)/scan.md5 $(B)/3_pdn.odb
+	$(call openroad,4_scan,flow/scan.tcl)
+
+$(STAMPS)/place.md5: FORCE
+	$(call stamp,$(B)/4_scan.odb flow/load.tcl flow/place.tcl flow/fanout.tcl flow/image.py $(wildcard constraints/*.sdc),$(PLACE_VARS))
+
+$(B)/5_place.odb: $(STAMPS)/place.md5 $(B)/4_scan.odb
+	$(call openroad,5_place,flow/place.tcl)
+
+define openroad
+	@mkdir -p $(LOGS)
+	$(TIME) -o $(LOGS)/$(1).time $(OPENROAD) -exit -no_init -threads $(THREADS) $(2) > $(LOGS)/$(1).log 2>&1 \
+	    || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@grep -h "^\[flow\]" $(LOGS)/$(1).log || true
+	@cat $(LOGS)/$(1).time
+endef
+
+# --------------------------------------------------------------
+#  Checks
+# --------------------------------------------------------------
+
+# Placed slack of every mode, one session a mode
+report-modes: $(B)/5_place.odb
+	for mode in func shift capture; do \
+	    MODE=$$mode $(OPENROAD) -exit -no_init -threads $(THREADS) flow/report_modes.tcl \
+	        > $(LOGS)/5_place_$$mode.log 2>&1 || { tail -20 $(LOGS)/5_place_$$mode.log; exit 1; }; \
+	    cat $(B)/reports/5_place_$$mode.rpt; \
+	done
+
+check-floorplan: $(B)/5_place.odb
+	$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+ci-place: place check-floorplan
+
+# Every check of a landing, with a closing count
+ci:
+	scripts/ci.sh
+
+units:
+	scripts/unit_benches.sh
+
+clean-flow:
+	rm -rf $(B)/1_synth.v $(B)/*.odb $(STAMPS) $(LOGS) $(B)/reports

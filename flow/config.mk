@@ -1,0 +1,129 @@
+# ==============================================================
+#  config.mk | flow settings by stage
+# ==============================================================
+
+# --------------------------------------------------------------
+#  Design and kit
+# --------------------------------------------------------------
+
+DESIGN        = gdr
+N_LANES       = 4
+RTL_FILES     = $(filter-out rtl/gdr.sv,$(sort $(wildcard rtl/*.sv))) rtl/gdr.sv
+FLOW_DIR      = build/flow
+
+KIT_HD        = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+KIT_SRAM      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TECH_LEF      = $(KIT_HD)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF      = $(KIT_HD)/lef/sky130_fd_sc_hd.lef
+LIB_SLOW      = $(KIT_HD)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST      = $(KIT_HD)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+MACRO         = sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_LEF     = $(KIT_SRAM)/lef/$(MACRO).lef
+MACRO_LIB     = $(KIT_SRAM)/lib/$(MACRO)_TT_1p8V_25C.lib
+
+# Every Yosys and OpenROAD run is pinned to eight threads, the share
+# of the machine that the flow may take.
+THREADS       = 8
+
+SDC_FUNC      = constraints/gdr_func.sdc
+
+# --------------------------------------------------------------
+#  Synthesis
+# --------------------------------------------------------------
+
+# ABC maps for delay at the clk_core period (ps), and adders take a
+# Kogge-Stone carry tree, because a ripple adder misses 12 ns at ss.
+SYNTH_ABC_DELAY_PS = 12000
+SYNTH_ADDER_MAP    = +/choices/kogge-stone.v
+
+# Two-output flops have no use here. Enable flops stay, since their
+# scan twin sedfxtp costs only setup time and saves a mux a flop.
+SYNTH_DONT_USE     = sky130_fd_sc_hd__edfxbp_* \
+                     sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfrbp_* \
+                     sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfbbp_* \
+                     sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__probe_p_* \
+                     sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+
+# Modules kept whole; everything inside them is flattened first
+SYNTH_KEEP_MODULES = gdr_fit_lane* gdr_pix_capture* gdr_lb_write* gdr_lb_read* \
+                     gdr_out_pack* gdr_regs* gdr_sram* gdr_clock_mux* gdr_clock_gate* \
+                     gdr_sync* gdr_event_sync* gdr_event_tx* gdr_cfg_tx* gdr_cfg_rx* \
+                     gdr_reset_sync*
+
+# Kit cells that the RTL instantiates behind its wrappers
+SYNTH_KEEP_CELLS   = sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__sdlclkp_2
+
+# --------------------------------------------------------------
+#  Floorplan
+# --------------------------------------------------------------
+
+# Band widths between macro edges (um); see the floorplan document
+CENTER_BAND        = 60.0
+OUTER_CHANNEL      = 30.0
+VERTICAL_CHANNEL   = 45.0
+MACRO_KEEPOUT      = 5.0
+CORE_MARGIN        = 10.0
+DIE_ASPECT         = 4.0
+
+# Macro top edges sit this far above a multiple of 6.9 um, where the
+# macros' pins meet free tracks.
+MACRO_Y_GRID       = 6.9
+MACRO_Y_OFFSET     = 0.8 1.5
+
+# Soft blockage over each end of a vertical channel (um)
+CHANNEL_MOUTH      = 15.0
+
+# Units of the west zone besides its lanes; all others go east
+WEST_UNITS         = u_pix_capture u_lb_write u_pix_cfg_rx u_rst_pix_sync \
+                     u_clk_pix_mux u_proto_error_tx u_dropped_tx u_done_tx
+
+ORIENT_SOUTH       = R0
+ORIENT_NORTH       = MX
+
+# Density of each zone and each lane's region at the start
+ZONE_DENSITY_MAX   = 0.50
+LANE_DENSITY       = 0.50
+UTILIZATION_TARGET = 0.45
+
+TAP_CELL           = sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE       = 14
+
+PIN_LAYERS         = met2 met3
+
+# --------------------------------------------------------------
+#  Power grid
+# --------------------------------------------------------------
+
+PDN_RAIL_WIDTH     = 0.48
+PDN_MET4_WIDTH     = 1.6
+PDN_MET4_PITCH     = 55.2
+PDN_MET5_WIDTH     = 3.2
+PDN_MET5_PITCH     = 27.2
+PDN_PIN_LENGTH     = 3.2
+
+# --------------------------------------------------------------
+#  Scan replacement
+# --------------------------------------------------------------
+
+SCAN_CHAINS        = 10
+SCAN_ENABLE_PORT   = scan_en
+
+# --------------------------------------------------------------
+#  Placement
+# --------------------------------------------------------------
+
+SIGNAL_LAYERS      = met1 met4
+CLOCK_LAYERS       = met3 met4
+GRID_LAYERS        = met4 met5
+PLACE_DENSITY      = 0.65
+PLACE_PAD          = 0
+
+# Nets split into leaf nets ahead of repair_design
+PLACE_LEAF_NETS    = scan_en core_rst_n pix_rst_n
+PLACE_LEAF_BUFFER  = sky130_fd_sc_hd__buf_4
+PLACE_LEAF_LOADS   = 48
+
+IMAGE_WIDTH        = 1600
+
+# Global-route capacity held back on each signal layer for the probe
+GRT_ADJUSTMENT     = met1 0.6 met2 0.45 met3 0.2 met4 0.15

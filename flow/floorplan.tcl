@@ -1,0 +1,364 @@
+# ==============================================================
+#  floorplan.tcl | strip outline, macros, zones, pins, taps
+# ==============================================================
+
+source flow/load.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(MACRO_LEF)
+read_verilog $flow_dir/1_synth.v
+link_design $::env(DESIGN)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+proc plain_name {object} {
+    string map {\\ {}} [$object getName]
+}
+
+proc dbu {value} {
+    global dbu
+    expr {round($value * $dbu)}
+}
+
+# ==============================================================
+#  Objects by query
+# ==============================================================
+
+set macro_master [[ord::get_db] findMaster $::env(MACRO)]
+set macro_w [expr {[$macro_master getWidth]  / double($dbu)}]
+set macro_h [expr {[$macro_master getHeight] / double($dbu)}]
+
+set site [[lindex [[ord::get_db] getLibs] 0] findSite unithd]
+if {$site eq "NULL"} {
+    foreach lib [[ord::get_db] getLibs] {
+        if {[$lib findSite unithd] ne "NULL"} {
+            set site [$lib findSite unithd]
+        }
+    }
+}
+set site_w [expr {[$site getWidth]  / double($dbu)}]
+set row_h  [expr {[$site getHeight] / double($dbu)}]
+
+set macros [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(MACRO)} {
+        dict set macros [plain_name $inst] $inst
+    }
+}
+if {[dict size $macros] != 8} {
+    error "found [dict size $macros] instances of $::env(MACRO), expected 8"
+}
+for {set k 0} {$k < 8} {incr k} {
+    if {![dict exists $macros "stripe\[$k\].u_sram.u_macro"]} {
+        error "macro stripe\[$k\].u_sram.u_macro not found"
+    }
+}
+
+# Cell area by unit
+# Lanes 0 to ceil(N/2)-1 sit in the west zone, the others in the east
+# zone. Units named in WEST_UNITS join the west zone and every other
+# cell joins the east zone.
+set lanes      $::env(N_LANES)
+set west_lanes [expr {($lanes + 1) / 2}]
+set lane_area  [lrepeat $lanes 0.0]
+set west_area  0.0
+set east_area  0.0
+set cell_area  0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    set name [plain_name $inst]
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+    if {[regexp {^lane\[(\d+)\]\.u_fit_lane\.} $name -> lane]} {
+        lset lane_area $lane [expr {[lindex $lane_area $lane] + $area}]
+        if {$lane < $west_lanes} {
+            set west_area [expr {$west_area + $area}]
+        } else {
+            set east_area [expr {$east_area + $area}]
+        }
+    } elseif {[lsearch -exact $::env(WEST_UNITS) [lindex [split $name .] 0]] >= 0} {
+        set west_area [expr {$west_area + $area}]
+    } else {
+        set east_area [expr {$east_area + $area}]
+    }
+}
+
+# ==============================================================
+#  Outline
+# ==============================================================
+
+set keepout   $::env(MACRO_KEEPOUT)
+set y_grid    $::env(MACRO_Y_GRID)
+set y_offset  [lindex $::env(MACRO_Y_OFFSET) 0]
+set aspect    $::env(DIE_ASPECT)
+set density   $::env(ZONE_DENSITY_MAX)
+set core_x0   [snap_up $::env(CORE_MARGIN) $site_w]
+set core_y0   [snap_up $::env(CORE_MARGIN) $row_h]
+set block_w   [expr {4 * $macro_w + 3 * $::env(VERTICAL_CHANNEL)}]
+
+# Each macro top edge goes to the first allowed height above the band
+# that it must clear.
+proc macro_top {lowest_top} {
+    global y_grid y_offset
+    expr {[snap_up [expr {$lowest_top - $y_offset}] $y_grid] + $y_offset}
+}
+
+# The bands grow in steps of the macro grid until both zones fit a
+# 4:1 strip at their density limit.
+set growth 0.0
+while 1 {
+    set outer   [expr {$::env(OUTER_CHANNEL) + $growth}]
+    set center  [expr {$::env(CENTER_BAND) + $growth}]
+    set south_top [macro_top [expr {$core_y0 + $outer + $macro_h}]]
+    set north_top [macro_top [expr {$south_top + $center + $macro_h}]]
+    set core_y1 [expr {$core_y0 + [snap_up [expr {$north_top + $outer - $core_y0}] $row_h]}]
+    set core_h  [expr {$core_y1 - $core_y0}]
+    set die_h   [expr {$core_y1 + $core_y0}]
+    set die_w   [snap_up [expr {$aspect * $die_h}] $site_w]
+    set core_w  [expr {$die_w - 2 * $core_x0}]
+    set west_need [expr {$west_area / ($density * $core_h) + $keepout}]
+    set east_need [expr {$east_area / ($density * $core_h) + $keepout}]
+    if {$west_need + $east_need + $block_w <= $core_w} {
+        break
+    }
+    set growth [expr {$growth + $y_grid}]
+}
+
+# Spare width goes to the zones in proportion to their cells, so they
+# start at one density.
+set spare   [expr {$core_w - $block_w - $west_need - $east_need}]
+set west_w  [expr {$west_need + $spare * $west_need / ($west_need + $east_need)}]
+set block_x [expr {$core_x0 + round($west_w / $site_w) * $site_w}]
+set core_x1 [expr {$core_x0 + $core_w}]
+
+initialize_floorplan -site unithd \
+    -die_area  [list 0 0 $die_w $die_h] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+make_tracks
+
+# ==============================================================
+#  Macros
+# ==============================================================
+
+# Stripes 0-3 run west to east in the south row (R0), 4-7 in the
+# north row (MX), so dout1 and clk1 of both rows face the center band.
+set south_y [expr {$south_top - $macro_h}]
+set north_y [expr {$north_top - $macro_h}]
+set pitch_x [expr {[snap_up [expr {$macro_w + $::env(VERTICAL_CHANNEL)}] $site_w]}]
+for {set k 0} {$k < 8} {incr k} {
+    set inst   [dict get $macros "stripe\[$k\].u_sram.u_macro"]
+    set column [expr {$k % 4}]
+    set x      [expr {$block_x + $column * $pitch_x}]
+    if {$k < 4} {
+        $inst setOrient $::env(ORIENT_SOUTH)
+        $inst setLocation [dbu $x] [dbu $south_y]
+    } else {
+        $inst setOrient $::env(ORIENT_NORTH)
+        $inst setLocation [dbu $x] [dbu $north_y]
+    }
+    $inst setPlacementStatus FIRM
+}
+set block_x1 [expr {$block_x + 3 * $pitch_x + $macro_w}]
+
+# ==============================================================
+#  Taps and blockages
+# ==============================================================
+
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) \
+    -halo_width_x $keepout -halo_width_y $keepout
+
+# Hard blockage over each macro and its keep-out
+dict for {name inst} $macros {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - [dbu $keepout]}] [expr {[$box yMin] - [dbu $keepout]}] \
+        [expr {[$box xMax] + [dbu $keepout]}] [expr {[$box yMax] + [dbu $keepout]}]
+}
+
+# Soft blockages over the vertical channels' mouths
+# The placer otherwise fills the channel ends with logic and global
+# routing overflows where the channels meet the bands.
+set mouth $::env(CHANNEL_MOUTH)
+for {set column 0} {$column < 3} {incr column} {
+    set x0 [expr {$block_x + $column * $pitch_x + $macro_w + $keepout}]
+    set x1 [expr {$block_x + ($column + 1) * $pitch_x - $keepout}]
+    foreach {y0 y1} [list $south_y $south_top $north_y $north_top] {
+        foreach {b0 b1} [list $y0 [expr {$y0 + $mouth}] [expr {$y1 - $mouth}] $y1] {
+            set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $b0] [dbu $x1] [dbu $b1]]
+            $blockage setSoft
+        }
+    }
+}
+
+# ==============================================================
+#  Zones and lane regions
+# ==============================================================
+
+set west_zone [list $core_x0 $core_y0 [expr {$block_x - $keepout}] $core_y1]
+set east_zone [list [expr {$block_x1 + $keepout}] $core_y0 $core_x1 $core_y1]
+
+# Lanes stand in pairs against the macros, one south and one north of
+# the center band's mouth, which stays open for the read collection
+# bus and the results. Further pairs stand one column further out.
+set south_h [expr {$south_top - $core_y0}]
+set north_h [expr {$core_y1 - $north_y}]
+set region_boxes [dict create]
+set west_members {}
+set east_members {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    if {$lane < $west_lanes} {
+        lappend west_members $lane
+    } else {
+        lappend east_members $lane
+    }
+}
+foreach zone {west east} members [list $west_members $east_members] {
+    set edge [expr {$zone eq "west" ? $block_x - $keepout : $block_x1 + $keepout}]
+    for {set first 0} {$first < [llength $members]} {incr first 2} {
+        set pair [lrange $members $first [expr {$first + 1}]]
+        set width 0.0
+        foreach lane $pair height [list $south_h $north_h] {
+            set need [expr {[lindex $lane_area $lane] / ($::env(LANE_DENSITY) * $height)}]
+            set width [expr {max($width, [snap_up $need $site_w])}]
+        }
+        if {$zone eq "west"} {
+            set x0 [expr {$edge - $width}]
+            set x1 $edge
+            set edge $x0
+        } else {
+            set x0 $edge
+            set x1 [expr {$edge + $width}]
+            set edge $x1
+        }
+        # Region edges lie on row edges, so no row is split between a
+        # region and the rest (DPL-0008 on the taps of a split row).
+        set south_y1 [expr {$core_y0 + floor(($south_top - $core_y0) / $row_h + 1e-9) * $row_h}]
+        set north_y0 [expr {$core_y0 + ceil(($north_y - $core_y0) / $row_h - 1e-9) * $row_h}]
+        foreach lane $pair y0 [list $core_y0 $north_y0] y1 [list $south_y1 $core_y1] {
+            dict set region_boxes $lane [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+
+dict for {lane box} $region_boxes {
+    lassign $box x0 y0 x1 y1
+    set region [odb::dbRegion_create $block lane_$lane]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region lane_$lane]
+    set prefix "lane\[$lane\].u_fit_lane."
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [plain_name $inst]] == 0} {
+            $group addInst $inst
+        }
+    }
+}
+
+# ==============================================================
+#  Pins
+# ==============================================================
+
+# Ports in edge groups, each centred at a height given as a fraction
+# of the die, at a pitch of four met3 tracks.
+proc bus {name} {
+    global block
+    set bits {}
+    foreach bterm [$block getBTerms] {
+        set port [plain_name $bterm]
+        if {[regexp "^${name}\\\[(\\d+)\\\]$" $port -> bit]} {
+            lappend bits [list $bit $port]
+        } elseif {$port eq $name} {
+            lappend bits [list 0 $port]
+        }
+    }
+    lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}
+}
+
+set pin_groups [list \
+    west 0.50 [concat pix_sof pix_sor [bus pix_slice] [bus pix_data] pix_valid clk_pix rst_pix_n] \
+    east 0.50 [concat [bus dma_data] dma_valid dma_ready clk_core rst_core_n] \
+    east 0.78 [concat hclk hresetn ahb_hsel ahb_hwrite ahb_hready ahb_hreadyout ahb_hresp ahb_irq \
+                   [bus ahb_htrans] [bus ahb_hsize] [bus ahb_haddr] [bus ahb_hwdata] [bus ahb_hrdata]] \
+    east 0.22 [concat clk_scan scan_mode scan_en [bus scan_in] [bus scan_out]]]
+
+set pin_layer  met3
+set pin_tech   [[ord::get_db] getTech]
+set track      [[$pin_tech findLayer $pin_layer] getPitch]
+set pin_pitch  [expr {4 * $track / double($dbu)}]
+set pin_width  [expr {[[$pin_tech findLayer $pin_layer] getWidth] / double($dbu)}]
+set placed     {}
+foreach {edge height ports} $pin_groups {
+    set count [llength $ports]
+    set y [expr {$height * $die_h - ($count - 1) * $pin_pitch / 2.0}]
+    set y [expr {(floor($y / ($track / double($dbu))) + 0.5) * $track / double($dbu)}]
+    set x [expr {$edge eq "west" ? 0.0 : $die_w}]
+    foreach port $ports {
+        place_pin -pin_name $port -layer $pin_layer -location [list $x $y] \
+            -pin_size [list 1.0 $pin_width] -force_to_die_boundary -placed_status
+        lappend placed $port
+        set y [expr {$y + $pin_pitch}]
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[lsearch -exact $placed [plain_name $bterm]] < 0} {
+        error "port [plain_name $bterm] has no place on the west or east edge"
+    }
+}
+
+# ==============================================================
+#  Starting utilization and zone density
+# ==============================================================
+
+set core_area [expr {$core_w * $core_h}]
+set macro_area [expr {8 * ($macro_w + 2 * $keepout) * ($macro_h + 2 * $keepout)}]
+set free_area [expr {$core_area - $macro_area}]
+proc box_area {box} {
+    lassign $box x0 y0 x1 y1
+    expr {($x1 - $x0) * ($y1 - $y0)}
+}
+
+set report [open $report_dir/floorplan.rpt w]
+puts $report [format "%-34s %12.2f x %.2f um" "die"  $die_w $die_h]
+puts $report [format "%-34s %12.2f x %.2f um" "core" $core_w $core_h]
+puts $report [format "%-34s %12.2f um" "band growth over first widths" $growth]
+puts $report [format "%-34s %12.2f um" "outer channel" [expr {$south_y - $core_y0}]]
+puts $report [format "%-34s %12.2f um" "center band" [expr {$north_y - $south_top}]]
+puts $report [format "%-34s %12.2f um" "vertical channel" [expr {$pitch_x - $macro_w}]]
+puts $report [format "%-34s %12.2f um (top %.2f)" "south row y" $south_y $south_top]
+puts $report [format "%-34s %12.2f um (top %.2f)" "north row y" $north_y $north_top]
+puts $report [format "%-34s %12.2f um" "macro block x" $block_x]
+puts $report [format "%-34s %12d" "standard cells" $cell_count]
+puts $report [format "%-34s %12.0f um2" "standard-cell area" $cell_area]
+puts $report [format "%-34s %12.0f um2" "core less macros and keep-outs" $free_area]
+puts $report [format "%-34s %12.1f %% (target %.0f %%)" "starting utilization" \
+    [expr {100 * $cell_area / $free_area}] [expr {100 * $::env(UTILIZATION_TARGET)}]]
+foreach zone {west east} box [list $west_zone $east_zone] area [list $west_area $east_area] {
+    puts $report [format "%-34s %12.1f %% (%.0f um2 in %.2f x %.2f um)" "$zone zone density" \
+        [expr {100 * $area / [box_area $box]}] $area \
+        [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
+}
+dict for {lane box} $region_boxes {
+    puts $report [format "%-34s %12.1f %% (%.0f um2, box %s)" "lane $lane region density" \
+        [expr {100 * [lindex $lane_area $lane] / [box_area $box]}] [lindex $lane_area $lane] \
+        [lmap value $box {format %.2f $value}]]
+}
+close $report
+
+set file [open $report_dir/floorplan.rpt]
+foreach line [split [string trimright [read $file]] \n] {
+    flow_note $line
+}
+close $file
+
+write_db $flow_dir/2_floorplan.odb
