@@ -1,0 +1,62 @@
+==============================================================
+ runs.rst | table of flow runs
+==============================================================
+
+1 Runs
+======
+
+Each run of the flow that decided something is listed in the following
+table, failed runs too. Slack is the worst setup slack at ss_100C_1v60 over
+the three modes with ideal clocks and placement parasitics, and hold is the
+worst at ff_n40C_1v95. Routing, DRC and area columns stay empty until a
+run reaches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 10 10 10 10 10 14
+
+   * - Run
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Record
+   * - 2026-12-22-a
+     - placement, stopped
+     - 65,343 synthesized
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 2026-12-22-a-synthesis.rst
+   * - 2026-12-22-b
+     - placement, stopped
+     - 33,193 synthesized
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 2026-12-22-b-repair.rst
+   * - 2026-12-22-c
+     - placement
+     - 35,384 placed
+     - -2.50
+     - not recorded
+     - -0.01
+     - not run
+     - not reached
+     - 2026-12-22-d-place.rst
+   * - 2026-12-22-d
+     - placement
+     - 35,385 placed
+     - +0.40
+     - 0.00
+     - -0.01
+     - not recorded
+     - not reached
+     - 2026-12-22-d-place.rst
