@@ -1,6 +1,6 @@
-==============================================================
+===================================================================
  2026-12-22-a-synthesis.rst | first synthesis, lanes at twice size
-==============================================================
+===================================================================
 
 1 Run
 =====

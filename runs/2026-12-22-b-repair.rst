@@ -1,6 +1,6 @@
-==============================================================
+================================================================
  2026-12-22-b-repair.rst | repair_design on nets of high fanout
-==============================================================
+================================================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-==============================================================
+====================================================================
  2026-12-22-d-place.rst | first placement on the designed floorplan
-==============================================================
+====================================================================
 
 1 Run
 =====
