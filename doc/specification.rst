@@ -309,3 +309,30 @@ free and capture restarts at the next pix_sof. A reset of clk_pix alone
 abandons the row group being read, and records already issued still leave.
 A reset of clk_core alone abandons the row group being written, and capture
 then waits for the next pix_sof without flagging an error.
+
+9 Floorplan
+===========
+
+The block is a 4:1 strip with its long axis east-west, and the data flow
+from the pixel port on the west edge through the line buffer to the DMA
+port on the east edge. The eight macros stand in the middle of the strip in
+two rows of four, stripes 0 to 3 west to east in the south row (R0) and 4
+to 7 in the north row (MX). Port 0's data pins then face the outer long
+edges, and port 1's data and clock pins face the center band between the
+rows, which carries the read staging registers and the collection bus.
+
+Half of the lanes stand in the west zone and half in the east zone, each in
+a placement region of its own, so that every zone starts at 50% density or
+less. The east zone also holds the output packer, the registers and the
+test logic next to their pins. The first band widths are a center band of
+60 um, outer channels of 30 um, vertical channels of 45 um between macros
+and a keep-out of 5 um around each macro.
+
+The power grid has met1 rails, met4 vertical and met5 horizontal straps.
+The met5 straps cross the macros and join their met4 supply pins. The
+block's supply pins are the met5 strap ends at the west and east edges.
+
+The outline is the smallest such strip that holds the macros, bands and
+zones. Its height is set by the two macro rows, so the standard cells of
+four lanes fill 24.2% of the core left free by the macros and keep-outs at
+the start (run 2026-12-22-d), short of the 45% target.
