@@ -76,13 +76,31 @@ domain, which the crossing constraints did not list yet. Run d adds it to
 the clk_pix receivers, with the bound of one clk_core period, and meets
 clk_pix with +7.30 ns.
 
-4 Not run or open
+4 Congestion
+============
+
+The congestion probe, a global route with -allow_congestion after
+placement, ended with overflow on every layer:
+
+.. code-block:: text
+
+   Total     826692   477376   57.75%   26 / 24 / 79615
+   met1      161528   123908   76.71%   11 /  2 / 28238
+   met2      239663   184220   76.87%    2 / 16 / 39762
+   met3      257046   118894   46.25%   12 /  1 /  7350
+   met4      168455    50354   29.89%    1 /  5 /  4265
+
+The design is not ready for detailed routing. The picture shows the cause
+that the next run addresses first: the write-bus staging registers of each
+stripe sit in the center band, while the din0 and wmask0 pins face the
+outer channels, so the 32-bit words cross the macros' own routing
+obstructions. The probe took most of the stage's 1,480 seconds.
+
+5 Not run or open
 =================
 
-The congestion probe (a global route with -allow_congestion after
-placement) had not finished when this record was written, so the overflow
-is not recorded. The picture shows the pixel capture and the head of the
-write bus in the west end of the center band rather than in the west zone,
-because only the lanes have placement regions. Hold is not repaired before
-the clock trees. Repair buffers used sky130_fd_sc_hd__probe_p_8 in run c,
-and run d bars the cells that synthesis may not use from repair too.
+The pixel capture and the head of the write bus sit in the west end of the
+center band rather than in the west zone, because only the lanes have
+placement regions. Hold is not repaired before the clock trees. Repair
+buffers used sky130_fd_sc_hd__probe_p_8 in run c, and run d bars the cells
+that synthesis may not use from repair too.

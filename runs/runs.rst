@@ -57,6 +57,6 @@ run reaches them.
      - +0.40
      - 0.00
      - -0.01
-     - not recorded
+     - 79,615
      - not reached
      - 2026-12-22-d-place.rst

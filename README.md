@@ -33,6 +33,7 @@ Every figure names the run that made it. The runs are recorded in
 | Hold buffers | under 8% of cell area | no hold repair yet | open |
 | Starting utilization | 45% | 24.2% (345,130 um2 of cells in 1,429,072 um2) | run 2026-12-22-d, shortfall |
 | Zone density at start | 50% or less | west 33.9%, east 34.0%, lane regions 49 to 50% | run 2026-12-22-d |
+| Global route after placement | no overflow | 79,615 overflow, mostly met1 and met2 | run 2026-12-22-d, open |
 | Static IR drop | 3% per rail | not run | open |
 | Scan chains | ten, within 10% | 6,699 scan flops, unstitched | run 2026-12-22-d, open |
 | Cells | about 36,000 (ceiling 72,000) | 31,973 synthesized, 35,385 placed without taps, N_LANES = 4 | run 2026-12-22-d |
@@ -56,6 +57,9 @@ The open items are listed in `signoff/pending`. In short:
   its height at 966 um and its width at 3,929 um, while the standard cells
   of four lanes fill only 345,130 um2 of the 1,429,072 um2 left free.
 * The mutant score over all modules is 80%, under the 85% bar.
+* The global route after placement overflows (79,615), mostly on met1 and
+  met2, so review finding R9 stays open. The write-bus staging registers
+  sit in the center band, away from the din0 pins in the outer channels.
 * Units other than the lanes are not held to their zones yet. The pixel
   capture and the write-bus head sit in the center band instead of the west
   zone.
