@@ -168,5 +168,8 @@ arrive in the same cycle there. The unit bench of the registers and
 crossings also runs with a synchronizer model that resolves at random near
 the clock edge, and that run reaches the case and passes.
 
-R6 needs the scan shift simulation, R9 the density and overflow figures of
-a global route, and R12 the IR-drop analysis of the sign-off run.
+R6 needs the scan shift simulation, and R12 the IR-drop analysis of the
+sign-off run. R9 has run: every zone started at 34% density or less and
+every lane region at 50% (run 2026-12-22-d), but the global route after
+placement overflowed by 79,615, so the finding stays open until a placement
+routes without overflow.
