@@ -58,7 +58,9 @@
       "+test=reset_pix",
       "+test=reset_core +seed=3",
       "+test=reset_bus +seed=4",
-      "+test=reset_all +seed=5"
+      "+test=reset_all +seed=5",
+      "+test=clearing",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

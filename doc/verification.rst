@@ -8,14 +8,17 @@
 The testbench tb/gdr_tb.sv drives the gdr top through its ports alone and
 checks every record that leaves on the DMA link. It holds the design once,
 as dut, with its default parameters. It reaches no signal inside the design
-and writes no file. It runs under Verilator (--binary --timing) as ten runs,
-each selected by a plusarg +test=NAME and, where named, +seed=N.
+and writes no file. It runs under Verilator (--binary --timing) as twelve
+runs, each selected by a plusarg +test=NAME and, where named, +seed=N.
 
 The four clocks run at their specified periods (clk_core 12.000 ns, clk_pix
 16.666 ns, hclk 20.000 ns, clk_scan 40.000 ns), each with a start phase drawn
 from the seed. The inputs change 1 ns after the rising edge of their clock,
 and the outputs are sampled at the falling edge, so a value sampled there is
-the one that the next rising edge takes. scan_mode and scan_en stay low.
+the one that the next rising edge takes. scan_mode and scan_en stay low
+except in the scan run (section 6), which holds the three functional clocks
+low and times every port from clk_scan, with the inputs changing 10 ns after
+its rising edge.
 
 Every run starts with all three resets low for 200 ns. rst_pix_n and
 rst_core_n are released asynchronously, and hresetn is released with the
@@ -33,7 +36,8 @@ cycles, beats are continuous, and the next row group follows its
 predecessor with no blanking. A frame is a list of row groups whose first
 carries pix_sof. Variants of a row group carry a beat out of sequence, end
 early at a chosen column, lack the row start, or start a frame with pix_sof
-alone.
+alone. Two further row groups of clearing-mode profiles are built by the
+bench itself (section 5).
 
 The AHB-Lite master issues pipelined transfers, back to back where a run
 asks for it. It can release hresetn together with the first address phase,
@@ -49,7 +53,9 @@ the AMP_MIN and PAR_INJ in force at its frame start (from the writes it made
 before it), and its fate. A run changes CTRL or AMP_MIN only at least 2 us
 before a frame start, and starts no frame within 2 us of a reset, so that
 the copy in force is never in doubt. The bench fails itself when it breaks
-this rule. The fates are listed in the following table.
+this rule. The trials of the scan run break it on purpose and state the fate
+and AMP_MIN of their frames from the exact timing of section 6. The fates
+are listed in the following table.
 
 ==========  =====================================================================
 Fate        Meaning
@@ -69,7 +75,8 @@ Each record is compared in all 64 bits. Bits 59 to 0 come from
 workload_a64.rec.hex or workload_a200.rec.hex, chosen by the AMP_MIN of the
 frame. The bench adds the parity flag (bit 60) from PAR_INJ, the row-start
 flag (61) on column 0, and on column 0 the frame-start (62) and dropped (63)
-flags from the row groups skipped since the last delivered one. After a
+flags from the row groups skipped since the last delivered one. The records
+of the clearing-mode row groups come from the fit rules (section 5). After a
 TRUNCATE or ABSENT row group the dropped flag is not judged, and neither is
 the frame-start flag when it would come only from such a row group. A row
 group that is delivered while it must not be, is missing while it must come,
@@ -77,9 +84,12 @@ or stops early, fails the run.
 
 The DMA link is also checked for dma_valid low while rst_core_n is low, no
 unknown value after reset, and a record held unchanged while dma_ready is
-low. The AHB-Lite slave is checked for ahb_hreadyout high and ahb_hresp OKAY
-in every cycle after hresetn, ahb_irq known, and ahb_hrdata zero outside the
-data phase of a read.
+low. Every lane has the same latency, so when dma_ready has been high since
+24 cycles before the first record of a row group, each further record of it
+must leave exactly 8 clk_core cycles after the one before. The AHB-Lite
+slave is checked for ahb_hreadyout high and ahb_hresp OKAY in every cycle
+after hresetn, ahb_irq known, and ahb_hrdata zero outside the data phase of
+a read.
 
 1.3 Throughput figure
 ---------------------
@@ -137,11 +147,19 @@ covers.
    * - reset_all
      - The same with all three resets together.
      - R7, S6
+   * - clearing
+     - 208 clearing-mode profiles (section 5), each in four adjacent columns so that every lane fits it, in one frame of two row groups at AMP_MIN 64 and again at 200. Every record, STATUS clear, CNT_DONE = 4.
+     - --
+   * - scan
+     - Capture mode on clk_scan alone (section 6). Registers with hclk stopped, the first row start taken after the release of rst_core_n and of rst_pix_n, the latency of the CTRL copy and of the next one after back-to-back writes, the AMP_MIN copy against the first issue of a frame, and the row-group done event against the release of hresetn. Seven row groups delivered on clk_scan with every record checked.
+     - R6 (in part)
 
-R6, R9 and R12 are covered by the scan simulation, the first placement run
-and the IR check, not by this bench. R11 is covered by the assertion in
-gdr_fit_lane on the spacing of a lane's starts, which is active in every run
-(a planted violation stops the run with a failed assertion).
+R6 rests on the scan shift simulation, and R9 and R12 on the first
+placement run and the IR check, not on this bench. The scan run checks of
+R6 only that each reset port drives its domain directly in the capture
+mode. R11 is covered by the assertion in gdr_fit_lane on the spacing of a
+lane's starts, which is active in every run (a planted violation stops the
+run with a failed assertion).
 
 3 Reset rounds
 ==============
@@ -207,7 +225,103 @@ stall reaches the issue only in whole slots, so the time x takes moves in
 steps, and the trials near the limit show both outcomes. When z is dropped,
 z2 must carry the frame start and the dropped flag.
 
-5 Checks seen to fail
+5 Clearing-mode profiles
+========================
+
+The workload holds 713 profiles in the clearing mode of section 4.6 of the
+specification. Where their falling samples end, 244 of 476 tie or rise by
+less than 4, but only 8 of those reach 64, so most faults in the neighbour
+comparisons change no record. The bench therefore builds 208 profiles of
+twelve samples in which the first return is clipped or has D <= 0. Their records follow
+from the fit rules without the logarithm and exponential tables, because
+every logarithm that a record needs is exact. L(0) = L(1) = 0, L(2^e) =
+256 e and L(513) = 2,304, and X(256 e) = 2^e since TX[0] = 2,048. The kinds
+of profile are listed in the following table.
+
+==========================  =====  ==========================================================
+Kind                        Count  Shape
+==========================  =====  ==========================================================
+Clipped run                 80     A run of one to three samples at 1,023, then one to
+                                   three samples falling away from it and a tie or a rise
+                                   by 1 to 4 to 64, 128, 256, 512 or 513, above or below the
+                                   run and ending at every slice. The other side falls once
+                                   and stays at zero, or falls to the edge.
+Interior peak, D = 0        80     513 at slice 1 to 10 between two samples of 512, or of
+                                   512 and 513, then a fall and a tie or a rise on either
+                                   side, or a tie at 512 next to the turn.
+Edge peak, D < 0            48     512 at slice 0 or 11 beside 0, 1, 2, 4, 8 or 16, then a
+                                   short fall and a rise to 64, 128 or 256.
+==========================  =====  ==========================================================
+
+The residual of each profile holds at most one nonzero sample r at slice j.
+The second fit then gives range2 = 4,096 j and amp2 = X(L(r)) for j = 1 to
+10, and range2 = 4,096 or 40,960, amp2 = 1 and the edge flag at slice 0 or
+11. The bench computes the first fit, the clearing of section 4.6 and this
+second fit for each profile and fails itself if a profile leaves these
+bounds. 193 of the profiles keep a second return at AMP_MIN 64, at every
+slice from 0 to 11. The 416 records (AMP_MIN 64 and 200) were also compared
+with the reference model outside the bench and agree in all 64 bits.
+
+6 Capture-mode trials
+=====================
+
+The scan run sets scan_mode high and scan_en low from the start, so every
+domain runs on clk_scan and each reset port drives its domain directly.
+Every crossing then resolves on a known edge, and the latencies of the
+interface document hold exactly. The bench counts clk_scan edges and places
+each event on a chosen edge. The trials are listed in the following table.
+An edge count of n means the n-th rising edge after the reference edge.
+
+================  =====================================================  ==========  ===========
+Trial             Reference edge and event                               Counts      Expected
+================  =====================================================  ==========  ===========
+rst_core_n        First edge after the release, beat with a row start    0 to 3      taken from 2
+rst_pix_n         First edge after the release, beat with a row start    6 to 8      taken from 7
+CTRL copy         End of the data phase of CTRL = 0, with CTRL = 1       5, 6,       old copy at
+                  written next, edge that decides a row start            14, 15      5, 0 at 6
+                                                                                     and 14, 1 at
+                                                                                     15
+AMP_MIN copy      End of the data phase of a write of AMP_MIN, edge      6, 5        new, old
+                  before the first issue of a frame
+Row-group done    Last beat of a row group, first edge with hresetn      4 to 7      counted up
+                  high                                                               to 6
+================  =====================================================  ==========  ===========
+
+A row start is taken when capture is enabled in the copy in force and
+clk_pix has seen the ready flag of clk_core. The ready flag rises at the
+first edge after a release and crosses a two-stage synchronizer, so after
+rst_core_n the first beat taken is the one at edge 2, and capture decides
+at the edge after the beat. After rst_pix_n the configuration is sent again
+once hclk has seen the ready flag (edge 2). A copy is in force 5 edges
+after the write's data phase ends (the request leaves at the next edge and
+the receiver takes it at the fourth after that), so the first row start
+taken is at edge 7. Each trial follows the row start with a beat out of
+sequence, and STATUS.PROTO_ERR then shows whether the row start was taken.
+
+The CTRL trials write 0 and then 1 back to back. The copy of 0 is in force
+from edge 5 and its acknowledge frees the sender 4 edges after it crosses
+back, so the copy of 1 is in force from edge 14 and not before, although
+CTRL held 1 from the second write on.
+
+The AMP_MIN trials need the edge of the first issue of a frame, which is
+not visible at the ports. A first frame on clk_scan gives it as the edge of
+its first record less L + 4 (L = 45), 3,101 edges after the edge that took
+its first beat. The two trial frames start on the same slot phase, so their
+first issue comes the same count of edges after their first beat. A write
+whose data phase ends 6 edges before that issue sets the AMP_MIN of the
+frame, one that ends 5 edges before does not, and every record of both
+frames is compared at the AMP_MIN so expected.
+
+The row-group done event is high in the cycle that begins 8 edges after the
+edge that takes the last beat (the line-buffer document, section 4.1). The
+sender in clk_pix sees hclk ready 2 edges after the first edge with hresetn
+high, and for 2 more edges an event waits in its queue before the toggle
+moves. An event is therefore counted when hresetn is high from edge 6 or
+before, and lost after that. In
+each trial hresetn is low for 4 edges (160 ns) and the first transfer after
+it writes CTRL = 1, and CNT_DONE is read 40 edges later.
+
+7 Checks seen to fail
 =====================
 
 Each check below was seen to fail on a copy of the RTL with one planted
@@ -244,7 +358,30 @@ receiver in the same cycle, so the case of S6 in which they resolve one cycle
 apart cannot arise, and the first gate alone suppresses every stale event.
 That gate rests on the crossing check, not on this bench.
 
-6 Results
+The checks of the clearing and scan runs and the spacing of the records
+were seen to fail on the faults listed in the following table. All but the
+last are sign-off mutants (one bit of the RTL inverted or stuck), run with
+the bench on the mutated design outside the repository. The last is a
+planted fault, and the last but one a wrong placement of the first issue,
+given to the bench as an option.
+
+=======================================================  ============  ==================================================
+Fault                                                    Run           First failure
+=======================================================  ============  ==================================================
+Clock of lane 0's clock gate inverted                    workload      column 2 left 7 cycles after column 1
+Residual of lane 1: bit 2 of the previous sample stuck   clearing      second return lost in column 3
+at 1
+hclk mux select stuck at 0                               scan          ahb_hrdata not zero outside a read
+Scan bypass of the clk_core reset synchronizer lost      scan          row start at edge 2 after rst_core_n not taken
+CTRL sender: acknowledge taken in every cycle            scan          row start at edge 6 after the CTRL writes taken
+CTRL sender: held data follows CTRL in every cycle       scan          row start at edge 6 after the CTRL writes taken
+AMP_MIN receiver: copy follows the held data             scan          frame at AMP_MIN 64 where 200 was in force
+Done sender in clk_pix keeps no waiting event            scan          CNT_DONE 0 with hresetn high from edge 5
+First issue placed one edge early or late                scan          records at the other AMP_MIN
+Scan bypass of the clk_pix reset synchronizer lost       scan          row start at edge 7 after rst_pix_n not taken
+=======================================================  ============  ==================================================
+
+8 Results
 =========
 
 The runs were made with the sign-off command (--only lock,design,bench) on
@@ -254,30 +391,51 @@ following table, with the processor time that Verilator reports.
 ==================  ======  ========  ========  ================================================
 Run                 Result  Sim time  CPU s     Figures and notes
 ==================  ======  ========  ========  ================================================
-workload            pass    670 us    0.7       12 row groups, 6,144 records, rowgroup_cycles
+workload            pass    670 us    0.8       12 row groups, 6,144 records, rowgroup_cycles
                                                 4,170
-backpressure        pass    2.0 ms    1.8       stalls of 208, 223, 227, 231 and 235 cycles
+backpressure        pass    2.0 ms    2.4       stalls of 208, 223, 227, 231 and 235 cycles
                                                 delivered z (x took 4,293 to 4,323 cycles), 239
                                                 and 256 dropped it (4,327 and 4,344)
-protocol            pass    986 us    0.8       19 row groups sent, 5,632 records
-parity              pass    306 us    0.5       2,048 records, 1,024 parity errors counted
-registers           pass    163 us    0.1       302 counter trials (52 met an increment), 150
+protocol            pass    986 us    0.9       19 row groups sent, 5,632 records
+parity              pass    306 us    0.6       2,048 records, 1,024 parity errors counted
+registers           pass    163 us    0.3       302 counter trials (52 met an increment), 150
                                                 status trials (25 met a set)
 threshold           pass    613 us    0.5       AMP_MIN 200 kept through rst_core_n alone, no
                                                 protocol error after it
-reset_pix           pass    4.0 ms    2.8       34 rounds, 84 row groups sent
-reset_core          pass    4.7 ms    3.3       34 rounds, CNT_PARITY 369 (odd) before the last
-reset_bus           pass    4.9 ms    4.9       34 rounds, CNT_PARITY 357 (odd) before the last
-reset_all           pass    4.0 ms    2.7       34 rounds, 84 row groups sent
+reset_pix           pass    4.0 ms    3.2       34 rounds, 84 row groups sent
+reset_core          pass    4.7 ms    3.6       34 rounds, CNT_PARITY 369 (odd) before the last
+reset_bus           pass    4.9 ms    5.4       34 rounds, CNT_PARITY 357 (odd) before the last
+reset_all           pass    4.0 ms    3.2       34 rounds, 84 row groups sent
+clearing            pass    264 us    0.3       208 profiles, 2,048 records
+scan                pass    1.70 ms   0.7       11 row-start trials and 7 row groups (3,584
+                                                records) on clk_scan, first issue 3,101 edges
+                                                after the first beat
 ==================  ======  ========  ========  ================================================
 
-All runs together took 18 s of processor time. The threshold run first
+All runs together took 22 s of processor time, on a machine shared with
+other jobs.
+
+The sign-off mutant check (--only mutants) on the same tree caught 30 of
+the 30 mutants of its draw over all modules and 19 of the 20 in control
+logic. The clearing run catches the faults in the residual's neighbour
+comparisons, the scan run those in the scan bypass, the clock muxes and the
+timing of the crossings, and the record spacing the inverted clock of a
+lane's clock gate, which moves that lane's records one cycle earlier into
+the output packer.
+
+The one survivor keeps start_sample in gdr_residual from ever being loaded.
+The mutant check starts every register at all ones, so start_sample then
+holds 1,023, and at the turn of the clearing mode the sample y[k1-1] is
+compared with it instead of with y[k1]. Both comparisons clear that sample,
+because k1 is the first maximum and so y[k1-1] < y[k1] <= 1,023. From that
+start no input tells the mutant from the design. From a start of zeros or a
+random one, the workload, protocol and clearing runs all catch it. The threshold run first
 failed with STATUS.PROTO_ERR set after rst_core_n alone, because the capture
 unit ran on through the core reset and flagged the row group that the next
 pix_sof cut short. The capture unit now waits for pix_sof while clk_core is
 in reset, and the run passes.
 
-7 Open points
+9 Open points
 =============
 
 The following are not checked, or are checked less tightly than they could
@@ -292,7 +450,14 @@ be.
 * The counters' wrap at 16 bits needs 65,536 events and is not run.
 * The drop toggle is not forced to 1 before hresetn. The backpressure run
   ends its trials with an even number of drops on the seed used.
-* The scan modes and N_LANES other than 4 are not run by this bench.
+* The shift mode, the capture mode with scan_en high, and N_LANES other
+  than 4 are not run by this bench. The scan run checks the capture-mode
+  latencies only at the edges placed in section 6.
+* The comparison at the turn of the clearing mode always clears y[k1-1]
+  (section 8), so start_sample and its comparison add no function.
+* The AMP_MIN trials place the first issue of a frame from the first record
+  and L = 45. A change of the lane latency needs the bench's lane_latency
+  moved with it, or the trials fail.
 * The reset windows are placed from the latencies of the line-buffer
   document and the fit schedule. A change of those latencies needs the
   windows moved with it.

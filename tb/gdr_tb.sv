@@ -13,7 +13,10 @@ module gdr_tb;
     localparam int COLUMNS      = 512;
     localparam int BEATS        = 6;
     localparam int DATA_GROUPS  = 6;
+    localparam int ALL_GROUPS   = 8;
     localparam int BUDGET       = 4266;
+    localparam int SLOT_CYCLES  = 8;
+    localparam int DRAIN_CYCLES = 24;
     localparam int MAX_ERRORS   = 25;
 
     localparam logic [11:0] ID_REG       = 12'h000;
@@ -195,9 +198,14 @@ module gdr_tb;
     //  Clocks
     // ==========================================================
 
-    real core_phase;
-    real pix_phase;
-    real bus_phase;
+    real  core_phase;
+    real  pix_phase;
+    real  bus_phase;
+    bit   functional_clocks = 1'b1;
+    real  input_delay       = 1.0;
+    logic pix_timing;
+    logic core_timing;
+    logic bus_timing;
 
     initial begin
         void'($value$plusargs("seed=%d", seed));
@@ -213,7 +221,7 @@ module gdr_tb;
         #(0.001);
         #(core_phase);
         forever begin
-            clk_core = 1'b1;
+            clk_core = functional_clocks;
             #(core_period / 2.0);
             clk_core = 1'b0;
             #(core_period / 2.0);
@@ -224,7 +232,7 @@ module gdr_tb;
         #(0.001);
         #(pix_phase);
         forever begin
-            clk_pix = 1'b1;
+            clk_pix = functional_clocks;
             #(pix_period / 2.0);
             clk_pix = 1'b0;
             #(pix_period / 2.0);
@@ -235,7 +243,7 @@ module gdr_tb;
         #(0.001);
         #(bus_phase);
         forever begin
-            hclk = 1'b1;
+            hclk = functional_clocks;
             #(bus_period / 2.0);
             hclk = 1'b0;
             #(bus_period / 2.0);
@@ -249,9 +257,15 @@ module gdr_tb;
         end
     end
 
+    // Clocks that time the bench. clk_scan drives every domain in the
+    // scan modes, and the functional clocks are then held low.
+    assign pix_timing  = scan_mode ? clk_scan : clk_pix;
+    assign core_timing = scan_mode ? clk_scan : clk_core;
+    assign bus_timing  = scan_mode ? clk_scan : hclk;
+
     longint core_cycle = 0;
 
-    always @(posedge clk_core) begin
+    always @(posedge core_timing) begin
         core_cycle <= core_cycle + 1;
     end
 
@@ -259,7 +273,7 @@ module gdr_tb;
     //  Workload and expected records
     // ==========================================================
 
-    logic [119:0] pixel_memory   [0:DATA_GROUPS*COLUMNS-1];
+    logic [119:0] pixel_memory   [0:ALL_GROUPS*COLUMNS-1];
     logic [63:0]  records_a64    [0:DATA_GROUPS*COLUMNS-1];
     logic [63:0]  records_a200   [0:DATA_GROUPS*COLUMNS-1];
 
@@ -269,7 +283,7 @@ module gdr_tb;
             records_a200[i] = '1;
             pixel_memory[i] = 'x;
         end
-        $readmemh({case_folder, "/workload.pix.hex"}, pixel_memory);
+        $readmemh({case_folder, "/workload.pix.hex"}, pixel_memory, 0, DATA_GROUPS * COLUMNS - 1);
         $readmemh({case_folder, "/workload_a64.rec.hex"}, records_a64);
         $readmemh({case_folder, "/workload_a200.rec.hex"}, records_a200);
 
@@ -284,8 +298,292 @@ module gdr_tb;
 
     function automatic logic [63:0] model_record(int data, int amp, int column);
         int index = data * COLUMNS + column;
+        bit exact;
+        if (data >= DATA_GROUPS) begin
+            return clearing_record(pixel_memory[index], amp, exact);
+        end
         return (amp == 200) ? records_a200[index] : records_a64[index];
     endfunction
+
+    // ==========================================================
+    //  Clearing-mode profiles
+    // ==========================================================
+
+    // Row groups from DATA_GROUPS on are built here. In each profile the
+    // first return is clipped or has D <= 0, so the residual is cleared,
+    // and the samples fall away from the run and then tie or rise at a
+    // chosen slice. What is left holds at most one nonzero sample, and
+    // every logarithm that the record needs is exact, so the fit rules
+    // give the record without the tables. Each profile fills four
+    // columns in a row, one for each lane.
+    localparam int FULL_SCALE = 1023;
+
+    int           shape [12];
+    logic [119:0] profiles [$];
+
+    function automatic int exact_log(int x, inout bit exact);
+        if (x == 0 || x == 1) begin
+            return 0;
+        end
+        if (x == 513) begin
+            return 2304;
+        end
+        for (int e = 1; e < 10; e++) begin
+            if (x == (1 << e)) begin
+                return 256 * e;
+            end
+        end
+        exact = 1'b0;
+        return 0;
+    endfunction
+
+    // The lowest logarithm with the leading one of x
+    function automatic int least_log(int x);
+        int e = 0;
+        while ((x >> (e + 1)) != 0) begin
+            e++;
+        end
+        return 256 * e;
+    endfunction
+
+    // X(256 e) = 2^e, since TX[0] = 2,048
+    function automatic int power_of(int exponent, inout bit exact);
+        if (exponent < 0 || exponent % 256 != 0 || exponent > 256 * 11) begin
+            exact = 1'b0;
+            return 0;
+        end
+        return 1 << (exponent / 256);
+    endfunction
+
+    function automatic logic [63:0] clearing_record(logic [119:0] samples, int amp, output bit exact);
+        int y [12];
+        int r [12];
+        int first;
+        int last;
+        int fit;
+        int centre;
+        int peak;
+        int range1;
+        int amp1;
+        int range2;
+        int amp2;
+        bit valid1;
+        bit valid2;
+        bit edge1;
+        bit edge2;
+        exact = 1'b1;
+        for (int i = 0; i < 12; i++) begin
+            y[i] = int'(samples[10*i +: 10]);
+        end
+
+        // First fit, clipped or with D <= 0
+        first = 0;
+        for (int i = 1; i < 12; i++) begin
+            if (y[i] > y[first]) begin
+                first = i;
+            end
+        end
+        last = first;
+        if (y[first] == FULL_SCALE) begin
+            while (last < 11 && y[last + 1] == FULL_SCALE) begin
+                last++;
+            end
+            range1 = (first + last) * 2048;
+            amp1   = 4095;
+            edge1  = first == 0 || last == 11;
+        end else begin
+            fit    = (first < 1) ? 1 : (first > 10) ? 10 : first;
+            centre = exact_log(y[fit], exact);
+            if (2 * centre - least_log(y[fit - 1]) - least_log(y[fit + 1]) > 0) begin
+                exact = 1'b0;
+            end
+            range1 = 4096 * fit;
+            amp1   = power_of(centre, exact);
+            edge1  = first == 0 || first == 11;
+        end
+        valid1 = y[first] != 0 && y[first] >= amp;
+
+        // Residual: the run and the samples falling away from it
+        r = y;
+        for (int i = first; i <= last; i++) begin
+            r[i] = 0;
+        end
+        for (int i = last + 1; i < 12 && y[i] < y[i - 1]; i++) begin
+            r[i] = 0;
+        end
+        for (int i = first - 1; i >= 0 && y[i] < y[i + 1]; i--) begin
+            r[i] = 0;
+        end
+
+        // Second fit of one nonzero sample. At an edge slice N = -D and
+        // b = 0, so the amplitude is X(0) = 1.
+        peak = 0;
+        for (int i = 1; i < 12; i++) begin
+            if (r[i] > r[peak]) begin
+                peak = i;
+            end
+        end
+        for (int i = 0; i < 12; i++) begin
+            if (i != peak && r[i] != 0) begin
+                exact = 1'b0;
+            end
+        end
+        if (peak == 0 || peak == 11) begin
+            range2 = (peak == 0) ? 4096 : 40960;
+            amp2   = 1;
+            edge2  = 1'b1;
+        end else begin
+            range2 = 4096 * peak;
+            amp2   = power_of(exact_log(r[peak], exact), exact);
+            edge2  = 1'b0;
+        end
+        valid2 = r[peak] != 0 && r[peak] >= amp;
+
+        return {4'd0, valid2 && edge2, valid1 && edge1, valid2, valid1,
+                valid2 ? 12'(amp2) : 12'd0, valid2 ? 16'(range2) : 16'd0,
+                valid1 ? 12'(amp1) : 12'd0, valid1 ? 16'(range1) : 16'd0};
+    endfunction
+
+    // Samples falling by step from slice from outwards, then a tie
+    // (ending 0) or a rise (ending 1) to spike, or no spike (ending 2).
+    // Slices past the edge are left out.
+    task automatic fall_away(int from, int direction, int length, int ending, int spike, int rise, int step);
+        int low = (ending == 1) ? spike - rise : spike;
+        int at;
+        for (int t = 0; t < length; t++) begin
+            at = from + direction * t;
+            if (at >= 0 && at < 12) begin
+                shape[at] = low + (length - 1 - t) * step;
+            end
+        end
+        at = from + direction * length;
+        if (ending != 2 && at >= 0 && at < 12) begin
+            shape[at] = spike;
+        end
+    endtask
+
+    task automatic new_shape();
+        for (int i = 0; i < 12; i++) begin
+            shape[i] = 0;
+        end
+    endtask
+
+    task automatic add_shape();
+        logic [119:0] value;
+        bit           exact_low;
+        bit           exact_high;
+        for (int i = 0; i < 12; i++) begin
+            value[10*i +: 10] = 10'(shape[i]);
+        end
+        void'(clearing_record(value, 64, exact_low));
+        void'(clearing_record(value, 200, exact_high));
+        if (!exact_low || !exact_high) begin
+            fail($sformatf("bench: profile %h has no exact record", value));
+        end
+        profiles.push_back(value);
+    endtask
+
+    task automatic make_profiles();
+        int spikes     [5] = '{64, 128, 256, 512, 513};
+        int neighbours [6] = '{0, 1, 2, 4, 8, 16};
+        int count = 0;
+        int length;
+        int run;
+        int first;
+        int last;
+        int peak;
+        int direction;
+        int spike;
+
+        for (int round = 0; round < 2; round++) begin
+
+            // Clipped runs, the spike above (side 0) or below (side 1)
+            for (int side = 0; side < 2; side++) begin
+                for (int spot = 0; spot < 12; spot++) begin
+                    for (int ending = 0; ending < 2; ending++) begin
+                        count++;
+                        length = 1 + (count + round) % 3;
+                        run    = 1 + (count / 3 + round) % 3;
+                        length = (side == 0) ? ((length < spot - 1) ? length : spot - 1)
+                                             : ((length < 10 - spot) ? length : 10 - spot);
+                        if (length < 1) begin
+                            continue;
+                        end
+                        if (side == 0) begin
+                            last  = spot - 1 - length;
+                            first = (last - run + 1 > 0) ? last - run + 1 : 0;
+                        end else begin
+                            first = spot + 1 + length;
+                            last  = (first + run - 1 < 11) ? first + run - 1 : 11;
+                        end
+                        new_shape();
+                        for (int i = first; i <= last; i++) begin
+                            shape[i] = FULL_SCALE;
+                        end
+                        direction = (side == 0) ? 1 : -1;
+                        fall_away((side == 0) ? last + 1 : first - 1, direction, length, ending,
+                                  spikes[count % 5], 1 + count % 4, 29 + 12 * (count % 5));
+
+                        // The other side falls once and stays at zero, or falls to the edge
+                        if (round == 0) begin
+                            fall_away((side == 0) ? first - 1 : last + 1, -direction, 1, 2, 90 + 53 * (count % 17), 0, 0);
+                        end else begin
+                            fall_away((side == 0) ? first - 1 : last + 1, -direction, 12, 2, 7 + count % 5, 0, 7);
+                        end
+                        add_shape();
+                    end
+                end
+            end
+
+            // D = 0 around an interior peak of 513 between two of 512
+            for (peak = 1; peak <= 10; peak++) begin
+                for (int variant = 0; variant < 4; variant++) begin
+                    count++;
+                    length = 1 + (count + round) % 3;
+                    spike  = spikes[count % 3];
+                    new_shape();
+                    shape[peak]     = 513;
+                    shape[peak - 1] = 512;
+                    shape[peak + 1] = (variant == 0) ? 513 : 512;
+                    case (variant)
+                        1:       fall_away(peak + 2, 1, length, count % 2, spike, 1 + count % 4, 31 + 10 * (count % 4));
+                        2:       fall_away(peak - 2, -1, length, count % 2, spike, 1 + count % 4, 31 + 10 * (count % 4));
+                        3:       fall_away(peak - 2, -1, 0, 0, 512, 0, 0);
+                        default: ;
+                    endcase
+                    add_shape();
+                end
+            end
+
+            // D < 0 at an edge peak of 512 with a small neighbour
+            for (int top = 0; top < 2; top++) begin
+                for (int pick = 0; pick < 6; pick++) begin
+                    for (int variant = 0; variant < 2; variant++) begin
+                        count++;
+                        peak      = (top == 0) ? 0 : 11;
+                        direction = (top == 0) ? 1 : -1;
+                        new_shape();
+                        shape[peak] = 512;
+                        shape[peak + direction] = neighbours[pick];
+                        length = (neighbours[pick] == 0) ? 1 : (variant + round) % (neighbours[pick] < 3 ? neighbours[pick] + 1 : 3);
+                        for (int t = 0; t < length; t++) begin
+                            shape[peak + direction * (2 + t)] = (neighbours[pick] == 0) ? 0 : neighbours[pick] - 1 - t;
+                        end
+                        shape[peak + direction * (2 + length + (count % 4) * variant)] = spikes[count % 3];
+                        add_shape();
+                    end
+                end
+            end
+        end
+
+        // Four columns for each profile, so that every lane takes it
+        for (int group = 0; group < ALL_GROUPS - DATA_GROUPS; group++) begin
+            for (int column = 0; column < COLUMNS; column++) begin
+                pixel_memory[(DATA_GROUPS + group) * COLUMNS + column] =
+                    profiles[(group * COLUMNS / 4 + column / 4) % profiles.size()];
+            end
+        end
+    endtask
 
     // ==========================================================
     //  Row-group ledger
@@ -302,6 +600,8 @@ module gdr_tb;
         longint  last_beat_cycle;
         int      received;
         real     first_record_time;
+        longint  first_record_cycle;
+        longint  previous_record_cycle;
         longint  last_record_cycle;
     endclass
 
@@ -329,6 +629,8 @@ module gdr_tb;
         int    bad_column;
         int    gaps;
         fate_t fate;
+        bit    fixed;
+        int    amp;
     } job_t;
 
     job_t jobs [$];
@@ -350,6 +652,20 @@ module gdr_tb;
         job.bad_column = -1;
         job.gaps       = 0;
         job.fate       = MUST;
+        job.fixed      = 1'b0;
+        job.amp        = 64;
+        return job;
+    endfunction
+
+    // A frame whose fate and AMP_MIN the caller knows from exact timing,
+    // without parity injection
+    function automatic job_t fixed_job(int data, int columns, int bad_column, fate_t fate, int amp);
+        job_t job = row_job(data, 1'b1);
+        job.columns    = columns;
+        job.bad_column = bad_column;
+        job.fate       = fate;
+        job.fixed      = 1'b1;
+        job.amp        = amp;
         return job;
     endfunction
 
@@ -367,15 +683,19 @@ module gdr_tb;
         group.last_beat_time  = 0.0;
         group.received        = 0;
         if (job.sof) begin
-            frame_enabled = config_enable;
-            frame_parity  = config_parity;
-            frame_amp     = config_amp;
-            awaiting_frame = !config_enable;
+            frame_enabled = job.fixed ? job.fate != ABSENT : config_enable;
+            frame_parity  = job.fixed ? 1'b0 : config_parity;
+            frame_amp     = job.fixed ? job.amp : config_amp;
+            awaiting_frame = !frame_enabled;
         end
         group.amp         = frame_amp;
         group.parity      = frame_parity;
         group.frame_start = job.sof;
         group.fate        = job.fate;
+        if (job.fixed) begin
+            ledger.push_back(group);
+            return group;
+        end
         if (awaiting_frame || !frame_enabled || rst_pix_n == 1'b0 || rst_core_n == 1'b0 || !(job.sor || job.sof)) begin
             group.fate = ABSENT;
         end else if (job.bad_column >= 0 || job.columns < COLUMNS) begin
@@ -402,13 +722,13 @@ module gdr_tb;
         int      slice;
 
         forever begin
-            @(posedge clk_pix);
+            @(posedge pix_timing);
             if (pending != null) begin
                 pending.last_beat_time  = $realtime;
                 pending.last_beat_cycle = core_cycle;
                 pending = null;
             end
-            #1;
+            #(input_delay);
             pix_valid = 1'b0;
             pix_sor   = 1'b0;
             pix_sof   = 1'b0;
@@ -419,7 +739,7 @@ module gdr_tb;
 
             stream_busy = 1'b1;
             job = jobs.pop_front();
-            if (job.sof) begin
+            if (job.sof && !job.fixed) begin
                 check_frame_start_spacing();
             end
             group = open_row_group(job);
@@ -429,16 +749,16 @@ module gdr_tb;
                 samples = pixel_memory[job.data * COLUMNS + column];
                 for (int beat = 0; beat < BEATS; beat++) begin
                     if (column != 0 || beat != 0) begin
-                        @(posedge clk_pix);
-                        #1;
+                        @(posedge pix_timing);
+                        #(input_delay);
 
                         // Idle cycles between beats, gaps in a hundred
                         while (random_range(0, 99) < job.gaps) begin
                             pix_valid = 1'b0;
                             pix_sor   = 1'b0;
                             pix_sof   = 1'b0;
-                            @(posedge clk_pix);
-                            #1;
+                            @(posedge pix_timing);
+                            #(input_delay);
                         end
                     end
                     slice     = 2 * beat;
@@ -457,13 +777,13 @@ module gdr_tb;
 
     task automatic wait_stream_at(int serial, int column);
         while (stream_serial < serial || (stream_serial == serial && stream_column < column)) begin
-            @(posedge clk_pix);
+            @(posedge pix_timing);
         end
     endtask
 
     task automatic wait_stream_idle();
         while (stream_busy || jobs.size() != 0) begin
-            @(posedge clk_pix);
+            @(posedge pix_timing);
         end
     endtask
 
@@ -481,6 +801,7 @@ module gdr_tb;
     bit low_history [0:BUDGET-1];
     int history_at   = 0;
     longint ready_low_cycles = 0;
+    longint last_low_cycle   = 0;
 
     initial begin
         for (int i = 0; i < BUDGET; i++) begin
@@ -496,9 +817,9 @@ module gdr_tb;
         return length;
     endfunction
 
-    always @(posedge clk_core) begin
+    always @(posedge core_timing) begin
         bit low;
-        #1;
+        #(input_delay);
         low = 1'b0;
         if (stall_cycles > 0) begin
             low = 1'b1;
@@ -530,6 +851,7 @@ module gdr_tb;
         history_at = (history_at + 1) % BUDGET;
         if (low) begin
             ready_low_cycles++;
+            last_low_cycle = core_cycle + 1;
         end
         dma_ready = !low;
     end
@@ -646,7 +968,9 @@ module gdr_tb;
             free_dropped  = 1'b0;
             free_frame    = 1'b0;
             current = pick;
-            current.first_record_time = $realtime;
+            current.first_record_time     = $realtime;
+            current.first_record_cycle    = cycle;
+            current.previous_record_cycle = cycle;
         end else begin
             if (current == null) begin
                 fail($sformatf("record %h without a row start, with no row group open", record));
@@ -657,6 +981,14 @@ module gdr_tb;
                 return;
             end
             expected = expected_record(current, current.received);
+
+            // Every lane has the same latency, so with dma_ready high since
+            // before the row group began the records leave one slot apart
+            if (last_low_cycle + DRAIN_CYCLES < current.first_record_cycle && cycle - current.previous_record_cycle != SLOT_CYCLES) begin
+                fail($sformatf("%s column %0d left %0d cycles after the one before, with dma_ready high, expected %0d",
+                               describe(current), current.received, int'(cycle - current.previous_record_cycle), SLOT_CYCLES));
+            end
+            current.previous_record_cycle = cycle;
         end
 
         if ((record & care) !== (expected & care)) begin
@@ -679,7 +1011,7 @@ module gdr_tb;
         end
     endtask
 
-    always @(negedge clk_core) begin
+    always @(negedge core_timing) begin
         if (checks_on) begin
             if (!rst_core_n) begin
                 if (dma_valid !== 1'b0) begin
@@ -824,8 +1156,8 @@ module gdr_tb;
         end
         bus_open = 1'b1;
         for (int i = 0; i <= count; i++) begin
-            @(posedge hclk);
-            #1;
+            @(posedge bus_timing);
+            #(input_delay);
             if (i == 0 && release_bus) begin
                 hresetn = 1'b1;
                 reset_time = $realtime;
@@ -838,7 +1170,7 @@ module gdr_tb;
             read_phase = i > 0 && !ops[i-1].write && ops[i-1].trans[1];
             if (i > 0) begin
                 ahb_hwdata = ops[i-1].write ? ops[i-1].data : 32'h0;
-                @(negedge hclk);
+                @(negedge bus_timing);
                 if (!ops[i-1].write && ops[i-1].trans[1]) begin
                     read_data.push_back(ahb_hrdata);
                 end
@@ -846,8 +1178,8 @@ module gdr_tb;
             end
         end
         bus_open = 1'b0;
-        @(posedge hclk);
-        #1;
+        @(posedge bus_timing);
+        #(input_delay);
         read_phase = 1'b0;
     endtask
 
@@ -872,7 +1204,7 @@ module gdr_tb;
         end
     endtask
 
-    always @(negedge hclk) begin
+    always @(negedge bus_timing) begin
         if (checks_on && hresetn) begin
             if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
                 fail($sformatf("ahb_hreadyout %b and ahb_hresp %b: the slave must answer OKAY with no wait", ahb_hreadyout, ahb_hresp));
@@ -1178,7 +1510,7 @@ module gdr_tb;
             fail("ahb_irq is low with STATUS.DROPPED and its enable set");
         end
         ahb_write(STATUS_REG, DROPPED);
-        repeat (3) @(posedge hclk);
+        repeat (3) @(posedge bus_timing);
         if (ahb_irq !== 1'b0) begin
             fail("ahb_irq stays high after STATUS.DROPPED was cleared");
         end
@@ -1316,17 +1648,17 @@ module gdr_tb;
 
         // Interrupt follows the enable and the clear
         ahb_write(IRQ_EN_REG, 32'h3);
-        repeat (3) @(posedge hclk);
+        repeat (3) @(posedge bus_timing);
         if (ahb_irq !== 1'b0) begin
             fail("ahb_irq is high with IRQ_ENABLE[2] clear");
         end
         ahb_write(IRQ_EN_REG, 32'h4);
-        repeat (3) @(posedge hclk);
+        repeat (3) @(posedge bus_timing);
         if (ahb_irq !== 1'b1) begin
             fail("ahb_irq is low with STATUS.PARITY_ERR and IRQ_ENABLE[2] set");
         end
         ahb_write(STATUS_REG, PARITY_ERR);
-        repeat (3) @(posedge hclk);
+        repeat (3) @(posedge bus_timing);
         if (ahb_irq !== 1'b0) begin
             fail("ahb_irq is high after STATUS.PARITY_ERR was cleared");
         end
@@ -1351,7 +1683,7 @@ module gdr_tb;
     endtask
 
     task automatic bus_reset_with(input transfer_t ops [$]);
-        @(posedge hclk);
+        @(posedge bus_timing);
         #(random_real(2.0, 18.0));
         pulse_resets(1'b0, 1'b0, 1'b1, ops);
     endtask
@@ -1388,19 +1720,19 @@ module gdr_tb;
         expect_register(AMP_MIN_REG, 32'h0C8, "write in the first cycle after hresetn");
 
         // A transfer whose address phase is still in reset is not taken
-        @(posedge hclk);
-        #1;
+        @(posedge bus_timing);
+        #(input_delay);
         hresetn = 1'b0;
-        repeat (5) @(posedge hclk);
-        #1;
+        repeat (5) @(posedge bus_timing);
+        #(input_delay);
         drive_address(write_op(AMP_MIN_REG, 32'h155));
-        @(posedge hclk);
-        #1;
+        @(posedge bus_timing);
+        #(input_delay);
         hresetn = 1'b1;
         drive_idle();
         ahb_hwdata = 32'h155;
-        @(posedge hclk);
-        #1;
+        @(posedge bus_timing);
+        #(input_delay);
         ahb_hwdata = 32'h0;
         expect_register(AMP_MIN_REG, 32'h40, "write with its address phase in reset");
         config_amp = 64;
@@ -1496,12 +1828,12 @@ module gdr_tb;
         if (read_data[0] !== 32'h0C3) begin
             fail($sformatf("AMP_MIN reads %h after IDLE and BUSY writes, expected 000000c3", read_data[0]));
         end
-        @(posedge hclk);
-        #1;
+        @(posedge bus_timing);
+        #(input_delay);
         drive_address(write_op(AMP_MIN_REG, 32'h222));
         ahb_hsel = 1'b0;
-        @(posedge hclk);
-        #1;
+        @(posedge bus_timing);
+        #(input_delay);
         drive_idle();
         ahb_hwdata = 32'h222;
         expect_register(AMP_MIN_REG, 32'h0C3, "write to an unselected slave");
@@ -1509,29 +1841,29 @@ module gdr_tb;
         // An address phase held through a wait state of another slave
         // is taken once, when ahb_hready is high. The read in its data
         // phase shows a write taken early.
-        @(posedge hclk);
-        #1;
+        @(posedge bus_timing);
+        #(input_delay);
         drive_address(write_op(AMP_MIN_REG, 32'h1A5));
         ahb_hready = 1'b0;
         ahb_hwdata = 32'h3FF;
-        @(posedge hclk);
-        #1;
+        @(posedge bus_timing);
+        #(input_delay);
         ahb_hready = 1'b1;
-        @(posedge hclk);
-        #1;
+        @(posedge bus_timing);
+        #(input_delay);
         drive_address(read_op(AMP_MIN_REG));
         ahb_hwdata = 32'h1A5;
-        @(posedge hclk);
-        #1;
+        @(posedge bus_timing);
+        #(input_delay);
         drive_idle();
         ahb_hwdata = 32'h0;
         read_phase = 1'b1;
-        @(negedge hclk);
+        @(negedge bus_timing);
         if (ahb_hrdata !== 32'h0C3) begin
             fail($sformatf("AMP_MIN reads %h in the data phase of a write held through a wait state, expected 000000c3", ahb_hrdata));
         end
-        @(posedge hclk);
-        #1;
+        @(posedge bus_timing);
+        #(input_delay);
         read_phase = 1'b0;
         expect_register(AMP_MIN_REG, 32'h1A5, "write held through a wait state");
 
@@ -1605,7 +1937,7 @@ module gdr_tb;
                 end
             end
             trials++;
-            repeat (random_range(0, 9)) @(posedge hclk);
+            repeat (random_range(0, 9)) @(posedge bus_timing);
         end
         wait_drained(3.0 * BUDGET * core_period);
         ahb_read(CNT_PAR_REG, value);
@@ -1624,12 +1956,12 @@ module gdr_tb;
         expect_register(STATUS_REG, PARITY_ERR, "STATUS after the parity frame");
         expect_register(CNT_DONE_REG, 32'h2, "row groups done");
         ahb_write(IRQ_EN_REG, 32'h4);
-        repeat (3) @(posedge hclk);
+        repeat (3) @(posedge bus_timing);
         if (ahb_irq !== 1'b1) begin
             fail("ahb_irq is low with STATUS.PARITY_ERR and IRQ_ENABLE[2] set");
         end
         ahb_write(IRQ_EN_REG, 32'h3);
-        repeat (3) @(posedge hclk);
+        repeat (3) @(posedge bus_timing);
         if (ahb_irq !== 1'b0) begin
             fail("ahb_irq is high with only IRQ_ENABLE[1:0] set and STATUS.PARITY_ERR");
         end
@@ -1768,7 +2100,7 @@ module gdr_tb;
             // Where the reset falls
             if (at_done) begin
                 while (ledger.size() <= first + 1 || ledger[first + 1].last_beat_time == 0.0) begin
-                    @(posedge clk_pix);
+                    @(posedge pix_timing);
                 end
                 target = ledger[first + 1].last_beat_time + done_from + point * sweep_step + random_real(0.0, sweep_step);
             end else if (at_release) begin
@@ -1833,6 +2165,257 @@ module gdr_tb;
     endtask
 
     // ==========================================================
+    //  Test: clearing-mode residual
+    // ==========================================================
+
+    task automatic push_clearing_frame();
+        for (int group = 0; group < ALL_GROUPS - DATA_GROUPS; group++) begin
+            jobs.push_back(row_job(0, group == 0));
+            jobs[jobs.size() - 1].data = DATA_GROUPS + group;
+        end
+    endtask
+
+    task automatic test_clearing();
+        start_design();
+        configure(1'b1, 1'b0, 64);
+        clear_status();
+        #2500;
+
+        // The same profiles with AMP_MIN 64 and 200
+        push_clearing_frame();
+        wait_stream_idle();
+        ahb_write(AMP_MIN_REG, 200);
+        #2500;
+        push_clearing_frame();
+        wait_drained(3.0 * BUDGET * core_period);
+        note($sformatf("%0d clearing-mode profiles, each in four columns", profiles.size()));
+        if (verbose) begin
+            for (int i = 0; i < profiles.size(); i++) begin
+                bit exact;
+                note($sformatf("profile %h records %h %h", profiles[i], clearing_record(profiles[i], 64, exact),
+                               clearing_record(profiles[i], 200, exact)));
+            end
+        end
+        expect_register(STATUS_REG, 32'h0, "clearing-mode status");
+        expect_register(CNT_DONE_REG, 2 * (ALL_GROUPS - DATA_GROUPS), "clearing-mode row groups done");
+        expect_register(CNT_DROP_REG, 32'h0, "clearing-mode drops");
+    endtask
+
+    // ==========================================================
+    //  Test: capture mode on clk_scan
+    // ==========================================================
+
+    // With every domain on clk_scan the crossings resolve on known
+    // edges, so the latencies of the interface document hold exactly.
+    // Edges are counted by core_cycle, which here counts clk_scan.
+    // Every trial starts just after a falling edge of clk_scan.
+
+    // Edge counts after the write that ends its data phase at edge W,
+    // at which a copy is in force: the request leaves at W + 1 and the
+    // receiver takes the data at the fourth edge after that. The next
+    // value leaves when the acknowledge, taken with the data, has
+    // crossed back in four edges.
+    localparam int COPY_EDGES = 5;
+    localparam int NEXT_EDGES = 14;
+
+    // Edges from the first edge after the release of a reset to the
+    // first row start taken. The ready flag rises at that edge, clk_pix
+    // sees the one of clk_core two edges later, and capture decides one
+    // edge after the beat. After rst_pix_n the configuration is sent again
+    // when hclk has seen the ready flag, two edges later, and is in force
+    // COPY_EDGES after that.
+    localparam int CORE_RELEASE_EDGES = 2;
+    localparam int PIX_RELEASE_EDGES  = 2 + COPY_EDGES;
+
+    // The row-group done event is high in the cycle that begins 8 edges
+    // after the edge that takes the last beat. The sender in clk_pix
+    // sees a release of hresetn two edges after its first edge high.
+    localparam int DONE_EDGES = 8;
+
+    task automatic wait_edge(longint edge_count);
+        if (core_cycle > edge_count) begin
+            fail($sformatf("bench: scan schedule at edge %0d is late, now %0d", edge_count, core_cycle));
+        end
+        while (core_cycle < edge_count) begin
+            @(negedge clk_scan);
+        end
+    endtask
+
+    function automatic longint next_slot_edge(longint from);
+        return ((from + 31) / 32) * 32;
+    endfunction
+
+    // A row start taken delay edges after the first edge that follows the
+    // release of rst_core_n or rst_pix_n, then a beat out of sequence. A
+    // protocol error shows that capture took the row start.
+    task automatic release_trial(bit pix, int delay);
+        longint base;
+        bit     taken = delay >= (pix ? PIX_RELEASE_EDGES : CORE_RELEASE_EDGES);
+        string  kind  = pix ? "rst_pix_n" : "rst_core_n";
+        @(negedge clk_scan);
+        base = core_cycle;
+        fork
+            begin
+                wait_edge(base + 4 + delay);
+                jobs.push_back(fixed_job(1, 1, 0, taken ? DROP : ABSENT, 64));
+            end
+            begin
+                @(posedge clk_scan);
+                #(input_delay);
+                assert_resets(pix, !pix, 1'b0);
+                repeat (4) @(posedge clk_scan);
+                #(input_delay);
+                rst_pix_n  = 1'b1;
+                rst_core_n = 1'b1;
+                reset_time = $realtime;
+            end
+        join
+        wait_stream_idle();
+        repeat (40) @(posedge clk_scan);
+        expect_register(STATUS_REG, taken ? PROTO_ERR : 32'h0,
+                        $sformatf("row start %0d edges after the release of %s", delay, kind));
+        ahb_write(STATUS_REG, 32'h7);
+    endtask
+
+    // CTRL written 0 and then 1 back to back. The row start is decided at
+    // the given edge after the end of the first write's data phase, which
+    // comes three edges after the trial starts.
+    task automatic copy_trial(int delay);
+        transfer_t ops [$];
+        longint    base;
+        bit        taken = delay <= COPY_EDGES || delay > NEXT_EDGES;
+        ops.push_back(write_op(CTRL_REG, 32'h0));
+        ops.push_back(write_op(CTRL_REG, 32'h1));
+        @(negedge clk_scan);
+        base = core_cycle;
+        fork
+            ahb_run(ops);
+            begin
+                wait_edge(base + delay);
+                jobs.push_back(fixed_job(2, 1, 0, taken ? DROP : ABSENT, 64));
+            end
+        join
+        wait_stream_idle();
+        repeat (40) @(posedge clk_scan);
+        expect_register(STATUS_REG, taken ? PROTO_ERR : 32'h0,
+                        $sformatf("row start decided %0d edges after CTRL was written 0 and then 1", delay));
+        ahb_write(STATUS_REG, 32'h7);
+    endtask
+
+    // One row group as a frame, its first beat taken two edges after
+    // start. Returns its ledger entry once it has left.
+    task automatic scan_frame(int data, int amp, longint start, output RowGroup group);
+        int serial = ledger.size();
+        wait_edge(start);
+        jobs.push_back(fixed_job(data, COLUMNS, -1, MUST, amp));
+        while (ledger.size() <= serial) begin
+            @(negedge clk_scan);
+        end
+        group = ledger[serial];
+    endtask
+
+    // AMP_MIN written so that its data phase ends at the given edge
+    // before the issue of the frame's first pixel
+    task automatic threshold_trial(int data, int amp, int lead, int expected, longint start, longint issue);
+        RowGroup group;
+        scan_frame(data, expected, start, group);
+        wait_edge(issue - lead - 3);
+        ahb_write(AMP_MIN_REG, amp);
+        wait_drained(2.0 * BUDGET * scan_period);
+        if (group.received != COLUMNS) begin
+            fail($sformatf("AMP_MIN %0d written %0d edges before the first issue: frame not delivered", amp, lead));
+        end
+    endtask
+
+    // hresetn released so that its first edge high comes the given count
+    // of edges after the last beat. The done event of that row group
+    // counts only if clk_pix has seen the ready flag of hclk by then.
+    task automatic done_trial(int data, int delay, longint start);
+        RowGroup     group;
+        transfer_t   ops [$];
+        logic [31:0] value;
+        longint      last_beat;
+        bit          counted = delay + 2 <= DONE_EDGES;
+        scan_frame(data, 64, start, group);
+        last_beat = start + 1 + BEATS * COLUMNS;
+        wait_edge(last_beat + delay - 6);
+        @(posedge clk_scan);
+        #(input_delay);
+        assert_resets(1'b0, 1'b0, 1'b1);
+        wait_edge(last_beat + delay - 2);
+        ops.push_back(write_op(CTRL_REG, 32'h1));
+        ahb_run(ops, 1'b1);
+        repeat (40) @(posedge clk_scan);
+        ahb_read(CNT_DONE_REG, value);
+        if (value != 32'(counted)) begin
+            fail($sformatf("hresetn high from %0d edges after the last beat: CNT_DONE %0d, expected %0d", delay, value, counted));
+        end
+    endtask
+
+    task automatic test_scan();
+        RowGroup calibration;
+        longint  start;
+        longint  issue_delay;
+        int      issue_lead = lane_latency + 4;
+        void'($value$plusargs("issue_lead=%d", issue_lead));
+
+        // Registers on clk_scan, with hclk held low
+        start_design();
+        configure(1'b1, 1'b0, 64);
+        clear_status();
+        expect_register(CTRL_REG, 32'h1, "CTRL on clk_scan");
+        repeat (40) @(posedge clk_scan);
+
+        // Reset ports drive their domains directly
+        for (int delay = 0; delay <= CORE_RELEASE_EDGES + 1; delay++) begin
+            release_trial(1'b0, delay);
+        end
+        for (int delay = PIX_RELEASE_EDGES - 1; delay <= PIX_RELEASE_EDGES + 1; delay++) begin
+            release_trial(1'b1, delay);
+        end
+
+        // Configuration copy and the sender's wait for its acknowledge
+        copy_trial(COPY_EDGES);
+        copy_trial(COPY_EDGES + 1);
+        copy_trial(NEXT_EDGES);
+        copy_trial(NEXT_EDGES + 1);
+
+        // A row group on clk_scan places the first issue of a frame. The
+        // issue follows the first beat by the same count of edges when the
+        // start keeps the slot phase, and precedes the first record by
+        // L + 4 edges.
+        @(negedge clk_scan);
+        start = next_slot_edge(core_cycle + 64);
+        scan_frame(3, 64, start, calibration);
+        wait_drained(2.0 * BUDGET * scan_period);
+        issue_delay = calibration.first_record_cycle - issue_lead - start;
+        note($sformatf("first issue %0d edges after the first beat", issue_delay - 2));
+
+        // AMP_MIN in force COPY_EDGES after its write: one written COPY_EDGES + 1
+        // edges before the issue applies, and one written COPY_EDGES before does not
+        @(negedge clk_scan);
+        start = next_slot_edge(core_cycle + 64);
+        threshold_trial(4, 200, COPY_EDGES + 1, 200, start, start + issue_delay);
+        @(negedge clk_scan);
+        start = next_slot_edge(core_cycle + 64);
+        threshold_trial(5, 64, COPY_EDGES, 200, start, start + issue_delay);
+
+        // Row-group done against the release of hresetn. Row starts 4,096
+        // edges apart find a free bank.
+        @(negedge clk_scan);
+        start = next_slot_edge(core_cycle + 64);
+        for (int delay = DONE_EDGES - 4; delay <= DONE_EDGES - 1; delay++) begin
+            done_trial(delay % DATA_GROUPS, delay, start);
+            start += 4096;
+        end
+        wait_drained(3.0 * BUDGET * scan_period);
+        expect_register(STATUS_REG, 32'h0, "status after the scan trials");
+        expect_register(CNT_DROP_REG, 32'h0, "drops in the scan trials");
+        note($sformatf("row starts after a release at %0d and %0d edges, copies in force at %0d and %0d edges, done event at %0d edges",
+                       CORE_RELEASE_EDGES, PIX_RELEASE_EDGES, COPY_EDGES, NEXT_EDGES, DONE_EDGES));
+    endtask
+
+    // ==========================================================
     //  Main
     // ==========================================================
 
@@ -1842,8 +2425,14 @@ module gdr_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("cases=%s", case_folder));
         verbose = $test$plusargs("verbose");
+        if (test_name == "scan") begin
+            scan_mode         = 1'b1;
+            functional_clocks = 1'b0;
+            input_delay       = 10.0;
+        end
         #(0.002);
         load_cases();
+        make_profiles();
         fork
             pixel_stream();
         join_none
@@ -1855,6 +2444,8 @@ module gdr_tb;
             "parity":       watchdog_ns = 1.0e6;
             "registers":    watchdog_ns = 1.0e6;
             "threshold":    watchdog_ns = 1.5e6;
+            "clearing":     watchdog_ns = 1.0e6;
+            "scan":         watchdog_ns = 3.0e6;
             default:        watchdog_ns = 7.0e6;
         endcase
         void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -1873,6 +2464,8 @@ module gdr_tb;
             "parity":       test_parity();
             "registers":    test_registers();
             "threshold":    test_threshold();
+            "clearing":     test_clearing();
+            "scan":         test_scan();
             "reset_pix":    test_resets(1'b1, 1'b0, 1'b0);
             "reset_core":   test_resets(1'b0, 1'b1, 1'b0);
             "reset_bus":    test_resets(1'b0, 1'b0, 1'b1);
