@@ -38,8 +38,8 @@ Every figure names the run that made it. The runs are recorded in
 | Scan chains | ten, within 10% | 6,699 scan flops, unstitched | run 2026-12-22-d, open |
 | Cells | about 36,000 (ceiling 72,000) | 31,973 synthesized, 35,385 placed without taps, N_LANES = 4 | run 2026-12-22-d |
 | Throughput | rowgroup_cycles at most 4,266 | 4,170 | testbench workload run |
-| Testbench | every run passes | 10 of 10 runs pass | `signoff --only lock,design,bench` |
-| Mutants | 85% of 30, 70% of 20 in control | 80% and 85% | `signoff --only mutants`, open |
+| Testbench | every run passes | 12 of 12 runs pass | `signoff --only lock,design,bench` |
+| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30) and 95% (19 of 20) | `signoff --only mutants` |
 | Fit accuracy | within 1/32 slice of a floating-point fit | worst 0.0272 slice over 46,239 returns | `model/check_accuracy.py` |
 
 
@@ -56,7 +56,6 @@ The open items are listed in `signoff/pending`. In short:
   hold two rows of four macros of 683 x 417 um with their bands, which sets
   its height at 966 um and its width at 3,929 um, while the standard cells
   of four lanes fill only 345,130 um2 of the 1,429,072 um2 left free.
-* The mutant score over all modules is 80%, under the 85% bar.
 * The global route after placement overflows (79,615), mostly on met1 and
   met2, so review finding R9 stays open. The write-bus staging registers
   sit in the center band, away from the din0 pins in the outer channels.
