@@ -20,7 +20,8 @@ that needs them is open.
 ## Targets
 
 Every figure names the run that made it. The runs are recorded in
-`runs/runs.rst`, and the figures below come from commit f20bcef.
+`runs/runs.rst`. The flow figures below come from commit f20bcef, and the
+testbench and mutant figures from commit a47c97c.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
