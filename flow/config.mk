@@ -58,9 +58,9 @@ SYNTH_KEEP_CELLS   = sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__sdlclkp_2
 # --------------------------------------------------------------
 
 # Band widths between macro edges (um); see the floorplan document
-CENTER_BAND        = 60.0
+CENTER_BAND        = 130.0
 OUTER_CHANNEL      = 30.0
-VERTICAL_CHANNEL   = 45.0
+VERTICAL_CHANNEL   = 60.0
 MACRO_KEEPOUT      = 5.0
 CORE_MARGIN        = 10.0
 DIE_ASPECT         = 4.0

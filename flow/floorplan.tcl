@@ -266,6 +266,124 @@ dict for {lane box} $region_boxes {
 }
 
 # ==============================================================
+#  Write staging at the macro pins
+# ==============================================================
+
+# Each macro's write staging registers are placed by script in the
+# outer channel, each under the pin that it drives, and held FIRM.
+# Left to the placer, they sat in the center band between the write
+# bus and the pins, and their 336 nets crossed the macros to the
+# din0 side, where global routing overflowed over the macros. Small
+# regions would not serve, since the placer charges every blockage
+# of the block against each region (GPL-0301).
+set staging [dict create]
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {![regexp {^u_lb_write\.sram_(wdata|waddr|wen)\[(\d+)\]_reg$} $name]} {
+        continue
+    }
+    # The macro pin hangs on Q, or behind one gate (csb0 = ~wen)
+    set nets [list [[$inst findITerm Q] getNet]]
+    foreach iterm [[lindex $nets 0] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    set found_pin 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set target [$iterm getInst]
+            if {!$found_pin && [[$target getMaster] getName] eq $::env(MACRO)} {
+                lassign [$iterm getAvgXY] found x y
+                dict lappend staging [plain_name $target] [list $x $inst]
+                set found_pin 1
+            }
+        }
+    }
+}
+
+# Sites taken by taps, by row
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc free_x {row x width} {
+    global taken
+    set moved 1
+    while {$moved} {
+        set moved 0
+        if {[dict exists $taken $row]} {
+            foreach span [dict get $taken $row] {
+                lassign $span x0 x1
+                if {$x < $x1 && $x + $width > $x0} {
+                    set x $x1
+                    set moved 1
+                }
+            }
+        }
+    }
+    return $x
+}
+
+set row_orient [dict create]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    dict set row_orient $y [$row getOrient]
+}
+
+set site_dbu [dbu $site_w]
+set row_dbu  [dbu $row_h]
+set placed_staging 0
+dict for {macro_name entries} $staging {
+    set macro [dict get $macros $macro_name]
+    set box [$macro getBBox]
+    set south [expr {[$macro getOrient] eq $::env(ORIENT_SOUTH)}]
+    if {$south} {
+        set row [expr {[dbu $core_y0] + (([$box yMin] - [dbu $keepout] - [dbu $core_y0]) / $row_dbu - 1) * $row_dbu}]
+        set step [expr {-$row_dbu}]
+    } else {
+        set row [expr {[dbu $core_y0] + (([$box yMax] + [dbu $keepout] - [dbu $core_y0] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
+        set step $row_dbu
+    }
+    set x_next [$box xMin]
+    foreach entry [lsort -integer -index 0 $entries] {
+        lassign $entry pin_x inst
+        # room for the scan twin that replaces the flop later
+        set master_name [[$inst getMaster] getName]
+        set twin [[ord::get_db] findMaster [regsub {__(e?df)} $master_name {__s\1}]]
+        set width [[$inst getMaster] getWidth]
+        if {$twin ne "NULL"} {
+            set width [expr {max($width, [$twin getWidth])}]
+        }
+        set x [expr {max($x_next, $pin_x - $width / 2)}]
+        set x [expr {[dbu $core_x0] + (($x - [dbu $core_x0] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+        if {$x + $width > [$box xMax]} {
+            set row [expr {$row + $step}]
+            set x_next [$box xMin]
+            set x [expr {[dbu $core_x0] + (([$box xMin] - [dbu $core_x0] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+        }
+        set x [free_x $row $x $width]
+        $inst setOrient [dict get $row_orient $row]
+        $inst setLocation $x $row
+        $inst setPlacementStatus FIRM
+        dict lappend taken $row [list $x [expr {$x + $width}]]
+        set x_next [expr {$x + $width}]
+        incr placed_staging
+    }
+}
+if {$placed_staging != 8 * 42} {
+    error "placed $placed_staging write staging registers, expected [expr {8 * 42}]"
+}
+
+# ==============================================================
 #  Pins
 # ==============================================================
 
@@ -348,6 +466,7 @@ foreach zone {west east} box [list $west_zone $east_zone] area [list $west_area 
         [expr {100 * $area / [box_area $box]}] $area \
         [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
 }
+puts $report [format "%-34s %12d" "write staging registers placed" $placed_staging]
 dict for {lane box} $region_boxes {
     puts $report [format "%-34s %12.1f %% (%.0f um2, box %s)" "lane $lane region density" \
         [expr {100 * [lindex $lane_area $lane] / [box_area $box]}] [lindex $lane_area $lane] \

@@ -124,9 +124,9 @@ report_checks -path_delay min -corner ff -group_path_count 5 -digits 3 >> $repor
 report_tns -digits 3 >> $report_file
 report_design_area >> $report_file
 
-set wns_ss  [sta::worst_slack_cmd max]
-set tns_ss  [sta::total_negative_slack_cmd max]
-set hold_ff [sta::worst_slack_cmd min]
+set wns_ss  [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns_ss  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_ff [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # Cell area by zone and channel
 set core [$block getCoreArea]

@@ -67,6 +67,12 @@ foreach inst [$block getInsts] {
     }
     [$scan findITerm SCE] connect $scan_enable
     [$scan findITerm SCD] connect $q_net
+    if {[$inst isPlaced]} {
+        $scan setOrient [$inst getOrient]
+        lassign [$inst getLocation] x y
+        $scan setLocation $x $y
+        $scan setPlacementStatus [$inst getPlacementStatus]
+    }
     odb::dbInst_destroy $inst
     $scan rename $name
     if {$group ne "NULL"} {
