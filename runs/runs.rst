@@ -60,3 +60,12 @@ run reaches them.
      - 79,615
      - not reached
      - 2026-12-22-d-place.rst
+   * - 2026-12-22-e
+     - placement
+     - 35,550 placed
+     - +0.62
+     - 0.00
+     - -0.13
+     - 3,872
+     - not reached
+     - 2026-12-22-e-place.rst

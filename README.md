@@ -9,7 +9,7 @@ in sky130 (sky130_fd_sc_hd and eight sky130_sram_2kbyte_1rw1r_32x512_8) at
 an 83.3 MHz core clock, with a 60 MHz pixel clock, a 50 MHz AHB-Lite clock
 and two scan modes.
 
-![Placed layout, run 2026-12-22-d: lanes in blue and green, line-buffer read in brown, write in orange, output packer in pink, macros in grey](runs/2026-12-22-d-place.png)
+![Placed layout, run 2026-12-22-e: lanes in blue and green, line-buffer read in brown, write staging in orange along the outer edges, output packer in pink, macros in grey](runs/2026-12-22-e-place.png)
 
 The design is **not signed off**. The RTL, testbench, reference model,
 constraints and flow reach a placed database on the designed floorplan,
@@ -20,24 +20,24 @@ that needs them is open.
 ## Targets
 
 Every figure names the run that made it. The runs are recorded in
-`runs/runs.rst`. The flow figures below come from commit f20bcef, and the
-testbench and mutant figures from commit a47c97c.
+`runs/runs.rst`. The flow figures below come from run 2026-12-22-e at commit
+a1949e9, and the testbench and mutant figures from commit a47c97c.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | placed setup slack +0.40 ns at ss, func, ideal clocks | run 2026-12-22-d |
-| Pixel and bus clocks | 16.666 ns, 20.0 ns | +7.30 ns and +5.38 ns | run 2026-12-22-d |
-| Scan modes | 40.0 ns | shift +17.42 ns, capture +16.69 ns | run 2026-12-22-d |
-| Hold at ss, tt and ff | no violation, 50 ps uncertainty | ff -0.01 ns before clock trees; not yet repaired | run 2026-12-22-d, open |
+| Core clock | 83.3 MHz (12.0 ns) | placed setup slack +0.62 ns at ss, func, ideal clocks | run 2026-12-22-e |
+| Pixel and bus clocks | 16.666 ns, 20.0 ns | +7.24 ns and +5.40 ns | run 2026-12-22-e |
+| Scan modes | 40.0 ns | shift +17.36 ns, capture +14.84 ns | run 2026-12-22-e |
+| Hold at ss, tt and ff | no violation, 50 ps uncertainty | ff -0.13 ns before clock trees; not yet repaired | run 2026-12-22-e, open |
 | Uncertainty | setup 3% of period, hold 50 ps | in the SDC of every mode; early sign-off passes sdc | run 2026-12-22-d |
 | Skew, insertion delay | 0.6 ns, 3.5 ns | no clock tree yet | open |
 | Hold buffers | under 8% of cell area | no hold repair yet | open |
-| Starting utilization | 45% | 24.2% (345,130 um2 of cells in 1,429,072 um2) | run 2026-12-22-d, shortfall |
-| Zone density at start | 50% or less | west 33.9%, east 34.0%, lane regions 49 to 50% | run 2026-12-22-d |
-| Global route after placement | no overflow | 79,615 overflow, mostly met1 and met2 | run 2026-12-22-d, open |
+| Starting utilization | 45% | 17.3% (345,130 um2 of cells in 2,000,129 um2) | run 2026-12-22-e, shortfall |
+| Zone density at start | 50% or less | west 25.8%, east 25.9%, lane regions 49.5 to 50.3% | run 2026-12-22-e |
+| Global route after placement | no overflow | 3,872 overflow, most of it over the macros | run 2026-12-22-e, open |
 | Static IR drop | 3% per rail | not run | open |
-| Scan chains | ten, within 10% | 6,699 scan flops, unstitched | run 2026-12-22-d, open |
-| Cells | about 36,000 (ceiling 72,000) | 31,973 synthesized, 35,385 placed without taps, N_LANES = 4 | run 2026-12-22-d |
+| Scan chains | ten, within 10% | 6,699 scan flops, unstitched | run 2026-12-22-e, open |
+| Cells | about 36,000 (ceiling 72,000) | 31,973 synthesized, 35,550 placed without taps, N_LANES = 4 | run 2026-12-22-e |
 | Throughput | rowgroup_cycles at most 4,266 | 4,170 | testbench workload run |
 | Testbench | every run passes | 12 of 12 runs pass | `signoff --only lock,design,bench` |
 | Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30) and 95% (19 of 20) | `signoff --only mutants` |
@@ -53,16 +53,19 @@ The open items are listed in `signoff/pending`. In short:
 * No clock tree, routing, GDS, IR drop, DRC or LVS yet, so skew, insertion
   delay, hold at every corner, the hold-buffer budget and IR drop are not
   measured.
-* Starting utilization is 24.2% against the 45% target. The 4:1 strip must
-  hold two rows of four macros of 683 x 417 um with their bands, which sets
-  its height at 966 um and its width at 3,929 um, while the standard cells
-  of four lanes fill only 345,130 um2 of the 1,429,072 um2 left free.
-* The global route after placement overflows (79,615), mostly on met1 and
-  met2, so review finding R9 stays open. The write-bus staging registers
-  sit in the center band, away from the din0 pins in the outer channels.
-* Units other than the lanes are not held to their zones yet. The pixel
-  capture and the write-bus head sit in the center band instead of the west
-  zone.
+* Starting utilization is 17.3% against the 45% target. The 4:1 strip must
+  hold two rows of four macros of 683 x 417 um with the bands that their
+  buses need, which sets its core at 1,036 um high and 4,212 um long, while
+  the standard cells of four lanes fill only 345,130 um2 of the 2,000,129
+  um2 left free. A 45% start would need an outline of about 1,534,000 um2
+  of core less macros, which no strip of this height allows.
+* The global route after placement still overflows (3,872, down from
+  79,615 in run d), mostly over the macros, so review finding R9 stays
+  open. The west lanes' results are not registered at each macro column
+  on their way east.
+* Units other than the lanes and the write staging are not held to their
+  zones yet. The pixel capture sits in the west end of the center band
+  instead of the west zone.
 
 
 ## Building and testing
