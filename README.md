@@ -57,8 +57,10 @@ The open items are listed in `signoff/pending`. In short:
   hold two rows of four macros of 683 x 417 um with the bands that their
   buses need, which sets its core at 1,036 um high and 4,212 um long, while
   the standard cells of four lanes fill only 345,130 um2 of the 2,000,129
-  um2 left free. A 45% start would need an outline of about 1,534,000 um2
-  of core less macros, which no strip of this height allows.
+  um2 left free. A 45% start needs 766,956 um2 left free, so a core of
+  about 3,132,000 um2 with the macros and keep-outs (2,365,000 um2). At 4:1
+  that core is 885 um high, less than the 973 um that two macro rows with
+  the first band widths need.
 * The global route after placement still overflows (3,872, down from
   79,615 in run d), mostly over the macros, so review finding R9 stays
   open. The west lanes' results are not registered at each macro column
