@@ -169,7 +169,7 @@ crossings also runs with a synchronizer model that resolves at random near
 the clock edge, and that run reaches the case and passes.
 
 R6 needs the scan shift simulation, and R12 the IR-drop analysis of the
-sign-off run. R9 has run: every zone started at 34% density or less and
-every lane region at 50% (run 2026-12-22-d), but the global route after
-placement overflowed by 79,615, so the finding stays open until a placement
-routes without overflow.
+sign-off run. R9 has run: every zone started at 26% density or less and
+every lane region at 50% (run 2026-12-22-e), but the global route after
+placement still overflows by 3,872 (79,615 in run 2026-12-22-d), so the
+finding stays open until a placement routes without overflow.

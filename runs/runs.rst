@@ -9,7 +9,8 @@ Each run of the flow that decided something is listed in the following
 table, failed runs too. Slack is the worst setup slack at ss_100C_1v60 over
 the three modes with ideal clocks and placement parasitics, and hold is the
 worst at ff_n40C_1v95. Routing, DRC and area columns stay empty until a
-run reaches them.
+run reaches them. The choice of N_LANES from the cell counts is recorded in
+2026-12-22-lanes.rst.
 
 .. list-table::
    :header-rows: 1
