@@ -200,6 +200,19 @@ the placed macros contradict:
    FAIL  macros                 stripe 4 is MX, not R0; stripe 5 is MX, not R0; stripe 6 is MX, not R0; stripe 7 is MX, not R0
    CHECK FLOORPLAN FAIL (1)
 
+The placement stage fails when reading the SDC gives a warning, which is how
+a constraint that matches nothing shows, and when check_setup reports an
+unconstrained endpoint. It was seen to fail on a copy of the func SDC with
+one false path to a pin that does not exist:
+
+::
+
+   [WARNING STA-0363] pin 'no_such_instance/D' not found.
+   Error: place.tcl, 251 reading build/demo_bad_sdc/bad.sdc gave 2 warnings
+
+The unconstrained-endpoint, illegal-macro and supply conditions were not
+given a bad input yet.
+
 9 Runs
 ======
 
