@@ -381,6 +381,12 @@ First issue placed one edge early or late                scan          records a
 Scan bypass of the clk_pix reset synchronizer lost       scan          row start at edge 7 after rst_pix_n not taken
 =======================================================  ============  ==================================================
 
+The unit benches of the fit lane and of the registers and crossings run
+from scripts/unit_benches.sh, which passes only when every bench's last line
+is BENCH PASS. With the lane latency for four lanes set one cycle too long
+in a copy of the schedule file, both lane benches of four lanes failed and
+the script counted them (4 passed, 2 failed).
+
 8 Results
 =========
 
