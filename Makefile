@@ -34,6 +34,8 @@ export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) $(PLACE_V
 
 # A stamp is rewritten only when the checksum of its inputs changes,
 # so a stage reruns after a change of content and never after a touch.
+# Each stage names the stage before it ahead of its stamp, so the stamp
+# reads that stage's product only once it is built.
 define stamp
 	@mkdir -p $(STAMPS)
 	@{ md5sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } | md5sum > $@.new
@@ -66,25 +68,25 @@ $(B)/1_synth.v: $(STAMPS)/synth.md5
 $(STAMPS)/floorplan.md5: FORCE
 	$(call stamp,$(B)/1_synth.v flow/load.tcl flow/floorplan.tcl,$(FLOORPLAN_VARS))
 
-$(B)/2_floorplan.odb: $(STAMPS)/floorplan.md5 $(B)/1_synth.v
+$(B)/2_floorplan.odb: $(B)/1_synth.v $(STAMPS)/floorplan.md5
 	$(call openroad,2_floorplan,flow/floorplan.tcl)
 
 $(STAMPS)/pdn.md5: FORCE
 	$(call stamp,$(B)/2_floorplan.odb flow/load.tcl flow/pdn.tcl,$(PDN_VARS))
 
-$(B)/3_pdn.odb: $(STAMPS)/pdn.md5 $(B)/2_floorplan.odb
+$(B)/3_pdn.odb: $(B)/2_floorplan.odb $(STAMPS)/pdn.md5
 	$(call openroad,3_pdn,flow/pdn.tcl)
 
 $(STAMPS)/scan.md5: FORCE
 	$(call stamp,$(B)/3_pdn.odb flow/load.tcl flow/scan.tcl,$(SCAN_VARS))
 
-$(B)/4_scan.odb: $(STAMPS)/scan.md5 $(B)/3_pdn.odb
+$(B)/4_scan.odb: $(B)/3_pdn.odb $(STAMPS)/scan.md5
 	$(call openroad,4_scan,flow/scan.tcl)
 
 $(STAMPS)/place.md5: FORCE
 	$(call stamp,$(B)/4_scan.odb flow/load.tcl flow/place.tcl flow/fanout.tcl flow/image.py $(wildcard constraints/*.sdc),$(PLACE_VARS))
 
-$(B)/5_place.odb: $(STAMPS)/place.md5 $(B)/4_scan.odb
+$(B)/5_place.odb: $(B)/4_scan.odb $(STAMPS)/place.md5
 	$(call openroad,5_place,flow/place.tcl)
 
 define openroad
