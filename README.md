@@ -82,6 +82,7 @@ calls it.
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `place` | One flow stage each, a checkpoint in `build/flow/` |
+| `make report-modes` | Placed setup and hold slack of func, shift and capture |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make units` | Unit benches of the fit lane and of the registers and crossings |
 | `make ci` | Every check of a landing |
