@@ -29,8 +29,9 @@ FLOORPLAN_VARS := $(KIT_VARS) $(call block_vars,Floorplan)
 PDN_VARS       := $(KIT_VARS) $(call block_vars,Power grid)
 SCAN_VARS      := $(KIT_VARS) $(call block_vars,Scan replacement)
 PLACE_VARS     := $(KIT_VARS) $(call block_vars,Placement) $(call block_vars,Floorplan)
+CTS_VARS       := $(KIT_VARS) $(call block_vars,Clock tree) $(call block_vars,Placement) SYNTH_DONT_USE
 
-export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) $(PLACE_VARS))
+export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) $(PLACE_VARS) $(CTS_VARS))
 
 # A stamp is rewritten only when the checksum of its inputs changes,
 # so a stage reruns after a change of content and never after a touch.
@@ -48,13 +49,14 @@ FORCE:
 #  Stages
 # --------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan place ci-place ci units report-modes check-floorplan clean-flow
+.PHONY: synth floorplan pdn scan place cts ci-place ci units report-modes check-floorplan clean-flow
 
 synth:     $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 pdn:       $(B)/3_pdn.odb
 scan:      $(B)/4_scan.odb
 place:     $(B)/5_place.odb
+cts:       $(B)/6_cts.odb
 
 $(STAMPS)/synth.md5: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(SYNTH_VARS))
@@ -88,6 +90,12 @@ $(STAMPS)/place.md5: FORCE
 
 $(B)/5_place.odb: $(B)/4_scan.odb $(STAMPS)/place.md5
 	$(call openroad,5_place,flow/place.tcl)
+
+$(STAMPS)/cts.md5: FORCE
+	$(call stamp,$(B)/5_place.odb flow/load.tcl flow/cts.tcl $(wildcard constraints/*.sdc),$(CTS_VARS))
+
+$(B)/6_cts.odb: $(B)/5_place.odb $(STAMPS)/cts.md5
+	$(call openroad,6_cts,flow/cts.tcl)
 
 define openroad
 	@mkdir -p $(LOGS)

@@ -127,3 +127,12 @@ IMAGE_WIDTH        = 1600
 
 # Global-route capacity held back on each signal layer for the probe
 GRT_ADJUSTMENT     = met1 0.6 met2 0.45 met3 0.2 met4 0.15
+
+# --------------------------------------------------------------
+#  Clock tree
+# --------------------------------------------------------------
+
+CTS_ROOT_BUFFER    = sky130_fd_sc_hd__clkbuf_16
+CTS_BUFFERS        = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+                     sky130_fd_sc_hd__clkbuf_16
+CTS_CLOCKS         = clk_core clk_pix hclk

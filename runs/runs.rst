@@ -70,3 +70,12 @@ run reaches them. The choice of N_LANES from the cell counts is recorded in
      - 3,872
      - not reached
      - 2026-12-22-e-place.rst
+   * - 2026-12-22-f
+     - clock tree trial
+     - 36,390 with tree
+     - +0.24 func only
+     - 0.00 func only
+     - -0.19 func only
+     - not run
+     - not reached
+     - 2026-12-22-f-cts.rst
