@@ -30,7 +30,7 @@ a1949e9, and the testbench and mutant figures from commit a47c97c.
 | Scan modes | 40.0 ns | shift +17.36 ns, capture +14.84 ns | run 2026-12-22-e |
 | Hold at ss, tt and ff | no violation, 50 ps uncertainty | ff -0.13 ns before clock trees; not yet repaired | run 2026-12-22-e, open |
 | Uncertainty | setup 3% of period, hold 50 ps | in the SDC of every mode; early sign-off passes sdc | run 2026-12-22-d |
-| Skew, insertion delay | 0.6 ns, 3.5 ns | no clock tree yet | open |
+| Skew, insertion delay | 0.6 ns, 3.5 ns | stock tree trial at ss: clk_core 4.66 ns and 0.81 ns (missed), clk_pix 3.47 ns and 0.49 ns | run 2026-12-22-f, open |
 | Hold buffers | under 8% of cell area | no hold repair yet | open |
 | Starting utilization | 45% | 17.3% (345,130 um2 of cells in 2,000,129 um2) | run 2026-12-22-e, shortfall |
 | Zone density at start | 50% or less | west 25.8%, east 25.9%, lane regions 49.5 to 50.3% | run 2026-12-22-e |
@@ -50,9 +50,11 @@ The open items are listed in `signoff/pending`. In short:
 
 * Scan chains are not stitched, so the scan shift simulation (review
   finding R6) has not run.
-* No clock tree, routing, GDS, IR drop, DRC or LVS yet, so skew, insertion
-  delay, hold at every corner, the hold-buffer budget and IR drop are not
-  measured.
+* No clock tree in the flow yet. A trial with the stock tree builder (run
+  2026-12-22-f) missed both limits on clk_core at ss, with the macros' clk1
+  pins latest, so the clk_core trunk must be built by hand.
+* No routing, GDS, IR drop, DRC or LVS yet, so hold at every corner, the
+  hold-buffer budget and IR drop are not measured.
 * Starting utilization is 17.3% against the 45% target. The 4:1 strip must
   hold two rows of four macros of 683 x 417 um with the bands that their
   buses need, which sets its core at 1,036 um high and 4,212 um long, while
