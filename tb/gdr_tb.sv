@@ -576,6 +576,19 @@ module gdr_tb;
             end
         end
 
+        // A clipped run with 1,022 just below it. The downward walk clears
+        // that sample only against the first sample of the run.
+        for (first = 1; first <= 9; first++) begin
+            last = first + first % 2;
+            new_shape();
+            for (int i = first; i <= last; i++) begin
+                shape[i] = FULL_SCALE;
+            end
+            shape[first - 1] = FULL_SCALE - 1;
+            fall_away(last + 1, 1, 1, 0, spikes[first % 5], 0, 0);
+            add_shape();
+        end
+
         // Four columns for each profile, so that every lane takes it
         for (int group = 0; group < ALL_GROUPS - DATA_GROUPS; group++) begin
             for (int column = 0; column < COLUMNS; column++) begin
@@ -627,6 +640,7 @@ module gdr_tb;
         bit    sor;
         int    columns;
         int    bad_column;
+        int    bad_beat;
         int    gaps;
         fate_t fate;
         bit    fixed;
@@ -650,6 +664,7 @@ module gdr_tb;
         job.sor        = 1'b1;
         job.columns    = COLUMNS;
         job.bad_column = -1;
+        job.bad_beat   = 2;
         job.gaps       = 0;
         job.fate       = MUST;
         job.fixed      = 1'b0;
@@ -763,7 +778,7 @@ module gdr_tb;
                     end
                     slice     = 2 * beat;
                     pix_valid = 1'b1;
-                    pix_slice = (column == job.bad_column && beat == 2) ? 4'd8 : slice[3:0];
+                    pix_slice = (column == job.bad_column && beat == job.bad_beat) ? 4'd8 : slice[3:0];
                     pix_data  = {samples[10*(slice+1) +: 10], samples[10*slice +: 10]};
                     pix_sor   = (column == 0 && beat == 0) ? job.sor : 1'b0;
                     pix_sof   = (column == 0 && beat == 0) ? job.sof : 1'b0;
@@ -1592,6 +1607,19 @@ module gdr_tb;
         job.sor = 1'b0;
         jobs.push_back(job);
 
+        // A row start whose first beat is not slice 0, at a frame start
+        // (frame start carried on) and at a row start
+        job = row_job(0, 1'b1);
+        job.bad_column = 0;
+        job.bad_beat   = 0;
+        jobs.push_back(job);
+        jobs.push_back(row_job(1, 1'b0));
+        job = row_job(2, 1'b0);
+        job.bad_column = 0;
+        job.bad_beat   = 0;
+        jobs.push_back(job);
+        jobs.push_back(row_job(3, 1'b0));
+
         // Four normal row groups
         for (int i = 0; i < 4; i++) begin
             jobs.push_back(row_job(5 + i, 1'b0));
@@ -1602,9 +1630,9 @@ module gdr_tb;
         ahb_write(STATUS_REG, PROTO_ERR);
         expect_register(STATUS_REG, 32'h0, "after clearing PROTO_ERR");
 
-        // Five errors leave the protocol-error toggle at 1: hresetn, then
+        // Seven errors leave the protocol-error toggle at 1: hresetn, then
         // one more error and rst_pix_n
-        quiet_reset_check(1'b0, 1'b0, 1'b1, "hresetn after five protocol errors");
+        quiet_reset_check(1'b0, 1'b0, 1'b1, "hresetn after seven protocol errors");
         job = row_job(3, 1'b0);
         job.bad_column = 7;
         jobs.push_back(job);
