@@ -52,7 +52,7 @@ proc buffer_fanout {net_name buffer_cell max_loads} {
         set location [list [expr {$sum_x / $n / double($dbu)}] [expr {$sum_y / $n / double($dbu)}]]
         incr count
         insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] -load_pins $pins \
-            -location $location -buffer_name ${net_name}_leaf_$count -net_name ${net_name}_leaf_$count
+            -location $location -buffer_name ${net_name}_leaf_buffer_$count -net_name ${net_name}_leaf_$count
     }
     return $count
 }
