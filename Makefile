@@ -29,9 +29,10 @@ FLOORPLAN_VARS := $(KIT_VARS) $(call block_vars,Floorplan)
 PDN_VARS       := $(KIT_VARS) $(call block_vars,Power grid)
 SCAN_VARS      := $(KIT_VARS) $(call block_vars,Scan replacement)
 PLACE_VARS     := $(KIT_VARS) $(call block_vars,Placement) $(call block_vars,Floorplan)
-CTS_VARS       := $(KIT_VARS) $(call block_vars,Clock tree) $(call block_vars,Placement) SYNTH_DONT_USE
+CTS_VARS       := $(KIT_VARS) $(call block_vars,Clock tree) $(call block_vars,Placement) SYNTH_DONT_USE ORIENT_SOUTH
+REPAIR_VARS    := $(CTS_VARS) $(call block_vars,Timing repair)
 
-export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) $(PLACE_VARS) $(CTS_VARS))
+export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS))
 
 # A stamp is rewritten only when the checksum of its inputs changes,
 # so a stage reruns after a change of content and never after a touch.
@@ -49,7 +50,7 @@ FORCE:
 #  Stages
 # --------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan place cts ci-place ci units report-modes check-floorplan clean-flow
+.PHONY: synth floorplan pdn scan place cts repair ci-place ci units report-modes check-floorplan clean-flow
 
 synth:     $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -57,6 +58,7 @@ pdn:       $(B)/3_pdn.odb
 scan:      $(B)/4_scan.odb
 place:     $(B)/5_place.odb
 cts:       $(B)/6_cts.odb
+repair:    $(B)/6_3_capture.odb
 
 $(STAMPS)/synth.md5: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(SYNTH_VARS))
@@ -86,20 +88,40 @@ $(B)/4_scan.odb: $(B)/3_pdn.odb $(STAMPS)/scan.md5
 	$(call openroad,4_scan,flow/scan.tcl)
 
 $(STAMPS)/place.md5: FORCE
-	$(call stamp,$(B)/4_scan.odb flow/load.tcl flow/place.tcl flow/fanout.tcl flow/image.py $(wildcard constraints/*.sdc),$(PLACE_VARS))
+	$(call stamp,$(B)/4_scan.odb flow/load.tcl flow/place.tcl flow/fanout.tcl flow/stitch.tcl flow/image.py $(wildcard constraints/*.sdc),$(PLACE_VARS) SCAN_CHAINS)
 
 $(B)/5_place.odb: $(B)/4_scan.odb $(STAMPS)/place.md5
 	$(call openroad,5_place,flow/place.tcl)
 
 $(STAMPS)/cts.md5: FORCE
-	$(call stamp,$(B)/5_place.odb flow/load.tcl flow/cts.tcl $(wildcard constraints/*.sdc),$(CTS_VARS))
+	$(call stamp,$(B)/5_place.odb flow/load.tcl flow/cts.tcl flow/trunk.tcl $(wildcard constraints/*.sdc),$(CTS_VARS))
 
 $(B)/6_cts.odb: $(B)/5_place.odb $(STAMPS)/cts.md5
 	$(call openroad,6_cts,flow/cts.tcl)
 
+# Timing repair, one session a mode: setup and hold in func, then
+# clk_scan's balance and hold in shift, then hold in capture
+$(STAMPS)/repair_func.md5: FORCE
+	$(call stamp,$(B)/6_cts.odb flow/load.tcl flow/repair.tcl $(wildcard constraints/*.sdc),$(REPAIR_VARS))
+
+$(B)/6_1_func.odb: $(B)/6_cts.odb $(STAMPS)/repair_func.md5
+	$(call openroad,6_1_func,flow/repair.tcl,MODE=func REPAIR_INPUT=6_cts REPAIR_OUTPUT=6_1_func)
+
+$(STAMPS)/repair_shift.md5: FORCE
+	$(call stamp,$(B)/6_1_func.odb flow/load.tcl flow/repair.tcl flow/trunk.tcl $(wildcard constraints/*.sdc),$(REPAIR_VARS))
+
+$(B)/6_2_shift.odb: $(B)/6_1_func.odb $(STAMPS)/repair_shift.md5
+	$(call openroad,6_2_shift,flow/repair.tcl,MODE=shift REPAIR_INPUT=6_1_func REPAIR_OUTPUT=6_2_shift)
+
+$(STAMPS)/repair_capture.md5: FORCE
+	$(call stamp,$(B)/6_2_shift.odb flow/load.tcl flow/repair.tcl $(wildcard constraints/*.sdc),$(REPAIR_VARS))
+
+$(B)/6_3_capture.odb: $(B)/6_2_shift.odb $(STAMPS)/repair_capture.md5
+	$(call openroad,6_3_capture,flow/repair.tcl,MODE=capture REPAIR_INPUT=6_2_shift REPAIR_OUTPUT=6_3_capture)
+
 define openroad
 	@mkdir -p $(LOGS)
-	$(TIME) -o $(LOGS)/$(1).time $(OPENROAD) -exit -no_init -threads $(THREADS) $(2) > $(LOGS)/$(1).log 2>&1 \
+	$(3) $(TIME) -o $(LOGS)/$(1).time $(OPENROAD) -exit -no_init -threads $(THREADS) $(2) > $(LOGS)/$(1).log 2>&1 \
 	    || { tail -30 $(LOGS)/$(1).log; exit 1; }
 	@grep -h "^\[flow\]" $(LOGS)/$(1).log || true
 	@cat $(LOGS)/$(1).time

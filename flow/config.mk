@@ -125,8 +125,10 @@ PLACE_LEAF_LOADS   = 48
 
 IMAGE_WIDTH        = 1600
 
-# Global-route capacity held back on each signal layer for the probe
-GRT_ADJUSTMENT     = met1 0.6 met2 0.45 met3 0.2 met4 0.15
+# Global-route capacity held back on each signal layer for the probe,
+# the same as the routing stage's. With 0.6, 0.45, 0.2 and 0.15 the
+# probe of run e overflowed by 3,872, with these by 1.
+GRT_ADJUSTMENT     = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 
 # --------------------------------------------------------------
 #  Clock tree
@@ -136,3 +138,78 @@ CTS_ROOT_BUFFER    = sky130_fd_sc_hd__clkbuf_16
 CTS_BUFFERS        = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
                      sky130_fd_sc_hd__clkbuf_16
 CTS_CLOCKS         = clk_core clk_pix hclk
+
+# Spines of the long domains (um): a tap buffer for each bin of sinks
+# of this width, and a spine buffer at least this often
+CTS_TAP_WIDTH      = 500
+CTS_SPINE_SPACING  = 1400
+
+# Delay stage for balancing heads, its delay at ss (ns), and the
+# number of measure-and-pad passes
+CTS_STEP_BUFFER    = sky130_fd_sc_hd__clkbuf_16
+CTS_STEP_NS        = 0.22
+CTS_BALANCE_PASSES = 2
+
+# --------------------------------------------------------------
+#  Timing repair
+# --------------------------------------------------------------
+
+# Setup margin at ss and hold margin at every corner (ns), the hold
+# margin for the change from estimated to extracted parasitics
+SETUP_MARGIN       = 0.10
+HOLD_MARGIN        = 0.05
+
+# --------------------------------------------------------------
+#  Routing
+# --------------------------------------------------------------
+
+# Global-route capacity held back on each signal layer. The values
+# equal the placement probe's, so that the probe's overflow predicts
+# this stage's; on met1 to met4 they halved detailed routing against
+# a flat 0.2.
+ROUTE_ADJUSTMENT            = $(GRT_ADJUSTMENT)
+ROUTE_CONGESTION_ITERATIONS = 30
+
+# conb_1 beside some cells (o21ai_0, and3_1) breaks npc.2
+TIE_CELL                    = sky130_fd_sc_hd__conb_1
+
+# The macro's LEF gives its inputs no gate area, so nets into them can
+# break the antenna rule in the GDS while check_antennas passes. Each
+# input gets this area (um2) in a run-time copy of the LEF, and one
+# diode a pin was found too few, hence the margin of 30%.
+MACRO_GATE_AREA             = 0.06
+DIODE_CELL                  = sky130_fd_sc_hd__diode_2
+ANTENNA_ITERATIONS          = 5
+ANTENNA_MARGIN              = 30
+
+ROUTE_END_ITERATION         = 64
+
+# --------------------------------------------------------------
+#  Final
+# --------------------------------------------------------------
+
+# Decap cells take every gap of three sites or more, fill cells the rest
+FILL_DECAP_CELLS   = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 \
+                     sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
+                     sky130_fd_sc_hd__decap_3
+FILL_CELLS         = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 \
+                     sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+CELL_GDS           = $(KIT_HD)/gds/sky130_fd_sc_hd.gds
+MACRO_GDS          = $(KIT_SRAM)/gds/$(MACRO).gds
+GDS_LAYER_MAP      = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+GDS_LAYER_COLOURS  = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+
+# --------------------------------------------------------------
+#  Hand-off views
+# --------------------------------------------------------------
+
+LIB_TYPICAL        = $(KIT_HD)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# Extraction rules by corner: slow with maximum RC, fast with minimum
+RCX_RULES_SS       = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_TT       = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RCX_RULES_FF       = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+VIEW_CORNERS       = ss tt ff
+VIEW_MODES         = func shift capture

@@ -32,12 +32,83 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] 1
 }
 
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -sink_clustering_enable -repair_clock_nets
+source flow/trunk.tcl
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+# Center band between the macro rows
+set band_y0 [$core yMin]
+set band_y1 [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq $::env(ORIENT_SOUTH)} {
+            set band_y0 [expr {max($band_y0, [$box yMax])}]
+        } else {
+            set band_y1 [expr {min($band_y1, [$box yMin])}]
+        }
+    }
+}
+set spine_y [expr {($band_y0 + $band_y1) / 2}]
+
+proc mux_output_net {mux_name} {
+    set inst [[ord::get_db_block] findInst $mux_name]
+    if {$inst eq "NULL"} {
+        error "clock mux $mux_name not found"
+    }
+    [[$inst findITerm X] getNet] getName
+}
+
+# ==============================================================
+#  Spines of clk_core and clk_pix
+# ==============================================================
+
+# The stock tree put its root at the middle of the strip, left the mux
+# to drive the wire there, and balanced its trees with chains of
+# delay buffers. The two long domains get a spine along the center
+# band instead, and the tree builder makes only the local trees.
+set local_nets {}
+foreach {domain mux_name} {core u_clk_core_mux.u_mux pix u_clk_pix_mux.u_mux} {
+    lassign [build_spine [mux_output_net $mux_name] ${domain}_clock $spine_y $band_y0 $band_y1] taps gates
+    set local_nets [concat $local_nets $taps $gates]
+}
+lappend local_nets [mux_output_net u_hclk_mux.u_mux]
+
+# clk_scan runs from its east port to the three clock muxes, which
+# hang on its spine directly. The repair of shift mode balances it.
+build_spine [[[$block findBTerm clk_scan] getNet] getName] scan_clock $spine_y $band_y0 $band_y1
+
+clock_tree_synthesis -clk_nets [join $local_nets " "] -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable
+
+# ==============================================================
+#  Balancing
+# ==============================================================
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set ::head_inputs {A CLK}
+foreach clock {clk_core clk_pix} prefix {core_clock pix_clock} {
+    set heads [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match "${prefix}_tap_*" $name] || ([string match "*dlclkp*" [[$inst getMaster] getName]] \
+                && [regexp {^lane} $name] && $prefix eq "core_clock")} {
+            dict set heads $name 1
+        }
+    }
+    for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
+        set added [balance_heads $clock $heads ss $::env(CTS_STEP_BUFFER)]
+        flow_note [format "%-34s %12d" "delay stages on $clock, pass $pass" $added]
+        estimate_parasitics -placement
+    }
+}
 
 # Port budgets follow the tree
 # The SDC refers port delays to the tree's mean arrival once a tree
-# is built, so it is read again after the tree.
+# is built, so it is read again after the balancing.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

@@ -435,6 +435,38 @@ foreach bterm [$block getBTerms] {
 }
 
 # ==============================================================
+#  Clock muxes at their ports
+# ==============================================================
+
+# Each functional clock enters through its mux, which is held FIRM in
+# the first free site beside the port. Left free, the placer and the
+# tree builder pulled the muxes to the middle of the strip, and the
+# port then drove 2 mm of wire (0.63 ns at ss).
+set clock_muxes [dict create clk_core u_clk_core_mux.u_mux clk_pix u_clk_pix_mux.u_mux hclk u_hclk_mux.u_mux]
+dict for {port mux_name} $clock_muxes {
+    set mux [$block findInst $mux_name]
+    if {$mux eq "NULL"} {
+        error "clock mux $mux_name not found"
+    }
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set row [expr {[dbu $core_y0] + (($pin_y - [dbu $core_y0]) / $row_dbu) * $row_dbu}]
+    set width [[$mux getMaster] getWidth]
+    if {[$pin_box xMin] < [dbu [expr {$die_w / 2}]]} {
+        set x [dbu $core_x0]
+    } else {
+        set x [expr {[dbu $core_x1] - $width - 4 * $site_dbu}]
+        set x [expr {[dbu $core_x0] + (($x - [dbu $core_x0]) / $site_dbu) * $site_dbu}]
+    }
+    set x [free_x $row $x $width]
+    $mux setOrient [dict get $row_orient $row]
+    $mux setLocation $x $row
+    $mux setPlacementStatus FIRM
+    dict lappend taken $row [list $x [expr {$x + $width}]]
+    flow_note [format "%-34s %12.2f %.2f um" "$mux_name at" [expr {$x / double($dbu)}] [expr {$row / double($dbu)}]]
+}
+
+# ==============================================================
 #  Starting utilization and zone density
 # ==============================================================
 

@@ -64,6 +64,11 @@ foreach box $lifted {
     odb::dbBlockage_create $block {*}$box
 }
 
+source flow/stitch.tcl
+
+# The SDC's scan-port and lockup constraints apply once chains exist
+read_sdc $::env(SDC_FUNC)
+
 # ==============================================================
 #  Electrical repair
 # ==============================================================
@@ -82,8 +87,19 @@ foreach net_name $::env(PLACE_LEAF_NETS) {
 # port's own net alone.
 buffer_ports -inputs -outputs
 
+# clk_scan is data in the flow's constraints but a clock in the scan
+# modes, so repair leaves its net to the clock-tree stage's spine.
+set scan_clock_input [[lindex [[[$block findBTerm clk_scan] getNet] getITerms] 0] getInst]
+foreach iterm [$scan_clock_input getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set scan_clock_net [$iterm getNet]
+    }
+}
+set_dont_touch [get_nets [$scan_clock_net getName]]
+
 estimate_parasitics -placement
 repair_design -verbose
+unset_dont_touch [get_nets [$scan_clock_net getName]]
 
 # Buffers from repair join no group, so the legalizer would push them
 # out of the lane regions. Each joins the region that holds it.
@@ -203,6 +219,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 write_db $flow_dir/5_place.odb
+write_verilog $flow_dir/5_place.v
 
 # Boxes of the die, macros and cells by unit, for the picture
 set boxes [open $report_dir/5_place_boxes.csv w]
