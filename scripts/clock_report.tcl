@@ -1,0 +1,340 @@
+# ==============================================================
+#  clock_report.tcl | insertion delay and skew of each clock
+# ==============================================================
+
+# ODB=db MODE=func|shift CORNER=ss_100C_1v60 REPORT=file [SPEF=file]
+#     openroad -exit -no_init scripts/clock_report.tcl
+
+set report_file $::env(REPORT)
+file mkdir [file dirname $report_file]
+file delete -force $report_file
+set report [open $report_file w]
+set failures 0
+
+proc line {text} {
+    global report
+    puts $text
+    puts $report $text
+    flush $report
+}
+
+proc verdict {state name detail} {
+    global failures
+    line [format "%-5s %-22s %s" $state $name $detail]
+    if {$state ne "PASS" && $state ne "INFO"} {
+        incr failures
+    }
+}
+
+proc finish {} {
+    global failures report
+    if {$failures > 0} {
+        line "CLOCK REPORT FAIL ($failures)"
+        close $report
+        exit 1
+    }
+    line "CLOCK REPORT PASS"
+    close $report
+}
+
+foreach name {ODB MODE CORNER} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        verdict FAIL input "environment variable $name is not set"
+        finish
+    }
+}
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+set odb    $::env(ODB)
+switch $mode {
+    func    {set clocks {clk_core clk_pix hclk}}
+    shift   {set clocks {clk_scan}}
+    default {
+        verdict FAIL input "MODE is $mode, not func or shift"
+        finish
+    }
+}
+set sdc_file constraints/gdr_$mode.sdc
+
+# Insertion-delay targets by clock (ns); skew target for every clock
+set insertion_target [dict create clk_core 3.5 clk_pix 3.5]
+set skew_target 0.6
+
+# ==============================================================
+#  Libraries, one corner
+# ==============================================================
+
+# Latencies of a second corner leak into the first when both are
+# loaded in one session, so each session reads exactly one corner.
+set kit_hd    [expr {[info exists ::env(KIT_HD)] ? $::env(KIT_HD) : "$::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd"}]
+set macro     sky130_sram_2kbyte_1rw1r_32x512_8
+set macro_lib [expr {[info exists ::env(MACRO_LIB)] ? $::env(MACRO_LIB) : "$::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${macro}_TT_1p8V_25C.lib"}]
+set cell_lib  $kit_hd/lib/sky130_fd_sc_hd__$corner.lib
+foreach file [list $cell_lib $macro_lib $odb $sdc_file] {
+    if {![file exists $file]} {
+        verdict FAIL input "$file is missing"
+        finish
+    }
+}
+
+# Macro view without its input slew limit, as the flow reads it
+# The macro has a typical view only, so it is read at every corner and
+# its clock-pin figures are estimates.
+set source [open $macro_lib]
+set text [read $source]
+close $source
+regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text {} text
+set macro_copy [file dirname $report_file]/lib/$macro.lib
+file mkdir [file dirname $macro_copy]
+set copy [open $macro_copy w]
+puts -nonewline $copy $text
+close $copy
+
+define_corners $corner
+read_liberty $cell_lib
+read_liberty $macro_copy
+read_db $odb
+
+# ==============================================================
+#  Constraints and parasitics
+# ==============================================================
+
+set ::clock_tree_built 1
+sta::redirect_string_begin
+read_sdc $sdc_file
+set sdc_log [sta::redirect_string_end]
+set sdc_warnings [regexp -all -line {^\[WARNING STA-\d+\].*$} $sdc_log]
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    set parasitics "SPEF $::env(SPEF)"
+    if {![file exists $::env(SPEF)]} {
+        verdict FAIL input "$::env(SPEF) is missing"
+        finish
+    }
+    sta::redirect_string_begin
+    set spef_failed [catch {
+        read_spef $::env(SPEF)
+        report_parasitic_annotation
+    } message]
+    set spef_log [sta::redirect_string_end]
+    if {$spef_failed} {
+        verdict FAIL parasitics "reading $::env(SPEF) failed: [lindex [split [string trim $spef_log] \n] end] $message"
+        finish
+    }
+    if {![regexp {Found (\d+) unannotated drivers} $spef_log -> unannotated]} {
+        verdict FAIL parasitics "no annotation count after reading $::env(SPEF)"
+        finish
+    }
+} else {
+    set parasitics "estimated from placement (met2 signal, met3 clock)"
+    set_wire_rc -signal -layer met2
+    set_wire_rc -clock  -layer met3
+    estimate_parasitics -placement
+    set unannotated ""
+}
+
+line "clock report: $odb"
+line [format "%-12s %s" mode $mode]
+line [format "%-12s %s" corner "$corner ([file tail $cell_lib]; macro typical view $macro_lib)"]
+line [format "%-12s %s" constraints "$sdc_file, propagated clocks, derates as the file sets them"]
+line [format "%-12s %s" parasitics $parasitics]
+line ""
+
+# ==============================================================
+#  Clock sinks
+# ==============================================================
+
+# Every register clock pin, macro clock pin and clock-gate clock pin
+# (Liberty clock pins of cells that are not registers)
+set sinks [dict create]
+foreach pin [get_pins -hierarchical -quiet -filter "is_register_clock==1" *] {
+    dict set sinks [get_full_name $pin] $pin
+}
+foreach pin [get_pins -hierarchical -quiet -filter "is_clock==1" *] {
+    if {[get_property $pin direction] eq "input"} {
+        dict set sinks [get_full_name $pin] $pin
+    }
+}
+
+set kinds [dict create]
+dict for {name pin} $sinks {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+        dict set kinds $name macro
+    } elseif {[regexp {__(s?dlclkp|dl[xr])} [[$inst getMaster] getName]]} {
+        dict set kinds $name gate
+    } else {
+        dict set kinds $name flop
+    }
+}
+
+# Arrival of the source's rising edge at one pin, {clock seconds} for
+# each clock that reaches it, earliest or latest over its tags
+proc sink_arrivals {pin side} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} {
+                continue
+            }
+            set time [$path arrival]
+            if {![dict exists $found $clock] ||
+                ($side eq "max" ? $time > [dict get $found $clock] : $time < [dict get $found $clock])} {
+                dict set found $clock $time
+            }
+        }
+        $paths finish
+    }
+    return $found
+}
+
+# Earliest and latest arrival of every clock over its sinks, in total
+# and by kind of sink, into the array named by result
+proc measure {result} {
+    upvar $result extreme
+    global sinks kinds
+    array unset extreme
+    sta::worst_slack_cmd max
+    dict for {name pin} $sinks {
+        set kind [dict get $kinds $name]
+        set early [sink_arrivals $pin min]
+        set late  [sink_arrivals $pin max]
+        if {[dict size $early] == 0 || [dict size $late] == 0} {
+            lappend extreme(unclocked) $name
+            continue
+        }
+        dict for {clock time} $early {
+            foreach group [concat $clock $clock,$kind [expr {$kind eq "gate" ? {} : "$clock,sink"}]] {
+                incr extreme($group,count)
+                if {![info exists extreme($group,min)] || $time < $extreme($group,min)} {
+                    set extreme($group,min) $time
+                    set extreme($group,min_pin) $name
+                }
+            }
+        }
+        dict for {clock time} $late {
+            foreach group [concat $clock $clock,$kind [expr {$kind eq "gate" ? {} : "$clock,sink"}]] {
+                if {![info exists extreme($group,max)] || $time > $extreme($group,max)} {
+                    set extreme($group,max) $time
+                    set extreme($group,max_pin) $name
+                }
+            }
+        }
+    }
+}
+
+measure arrival
+
+# The same without the SDC's derates, for comparison only
+unset_timing_derate
+measure nominal
+
+proc ns {seconds} {
+    format %.3f [sta::time_sta_ui $seconds]
+}
+
+# ==============================================================
+#  Tables
+# ==============================================================
+
+line "Insertion delay is the arrival of the clock's rising edge at each sink, from the clock port."
+line "min is the earliest arrival with early derates, max the latest with late derates, skew = max - min."
+line "The last column gives the skew with every derate removed; skew and insertion are judged on"
+line "these nominal arrivals at flops, latches and macro clock pins."
+line "Rows of macro clock pins rest on the macro's typical-only view and are estimates."
+line ""
+line [format "%-9s %-6s %6s %9s %9s %9s %12s" clock sinks count "min (ns)" "max (ns)" "skew (ns)" "no derates"]
+foreach clock $clocks {
+    foreach group [list $clock $clock,flop $clock,gate $clock,macro] kind {all flop gate macro} {
+        if {![info exists arrival($group,count)]} {
+            line [format "%-9s %-6s %6d" $clock $kind 0]
+            continue
+        }
+        set low  [ns $arrival($group,min)]
+        set high [ns $arrival($group,max)]
+        set flat [format %.3f [expr {[ns $nominal($group,max)] - [ns $nominal($group,min)]}]]
+        set note [expr {"macro" in [list $kind [dict get $kinds $arrival($group,min_pin)] [dict get $kinds $arrival($group,max_pin)]] ? "estimate" : ""}]
+        line [format "%-9s %-6s %6d %9s %9s %9.3f %12s  %s" $clock $kind $arrival($group,count) \
+            $low $high [expr {$high - $low}] $flat $note]
+    }
+}
+line ""
+line "Extreme sinks"
+foreach clock $clocks {
+    if {[info exists arrival($clock,count)]} {
+        line [format "%-9s min %s" $clock $arrival($clock,min_pin)]
+        line [format "%-9s max %s" $clock $arrival($clock,max_pin)]
+    }
+}
+line ""
+
+# ==============================================================
+#  Items
+# ==============================================================
+
+if {$sdc_warnings > 0} {
+    verdict FAIL constraints "reading $sdc_file gave $sdc_warnings warnings"
+} else {
+    verdict PASS constraints "$sdc_file read without warnings"
+}
+if {$unannotated eq ""} {
+    verdict INFO parasitics "estimated from placement, no SPEF given"
+} else {
+    verdict [expr {$unannotated == 0 ? "PASS" : "FAIL"}] parasitics "$unannotated drivers without parasitics in the SPEF"
+}
+
+set defined {}
+foreach clock [all_clocks] {
+    lappend defined [get_name $clock]
+}
+foreach clock $clocks {
+    if {$clock ni $defined} {
+        verdict FAIL ${clock}_defined "$sdc_file defines no clock $clock"
+    }
+}
+
+if {[info exists arrival(unclocked)]} {
+    verdict FAIL unclocked_sinks "[llength $arrival(unclocked)] sinks reached by no clock, first: [lrange $arrival(unclocked) 0 4]"
+} else {
+    verdict PASS unclocked_sinks "all [dict size $sinks] sinks are clocked"
+}
+
+# Each macro's clk0 belongs to clk_pix and clk1 to clk_core in func
+# mode; clk_scan reaches all sixteen in shift mode.
+set macro_pins [llength [lsearch -all [dict values $kinds] macro]]
+set expected_macro [dict create clk_core 8 clk_pix 8 hclk 0 clk_scan $macro_pins]
+foreach clock $clocks {
+    set count [expr {[info exists arrival($clock,macro,count)] ? $arrival($clock,macro,count) : 0}]
+    set expected [dict get $expected_macro $clock]
+    verdict [expr {$macro_pins == 16 && $count == $expected ? "PASS" : "FAIL"}] ${clock}_macro_pins \
+        "$count of $macro_pins macro clock pins, expected $expected of 16"
+}
+
+# Skew and insertion are judged on the nominal arrivals at the sinks
+# that capture data (flops, latches and macro clock pins). Clock gates
+# are stages of the tree, and the derated spread is an OCV margin that
+# the timing checks already carry.
+foreach clock $clocks {
+    if {![info exists nominal($clock,sink,count)]} {
+        verdict FAIL ${clock}_sinks "no sink is reached by $clock"
+        continue
+    }
+    set low  [ns $nominal($clock,sink,min)]
+    set high [ns $nominal($clock,sink,max)]
+    set skew [format %.3f [expr {$high - $low}]]
+    set note [expr {"macro" in [list [dict get $kinds $nominal($clock,sink,min_pin)] [dict get $kinds $nominal($clock,sink,max_pin)]] ? ", estimate (macro pin)" : ""}]
+    verdict [expr {$skew <= $skew_target ? "PASS" : "FAIL"}] ${clock}_skew \
+        "$skew ns against $skew_target ns, $nominal($clock,sink,count) sinks$note"
+    if {[dict exists $insertion_target $clock]} {
+        set target [dict get $insertion_target $clock]
+        set note [expr {[dict get $kinds $nominal($clock,sink,max_pin)] eq "macro" ? ", estimate (macro pin)" : ""}]
+        verdict [expr {$high <= $target ? "PASS" : "FAIL"}] ${clock}_insertion \
+            "$low to $high ns against $target ns$note"
+    }
+}
+
+finish
