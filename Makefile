@@ -14,6 +14,7 @@ TIME      = /usr/bin/time -f "elapsed %e s, peak memory %M KB"
 B      := $(FLOW_DIR)
 LOGS   := $(B)/logs
 STAMPS := $(B)/stamps
+VIEWS  := $(B)/views
 
 # --------------------------------------------------------------
 #  Settings by stage
@@ -31,8 +32,12 @@ SCAN_VARS      := $(KIT_VARS) $(call block_vars,Scan replacement)
 PLACE_VARS     := $(KIT_VARS) $(call block_vars,Placement) $(call block_vars,Floorplan)
 CTS_VARS       := $(KIT_VARS) $(call block_vars,Clock tree) $(call block_vars,Placement) SYNTH_DONT_USE ORIENT_SOUTH
 REPAIR_VARS    := $(CTS_VARS) $(call block_vars,Timing repair)
+ROUTE_VARS     := $(KIT_VARS) $(call block_vars,Routing) $(call block_vars,Placement) SYNTH_DONT_USE
+FINAL_VARS     := $(KIT_VARS) $(call block_vars,Final) $(call block_vars,Routing) IMAGE_WIDTH
+VIEW_VARS      := $(KIT_VARS) $(call block_vars,Hand-off views) $(call block_vars,Final)
 
-export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS))
+export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS) \
+               $(ROUTE_VARS) $(FINAL_VARS) $(VIEW_VARS))
 
 # A stamp is rewritten only when the checksum of its inputs changes,
 # so a stage reruns after a change of content and never after a touch.
@@ -50,7 +55,7 @@ FORCE:
 #  Stages
 # --------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan place cts repair ci-place ci units report-modes check-floorplan clean-flow
+.PHONY: synth floorplan pdn scan place cts repair route final views own-checks signoff check-chains scan-flush xcheck ci-place ci units report-modes check-floorplan clean-flow
 
 synth:     $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -59,6 +64,10 @@ scan:      $(B)/4_scan.odb
 place:     $(B)/5_place.odb
 cts:       $(B)/6_cts.odb
 repair:    $(B)/6_3_capture.odb
+route:     $(B)/7_route.odb
+final:     $(B)/8_final.odb
+views:     $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+           $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
 $(STAMPS)/synth.md5: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(SYNTH_VARS))
@@ -119,6 +128,37 @@ $(STAMPS)/repair_capture.md5: FORCE
 $(B)/6_3_capture.odb: $(B)/6_2_shift.odb $(STAMPS)/repair_capture.md5
 	$(call openroad,6_3_capture,flow/repair.tcl,MODE=capture REPAIR_INPUT=6_2_shift REPAIR_OUTPUT=6_3_capture)
 
+# Routing: global route, antenna repair, detailed route
+$(STAMPS)/route.md5: FORCE
+	$(call stamp,$(B)/6_3_capture.odb flow/load.tcl flow/route.tcl $(wildcard constraints/*.sdc),$(ROUTE_VARS))
+
+$(B)/7_route.odb: $(B)/6_3_capture.odb $(STAMPS)/route.md5
+	$(call openroad,7_route,flow/route.tcl)
+
+# Final: fill, netlist, DEF, GDS and picture
+$(STAMPS)/final.md5: FORCE
+	$(call stamp,$(B)/7_route.odb flow/load.tcl flow/final.tcl flow/stream.py flow/layout_image.py,$(FINAL_VARS))
+
+$(B)/8_final.odb: $(B)/7_route.odb $(STAMPS)/final.md5
+	$(call openroad,8_final,flow/final.tcl)
+
+# Hand-off views, one session a corner and a mode
+$(STAMPS)/views.md5: FORCE
+	$(call stamp,$(B)/8_final.odb flow/views_abstract.tcl flow/views_corner.tcl flow/views_sdc.tcl $(wildcard constraints/*.sdc),$(VIEW_VARS))
+
+$(VIEWS)/$(DESIGN).lef: $(B)/8_final.odb $(STAMPS)/views.md5
+	$(call openroad,views_abstract,flow/views_abstract.tcl)
+
+$(VIEWS)/$(DESIGN)_%.lib: export CORNER = $*
+$(VIEWS)/$(DESIGN)_%.lib: $(B)/8_final.odb $(STAMPS)/views.md5
+	$(call openroad,views_$*,flow/views_corner.tcl)
+
+# The mean clock arrival that the port budgets refer to comes from the
+# typical corner's parasitics.
+$(VIEWS)/$(DESIGN)_%.sdc: export MODE = $*
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_tt.lib $(STAMPS)/views.md5
+	$(call openroad,views_$*,flow/views_sdc.tcl)
+
 define openroad
 	@mkdir -p $(LOGS)
 	$(3) $(TIME) -o $(LOGS)/$(1).time $(OPENROAD) -exit -no_init -threads $(THREADS) $(2) > $(LOGS)/$(1).log 2>&1 \
@@ -142,7 +182,32 @@ report-modes: $(B)/5_place.odb
 check-floorplan: $(B)/5_place.odb
 	$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
+# Scan chains of the placed design, traced and flushed
+check-chains: $(B)/5_place.odb
+	CHAIN_DB=$(B)/5_place.odb $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_chains.tcl
+
+scan-flush: $(B)/5_place.odb
+	scripts/scan_flush.sh $(B)/5_place.v $(B)/reports/scan_chains.rpt
+
+# No control output unknown after reset, on the synthesized netlist
+xcheck: $(B)/1_synth.v
+	scripts/xcheck.sh $(B)/1_synth.v
+
 ci-place: place check-floorplan
+
+# Checks that the sign-off command does not make, on the final design
+own-checks: $(B)/8_final.odb views
+	FLOW_DIR=$(B) THREADS=$(THREADS) scripts/own_checks.sh
+
+# The whole sign-off from a clean checkout: every stage to GDS, the
+# hand-off views, the command and the project's own checks. The command
+# runs first and its verdict is kept, so that the own checks still run
+# after a failing sign-off.
+signoff: $(B)/8_final.odb views
+	signoff run signoff/gdr.toml -j $(THREADS) --out $(B)/signoff; \
+	    status=$$?; \
+	    FLOW_DIR=$(B) THREADS=$(THREADS) scripts/own_checks.sh || status=1; \
+	    exit $$status
 
 # Every check of a landing, with a closing count
 ci:

@@ -129,7 +129,48 @@ East         0.78        hclk, hresetn, ahb_hsel, ahb_hwrite, ahb_hready,
 East         0.22        clk_scan, scan_mode, scan_en, scan_in, scan_out
 ===========  ==========  =============================================================
 
-6 Power grid
+Each functional clock enters through its clock mux, which the floorplan
+places FIRM in the first free site beside the clock's port: u_clk_pix_mux
+at the west edge, u_clk_core_mux and u_hclk_mux at the east edge. Left to
+the placer and the stock tree builder, the muxes sat in the middle of the
+strip and each clock port drove 2 mm of wire (0.63 ns at ss).
+
+6 Clock trees
+=============
+
+clk_core and clk_pix reach from one end of the strip to the other, so each
+gets a spine of clkbuf_16 along the middle of the center band, from its
+mux to the far end, with a spine buffer at least every 2,000 um. The sinks
+of each domain are binned by 500 um of x, by row zone (south channel and
+macro row, center band, north row and channel) and by kind (register or
+macro clock pin), and each bin gets a tap buffer on the spine. The lane
+clock gates hang on the spine directly, one stage ahead of the taps,
+since a gate is itself a stage. The tree builder then makes only the local
+tree below each tap and each gate. clk_scan gets a spine of its own from
+its east port to the three clock muxes, which hang on it directly. hclk
+stays within the east zone and gets a stock tree below its mux.
+
+Balancing is measured, not estimated. At ss with placement parasitics,
+the latest register or macro clock pin below each tap or gate is found,
+and delay stages (clkbuf_16, about 0.22 ns each) are put ahead of each
+head until its latest sink is within a stage of the domain's latest head.
+A stage is added only where it overshoots by less than a tenth of a stage,
+so padding never raises the insertion delay. Two passes are made. In
+shift mode the same is done for clk_scan at the three muxes, which brings
+the three domains to one insertion delay in the scan modes. The figures
+of run g before routing are listed in the following table, from
+scripts/clock_report.tcl with nominal arrivals at ss.
+
+==========  ===========  ===============  ===========  =================
+Clock       Sinks        Insertion (ns)   Skew (ns)    Delay stages
+==========  ===========  ===============  ===========  =================
+clk_core    5,867        3.133 to 3.361   0.228        153
+clk_pix     706          3.069 to 3.253   0.184        79
+clk_scan    6,720        not judged       see run g    18
+hclk        142          not judged       0.016        none
+==========  ===========  ===============  ===========  =================
+
+7 Power grid
 ============
 
 The grid has met1 rails under the rows, met4 straps upright and met5 straps
@@ -158,7 +199,7 @@ check_power_grid finds every shape of VDD and VSS connected after placement.
 pdngen reports 51 places where a met5 strap overlaps the end of a met4 strap
 by less than a via (PDN-0110), at the keep-out edges, and puts no via there.
 
-7 Taps and scan
+8 Taps and scan
 ===============
 
 Taps (sky130_fd_sc_hd__tapvpwrvgnd_1) stand every 14 um in every row, with
@@ -180,17 +221,59 @@ clk_pix    698      1.04
 hclk       142      0.21
 =========  =======  =============================
 
-8 Checks
+The chains are stitched after global placement. The clk_pix flops make
+one chain of their own (698 flops), the hclk flops share a chain with 525
+clk_core flops, and the other eight chains hold clk_core flops only, so
+the one change of clock tree inside a chain is from clk_core to hclk, in
+chain 1. A lockup latch (sky130_fd_sc_hd__dlxtn_1) stands there, clocked
+by the inverse of the last clk_core flop's clock, so that the first hclk
+flop gets half a clk_scan cycle of hold margin whatever the skew between
+the two trees. Each chain is a band of the strip by height, runs west
+from its scan_in port on the east edge and returns to its scan_out port
+there. The two stages of each synchronizer stay adjacent in their chain,
+first stage then second, so that a first stage drives nothing but its
+second stage. Link buffers follow the write staging flops whose next flop
+lies more than 20 um away, since those flops are held FIRM at the macro
+pins and could not be upsized in place. The chains of run g are listed in
+the following table.
+
+=======  =====  =======  ============  ============
+Chain    Flops  Lockups  Domains       Link wire
+=======  =====  =======  ============  ============
+0        667    0        clk_core      20,093 um
+1        667    1        clk_core,     14,817 um
+                         hclk
+2        666    0        clk_core      13,237 um
+3        667    0        clk_core      12,273 um
+4        698    0        clk_pix       23,719 um
+5        667    0        clk_core      10,367 um
+6        667    0        clk_core      10,942 um
+7        666    0        clk_core      14,032 um
+8        667    0        clk_core      15,041 um
+9        667    0        clk_core      21,165 um
+=======  =====  =======  ============  ============
+
+The longest chain is 4.2% above the mean of 669.9 flops, within the 10%
+that the specification allows. scripts/check_chains.tcl traces every
+chain in a database through the lockups and any buffers or inverter pairs
+and checks these rules, and scripts/scan_flush.sh shifts a numbered
+marker through every chain of a netlist in Icarus with the resets held
+inactive and checks that each arrives after exactly the chain's length.
+Both pass on the placed design of run g, and both were seen to fail on a
+cut link, on links swapped within and between chains, on a bypassed
+lockup and on a flop moved between a synchronizer's two stages.
+
+9 Checks
 ========
 
 scripts/check_floorplan.tcl reads the placed database and flow/config.mk and
 checks the starting utilization against its target, the macros' orientation,
 rows, band widths and top-edge heights, standard cells clear of the
 keep-outs, pins on the west and east edges on the allowed layers, the
-signal and grid layers, and that every flop is a scan flop. An item that is
-not met yet (the utilization and the scan chains) passes only while the open
-list signoff/pending names it, under the keys floorplan_utilization and
-floorplan_scan_chains, and otherwise fails.
+signal and grid layers, that every flop is a scan flop and that every
+chain starts at its scan_in port. An item that is not met yet (the
+utilization) passes only while the open list signoff/pending names it,
+under the key floorplan_utilization, and otherwise fails.
 
 The check was seen to fail on a settings file with ORIENT_NORTH = R0, which
 the placed macros contradict:
@@ -213,8 +296,8 @@ one false path to a pin that does not exist:
 The unconstrained-endpoint, illegal-macro and supply conditions were not
 given a bad input yet.
 
-9 Runs
-======
+10 Runs
+=======
 
 The runs that decided the floorplan are listed in the following table. Both
 used the same netlist (33,193 cells before scan and repair, N_LANES = 4),

@@ -140,9 +140,11 @@ CTS_BUFFERS        = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
 CTS_CLOCKS         = clk_core clk_pix hclk
 
 # Spines of the long domains (um): a tap buffer for each bin of sinks
-# of this width, and a spine buffer at least this often
+# of this width, and a spine buffer at least this often. With 1,400 um
+# the spine took three stages and the latest sink 3.65 ns at ss, with
+# 2,000 um two stages and 3.48 ns.
 CTS_TAP_WIDTH      = 500
-CTS_SPINE_SPACING  = 1400
+CTS_SPINE_SPACING  = 2000
 
 # Delay stage for balancing heads, its delay at ss (ns), and the
 # number of measure-and-pad passes
@@ -163,12 +165,21 @@ HOLD_MARGIN        = 0.05
 #  Routing
 # --------------------------------------------------------------
 
-# Global-route capacity held back on each signal layer. The values
-# equal the placement probe's, so that the probe's overflow predicts
-# this stage's; on met1 to met4 they halved detailed routing against
-# a flat 0.2.
-ROUTE_ADJUSTMENT            = $(GRT_ADJUSTMENT)
-ROUTE_CONGESTION_ITERATIONS = 30
+# Global-route capacity held back on each signal layer. With the
+# placement probe's values the routing of run g overflowed by 60 edges,
+# in the band over the first macro column, where the west lanes'
+# results, the write bus and the read collection run side by side. A
+# quarter more met1 and half the met3 reserve routed it without
+# overflow.
+ROUTE_ADJUSTMENT            = met1 0.3 met2 0.35 met3 0.05 met4 0.1
+
+# Each clock net whose non-default rule the router drops to relieve
+# overflow restarts these iterations. At 30 an overflowing trial took
+# over 75 minutes, and the stage stops on any overflow anyway.
+ROUTE_CONGESTION_ITERATIONS = 10
+
+# Overflow stops the stage unless this is 1
+ROUTE_ALLOW_OVERFLOW        = 0
 
 # conb_1 beside some cells (o21ai_0, and3_1) breaks npc.2
 TIE_CELL                    = sky130_fd_sc_hd__conb_1

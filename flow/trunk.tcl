@@ -276,7 +276,9 @@ proc sink_head {pin heads} {
 # ==============================================================
 
 # The latest sink of every head is brought to the latest head of its
-# clock by delay buffers ahead of the head, in whole buffer stages.
+# clock by delay buffers ahead of the head, in whole buffer stages. A
+# stage is added only where it overshoots the latest head by less than
+# a tenth of a stage, so that padding never raises the insertion delay.
 set ::delay_count 0
 proc balance_heads {clock heads corner step_master} {
     sta::worst_slack_cmd max
@@ -307,7 +309,7 @@ proc balance_heads {clock heads corner step_master} {
         set inst [$block findInst $head]
         set input [input_iterm $inst]
         set shortfall [expr {$target - $time}]
-        set count [expr {int(floor($shortfall / $::env(CTS_STEP_NS) / 1e-9 + 0.35))}]
+        set count [expr {int(floor($shortfall / $::env(CTS_STEP_NS) / 1e-9 + 0.1))}]
         for {set i 0} {$i < $count} {incr i} {
             while {[$block findInst ${clock}_delay_$::delay_count] ne "NULL"} {
                 incr ::delay_count

@@ -44,7 +44,7 @@ step model_accuracy  $python model/check_accuracy.py
 step model_schedule  $python model/check_schedule.py
 step model_cases     $python model/make_cases.py --check
 step unit_benches    env OUT=$out/units scripts/unit_benches.sh
-signoff_step function --only lock,design,bench,mutants
+signoff_step function --only lock,design,bench,coverage,mutants
 
 # --------------------------------------------------------------
 #  Flow through placement, early sign-off, floorplan targets
@@ -54,6 +54,9 @@ step place           make place
 step report_modes    make report-modes
 signoff_step early   --early build/flow/5_place.odb
 step floorplan_check make check-floorplan
+step scan_chains     make check-chains
+step scan_flush      make scan-flush
+step xcheck          make xcheck
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# ==============================================================
+#  own_checks.sh | project checks beside the sign-off command
+# ==============================================================
+
+# Each check runs under a key. A failing check is open while
+# signoff/pending lists its key, and a listed key whose check passes
+# fails, since its row must then be removed.
+
+set -u
+cd "$(dirname "$0")/.."
+
+B=${FLOW_DIR:-build/flow}
+OUT=${OWN_OUT:-$B/own}
+PENDING=${PENDING:-signoff/pending}
+THREADS=${THREADS:-8}
+mkdir -p "$OUT"
+
+listed() {
+    grep -v '^\s*#' "$PENDING" 2>/dev/null | awk '{print $1}' | grep -qx "$1"
+}
+
+passed=0
+open=0
+failed=0
+
+check() {
+    local key=$1
+    shift
+    local log=$OUT/$key.log
+    local status
+    "$@" > "$log" 2>&1
+    status=$?
+    if [ $status -eq 0 ] && listed "$key"; then
+        echo "FAIL  $key passes but is still listed in $PENDING"
+        failed=$((failed + 1))
+    elif [ $status -eq 0 ]; then
+        echo "PASS  $key"
+        passed=$((passed + 1))
+    elif listed "$key"; then
+        echo "OPEN  $key (listed in $PENDING; $log)"
+        open=$((open + 1))
+    else
+        echo "FAIL  $key ($log)"
+        tail -5 "$log" | sed 's/^/      /'
+        failed=$((failed + 1))
+    fi
+}
+
+openroad_check() {
+    openroad -exit -no_init -threads "$THREADS" "$@"
+}
+
+# Clock trees of every mode at every corner, one corner a session
+clock_tree() {
+    local status=0
+    for mode in func shift; do
+        for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
+            ODB=$B/8_final.odb MODE=$mode CORNER=$corner SPEF=${SPEF_DIR:-$B/views}/gdr_${corner%%_*}.spef \
+                REPORT=$OUT/clock_${mode}_$corner.rpt openroad_check scripts/clock_report.tcl || status=1
+        done
+    done
+    return $status
+}
+
+check scan_chains  env CHAIN_DB=$B/8_final.odb REPORT=$OUT/scan_chains.rpt openroad_check scripts/check_chains.tcl
+check scan_flush   scripts/scan_flush.sh $B/8_final.v $B/reports/scan_chains.rpt
+check xcheck       scripts/xcheck.sh $B/8_final.v
+check clock_tree   clock_tree
+check hold_buffers env ODB=$B/8_final.odb REPORT=$OUT/hold.rpt openroad_check scripts/hold_report.tcl
+check floorplan_utilization env ODB=$B/2_floorplan.odb REPORT=$OUT/utilization_start.rpt openroad_check scripts/utilization.tcl
+
+for stage in 5_place 6_3_capture 7_route 8_final; do
+    ODB=$B/$stage.odb REPORT=$OUT/utilization_$stage.rpt openroad_check scripts/utilization.tcl \
+        > "$OUT/utilization_$stage.log" 2>&1 || true
+done
+
+echo "own checks: $passed passed, $open open, $failed failed"
+[ $failed -eq 0 ]
