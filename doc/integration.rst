@@ -5,7 +5,7 @@
 1 Placement in the SoC
 ======================
 
-The block is a strip of 3,949.56 x 987.36 um (run 2026-12-22-d), long axis
+The block is a strip of 4,232.46 x 1,058.08 um (run 2026-12-23-g), long axis
 east-west, between the ISP to the north and the video encoder to the south.
 Its long edges carry no pins. The pixel port, clk_pix and rst_pix_n are on
 the west edge on met2 and met3. The DMA link, the AHB-Lite slave, clk_core,
@@ -45,8 +45,18 @@ domain through the clock muxes at the domain roots, and each reset port
 drives its domain directly, so the tester must hold rst_pix_n, rst_core_n
 and hresetn high during shift. scan_en selects shift and is also the test
 enable of the lane clock gates. The ten chains start and end on the east
-edge (scan_in[9:0], scan_out[9:0]). The chains are not stitched yet, and
-scan_out reads low until they are.
+edge (scan_in[9:0], scan_out[9:0]), 666 to 698 flops long, and chain k
+runs from scan_in[k] to scan_out[k]. Chain 4 holds the clk_pix flops,
+chain 1 passes from clk_core to hclk through a lockup latch, and the others
+hold clk_core flops only. The chain order is written by the flow to
+build/flow/reports/scan_chains.rpt. The three domains reach one clk_scan
+insertion delay within 0.3 ns in the scan modes, since the flow balances
+clk_scan at the three clock muxes.
+
+The insertion delay of clk_core and clk_pix from their ports is about
+3.1 to 3.4 ns at ss and 1.2 to 1.3 ns at ff (run 2026-12-23-g, before
+routing), hclk about 1.3 ns at ss. The SoC's clock generator must allow
+for these where it balances the block against its neighbours.
 
 5 Estimates
 ===========

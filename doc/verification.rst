@@ -124,7 +124,7 @@ covers.
      - Seed 2. Stall trials (section 4). A stall within the slack keeps the first row group of the next frame, one over it drops it, with frame start and dropped flag on the next. STATUS.DROPPED, CNT_DROP after each trial, ahb_irq with IRQ_ENABLE[1]. Random stalls of 1 to 120 cycles, no multiple of 8, at most 128 in any 4,266 cycles, then short random stalls: no drop, records exact. hresetn afterwards leaves no status.
      - R8, R10, S1
    * - protocol
-     - Beats before ENABLE and from mid-frame: no error. A beat out of sequence, a row start at column 300, a missing row start, an abandoned first row group of a frame (frame start carried), an early pix_sof, then four normal row groups, all delivered. STATUS.PROTO_ERR, CNT_DROP = 0. hresetn and rst_pix_n with the protocol-error toggle at 1 leave no status.
+     - Beats before ENABLE and from mid-frame: no error. A beat out of sequence, a row start at column 300, a missing row start, an abandoned first row group of a frame (frame start carried), an early pix_sof, two row starts whose first beat is slice 8 (one at a frame start, one at a plain row start), then four normal row groups, all delivered. STATUS.PROTO_ERR, CNT_DROP = 0. hresetn and rst_pix_n with the protocol-error toggle at 1 leave no status.
      - R4, R7, R8
    * - parity
      - PAR_INJ for one frame: parity flag on every record of it, STATUS.PARITY_ERR, CNT_PARITY = 1,024, ahb_irq against IRQ_ENABLE and the clear. A second frame without PAR_INJ and with 30% idle cycles between beats.
@@ -148,7 +148,7 @@ covers.
      - The same with all three resets together.
      - R7, S6
    * - clearing
-     - 208 clearing-mode profiles (section 5), each in four adjacent columns so that every lane fits it, in one frame of two row groups at AMP_MIN 64 and again at 200. Every record, STATUS clear, CNT_DONE = 4.
+     - 217 clearing-mode profiles (section 5), each in four adjacent columns so that every lane fits it, in one frame of two row groups at AMP_MIN 64 and again at 200. Every record, STATUS clear, CNT_DONE = 4.
      - --
    * - scan
      - Capture mode on clk_scan alone (section 6). Registers with hclk stopped, the first row start taken after the release of rst_core_n and of rst_pix_n, the latency of the CTRL copy and of the next one after back-to-back writes, the AMP_MIN copy against the first issue of a frame, and the row-group done event against the release of hresetn. Seven row groups delivered on clk_scan with every record checked.
@@ -419,7 +419,10 @@ scan                pass    1.70 ms   0.7       11 row-start trials and 7 row gr
 ==================  ======  ========  ========  ================================================
 
 All runs together took 22 s of processor time, on a machine shared with
-other jobs.
+other jobs. The table predates the two additions of section 9 (the
+slice-8 row starts and nine more clearing profiles). With them all twelve
+runs pass again, the protocol run ends at 1.19 ms of its 1.5 ms limit, and
+rowgroup_cycles stays 4,170.
 
 The sign-off mutant check (--only mutants) on the same tree caught 30 of
 the 30 mutants of its draw over all modules and 19 of the 20 in control
@@ -441,8 +444,41 @@ unit ran on through the core reset and flagged the row group that the next
 pix_sof cut short. The capture unit now waits for pix_sof while clk_core is
 in reset, and the run passes.
 
-9 Open points
-=============
+9 Netlist checks
+================
+
+Three short scripts of the project check netlists where the bench does
+not reach. The results are listed in the following table.
+
+=========================  ===========================  ==============================  =========
+Script                     Netlist                      Checks                          Result
+=========================  ===========================  ==============================  =========
+scripts/xcheck.sh          synthesized (1_synth.v)      four-state run in Icarus from   pass, 5 s
+                                                        an unknown state; no unknown
+                                                        dma_valid, ahb_hreadyout,
+                                                        ahb_hresp or ahb_irq for 400
+                                                        clk_core cycles after the resets
+scripts/check_chains.tcl   placed database, run g       ten chains, every scan flop     pass, 2 s
+                                                        once, within 10%, lockups,
+                                                        synchronizer stages adjacent
+scripts/scan_flush.sh      placed netlist, run g        a numbered marker through       pass, 35 s
+                                                        every chain in Icarus, resets
+                                                        held inactive, scan_mode and
+                                                        scan_en high, 768 cycles
+=========================  ===========================  ==============================  =========
+
+The four-state run holds dma_ready low, so an unknown dma_valid cannot
+clear itself. It uses an SRAM model of the project's own in tb/, because
+the kit's model does not compile in Icarus. It was seen to fail on a copy
+of the netlist with the reset pin of u_out_pack.dma_valid_reg tied
+inactive (dma_valid unknown in 400 of 400 samples). The flush was seen to
+fail on links swapped within a chain (length 657 against 667) and between
+chains, and on an open SCD pin (102 unknown bits). Coverage of the RTL
+measured by the sign-off command is 100% of 1,432 lines and 909 branches
+after the two stimulus additions above (99.8% and 99.9% before them).
+
+10 Open points
+==============
 
 The following are not checked, or are checked less tightly than they could
 be.
