@@ -174,9 +174,10 @@ HOLD_MARGIN        = 0.05
 ROUTE_ADJUSTMENT            = met1 0.3 met2 0.35 met3 0.05 met4 0.1
 
 # Each clock net whose non-default rule the router drops to relieve
-# overflow restarts these iterations. At 30 an overflowing trial took
-# over 75 minutes, and the stage stops on any overflow anyway.
-ROUTE_CONGESTION_ITERATIONS = 10
+# overflow restarts these iterations. With timing-driven routing on, 30
+# took over 75 minutes on an overflowing trial; with it off they take
+# minutes, and run g needed 30: after 10 it still overflowed by 71.
+ROUTE_CONGESTION_ITERATIONS = 30
 
 # Overflow stops the stage unless this is 1
 ROUTE_ALLOW_OVERFLOW        = 0
@@ -193,18 +194,26 @@ DIODE_CELL                  = sky130_fd_sc_hd__diode_2
 ANTENNA_ITERATIONS          = 5
 ANTENNA_MARGIN              = 30
 
+# Repairs on the routed wires, each followed by another detailed route.
+# In run g the first detailed route took 42 minutes to no violation and
+# left 92 nets over the antenna rule; the route after the first repair
+# restarted at 11,840 violations and still had 796 after 50 minutes, so
+# no round runs until the repair before routing leaves fewer nets.
+ANTENNA_ROUTE_ROUNDS        = 0
+
 ROUTE_END_ITERATION         = 64
 
 # --------------------------------------------------------------
 #  Final
 # --------------------------------------------------------------
 
-# Decap cells take every gap of three sites or more, fill cells the rest
-FILL_DECAP_CELLS   = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 \
+# Decap cells take every gap of three sites or more and fill cells the
+# rest. The filler fills each gap widest cell first and stops on a gap
+# that the list cannot fill exactly, so every width appears once.
+FILL_CELLS         = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 \
                      sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
-                     sky130_fd_sc_hd__decap_3
-FILL_CELLS         = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 \
-                     sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+                     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 \
+                     sky130_fd_sc_hd__fill_1
 
 CELL_GDS           = $(KIT_HD)/gds/sky130_fd_sc_hd.gds
 MACRO_GDS          = $(KIT_SRAM)/gds/$(MACRO).gds
