@@ -218,7 +218,6 @@ FILL_CELLS         = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 \
 CELL_GDS           = $(KIT_HD)/gds/sky130_fd_sc_hd.gds
 MACRO_GDS          = $(KIT_SRAM)/gds/$(MACRO).gds
 GDS_LAYER_MAP      = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
-GDS_LAYER_COLOURS  = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
 
 # --------------------------------------------------------------
 #  Hand-off views

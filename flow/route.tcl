@@ -179,7 +179,9 @@ proc repair_antennas_by_gates {block iterations} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
-    global_route -end_incremental
+    # The report file is named again here, because the incremental
+    # route otherwise wrote its report under a garbled file name.
+    global_route -end_incremental -congestion_report_file $::report_dir/7_route_congestion_diodes.rpt
     check_placement -verbose
     return [dict keys $added]
 }
