@@ -2,8 +2,12 @@
 #  gdr.toml | sign-off configuration of the gdr block
 # ==============================================================
 
-include = "signoff/gdr.limits.toml"
-design  = "design.json"
+include  = "signoff/gdr.limits.toml"
+design   = "design.json"
+
+# Every tool's time-out times four: the 4.5 mm2 die with eight macros
+# takes the decks and the netlist simulations far beyond a small block's
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
