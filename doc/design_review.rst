@@ -61,7 +61,7 @@ The first-round findings are listed in the following table.
      - High
      - Synchronizers bypassed in the scan modes
      - Scan shift simulation, sign-off crossings
-     - open
+     - closed, run 2026-12-23-g
    * - R7
      - Toggle crossings misread after one domain's reset
      - High
@@ -78,8 +78,8 @@ The first-round findings are listed in the following table.
      - East zone starts near 68% density and cannot route
      - High
      - Lanes split between west and east zones
-     - First placement run, density per zone
-     - open
+     - First placement run, density per zone, routing
+     - closed, run 2026-12-23-g
    * - R10
      - Stall slack overstated (170 against about 150 cycles)
      - Medium
@@ -97,7 +97,7 @@ The first-round findings are listed in the following table.
      - Low
      - Supply pins at the west and east strap ends
      - Sign-off ir with those feeds
-     - open
+     - closed, run 2026-12-23-g
 
 1.2 Second round
 ----------------
@@ -168,8 +168,12 @@ arrive in the same cycle there. The unit bench of the registers and
 crossings also runs with a synchronizer model that resolves at random near
 the clock edge, and that run reaches the case and passes.
 
-R6 needs the scan shift simulation, and R12 the IR-drop analysis of the
-sign-off run. R9 has run: every zone started at 26% density or less and
-every lane region at 50% (run 2026-12-22-e), but the global route after
-placement still overflows by 3,872 (79,615 in run 2026-12-22-d), so the
-finding stays open until a placement routes without overflow.
+R6 is closed by the scan flush of run 2026-12-23-g. Every chain shifts a
+numbered marker from scan_in to scan_out with the resets held inactive, the
+reset synchronizers among the shifted flops, and no flop of any domain is
+cleared on the way. R9 is closed by the same run: every zone started at
+26% density or less and every lane region at 50%, global routing ended
+without overflow and detailed routing without a violation. R12 is closed
+by the sign-off run of run 2026-12-23-g: fed only at the met5 strap ends on
+the west and east edges, with 5 mW for each macro, each rail drops 8.5 mV
+(0.47%) at 127.7 mW.

@@ -166,7 +166,7 @@ Clock       Sinks        Insertion (ns)   Skew (ns)    Delay stages
 ==========  ===========  ===============  ===========  =================
 clk_core    5,867        3.133 to 3.361   0.228        153
 clk_pix     706          3.069 to 3.253   0.184        79
-clk_scan    6,720        not judged       see run g    18
+clk_scan    6,715        not judged       0.243        18
 hclk        142          not judged       0.016        none
 ==========  ===========  ===============  ===========  =================
 

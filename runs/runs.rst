@@ -8,7 +8,9 @@
 Each run of the flow that decided something is listed in the following
 table, failed runs too. Slack is the worst setup slack at ss_100C_1v60 over
 the three modes with ideal clocks and placement parasitics, and hold is the
-worst at ff_n40C_1v95. Routing, DRC and area columns stay empty until a
+worst at ff_n40C_1v95, up to run f. Run g gives them with propagated
+clocks and global-route parasitics, and its record gives the sign-off
+figures. Routing, DRC and area columns stay empty until a
 run reaches them. The choice of N_LANES from the cell counts is recorded in
 2026-12-22-lanes.rst.
 
@@ -79,3 +81,12 @@ run reaches them. The choice of N_LANES from the cell counts is recorded in
      - not run
      - not reached
      - 2026-12-22-f-cts.rst
+   * - 2026-12-23-g
+     - routed, GDS, sign-off (FAIL)
+     - 41,784 placed (473,940 um2)
+     - -1.91 signed off (-0.09 at global route)
+     - not recorded (-0.27 at global route)
+     - -3.02 signed off, shift (+0.06 at global route)
+     - 0
+     - 23 (npc.2)
+     - 2026-12-23-g-signoff.rst

@@ -63,12 +63,24 @@ clock_tree() {
     return $status
 }
 
-check scan_chains  env CHAIN_DB=$B/8_final.odb REPORT=$OUT/scan_chains.rpt openroad_check scripts/check_chains.tcl
-check scan_flush   scripts/scan_flush.sh $B/8_final.v $B/reports/scan_chains.rpt
-check xcheck       scripts/xcheck.sh $B/8_final.v
-check clock_tree   clock_tree
-check hold_buffers env ODB=$B/8_final.odb REPORT=$OUT/hold.rpt openroad_check scripts/hold_report.tcl
-check floorplan_utilization env ODB=$B/2_floorplan.odb REPORT=$OUT/utilization_start.rpt openroad_check scripts/utilization.tcl
+scan_chains() {
+    CHAIN_DB=$B/8_final.odb openroad_check scripts/check_chains.tcl
+}
+
+hold_buffers() {
+    ODB=$B/8_final.odb REPORT=$OUT/hold.rpt openroad_check scripts/hold_report.tcl
+}
+
+start_utilization() {
+    ODB=$B/2_floorplan.odb REPORT=$OUT/utilization_start.rpt openroad_check scripts/utilization.tcl
+}
+
+check scan_chains           scan_chains
+check scan_flush            scripts/scan_flush.sh $B/8_final.v $B/reports/scan_chains.rpt
+check xcheck                scripts/xcheck.sh $B/8_final.v
+check clock_tree            clock_tree
+check hold_buffers          hold_buffers
+check floorplan_utilization start_utilization
 
 for stage in 5_place 6_3_capture 7_route 8_final; do
     ODB=$B/$stage.odb REPORT=$OUT/utilization_$stage.rpt openroad_check scripts/utilization.tcl \
