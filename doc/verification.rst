@@ -473,7 +473,12 @@ the kit's model does not compile in Icarus. It was seen to fail on a copy
 of the netlist with the reset pin of u_out_pack.dma_valid_reg tied
 inactive (dma_valid unknown in 400 of 400 samples). The flush was seen to
 fail on links swapped within a chain (length 657 against 667) and between
-chains, and on an open SCD pin (102 unknown bits). Coverage of the RTL
+chains, and on an open SCD pin (102 unknown bits). scripts/own_checks.sh runs these
+checks, the clock report, the hold report and the utilization on the
+final design under keys of the open list. A failing check is open while
+signoff/pending lists its key, and a listed key whose check passes fails
+the run; that was seen with scan_chains listed while the chains passed.
+Coverage of the RTL
 measured by the sign-off command is 100% of 1,432 lines and 909 branches
 after the two stimulus additions above (99.8% and 99.9% before them).
 

@@ -191,6 +191,20 @@ on the final netlist pass, and the hold report counts 75 hold buffers
 area. The clock report fails as above, and the starting utilization
 stays at 17.3%.
 
+The wire capacitance of the spine nets shows the size of the error. The
+flow estimates it from the technology LEF's met3 values; the extraction
+at ss gives 2.5 to 3.2 times as much, as the following table lists
+(report_net on the final database, estimate against the view SPEF of the
+ss corner).
+
+=======================  ============  ============  =====
+Net                      Estimate      Extracted     Ratio
+=======================  ============  ============  =====
+core_clock_spine_0_net   0.262 pF      0.850 pF      3.2
+core_clock_spine_1_net   0.220 pF      0.601 pF      2.7
+pix_clock_spine_1_net    0.435 pF      1.102 pF      2.5
+=======================  ============  ============  =====
+
 8 Next
 ======
 
