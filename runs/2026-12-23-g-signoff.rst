@@ -205,6 +205,16 @@ core_clock_spine_1_net   0.220 pF      0.601 pF      2.7
 pix_clock_spine_1_net    0.435 pF      1.102 pF      2.5
 =======================  ============  ============  =====
 
+A second whole run, with --record, wrote the main figures to
+runs/signoff.csv (the command's own output, committed as written) and
+gave the same results, with antenna, drc, slack, clocks and electrical
+open and record failing only because the open list still held its row,
+which is now removed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gdr (not signed off): 24 passed; failed: record; open: antenna, drc, slack, clocks, electrical
+
 8 Next
 ======
 

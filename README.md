@@ -16,8 +16,11 @@ The design is **not signed off**. The RTL is frozen at commit 38138c0
 clock spines, timing repair in every mode, routing with no global-route
 overflow and no router violation, fill and GDS (run 2026-12-23-g). The
 whole sign-off run on that GDS ended SIGNOFF FAIL, with antenna, drc,
-slack, clocks, electrical and record failing; it is recorded in
-`runs/2026-12-23-g-signoff.rst`, and its misses are the next work.
+slack, clocks, electrical and record failing. A second whole run with
+`--record` wrote `runs/signoff.csv` and failed only on record, because the
+open list still held a row for it; every other failure is on the open
+list. The runs are recorded in `runs/2026-12-23-g-signoff.rst`, and their
+misses are the next work.
 
 ## Targets
 
