@@ -235,3 +235,27 @@ on, the GDS and the views were untouched. The sign-off equiv check had
 finished before the rewrite. The new 1_synth.v holds the same 31,973
 cells in another order of its assign statements, and the rtl and gatesim
 checks, which read it afterwards, passed.
+
+9 Trial of the next pass
+========================
+
+A trial of those changes ran at the end of the session in a build folder
+of its own and was not kept: the estimates' wire capacitance scaled by
+2.8, scan_en and scan_mode freed from case analysis for buffer_ports and
+repair, conb_1 padded at every legalization, spine segments of 1,000 um,
+and the write staging flops legalized after repair, since repair upsized
+them in place and they then overlapped the taps (DPL-0033, 256 cells).
+Placement passed with 40,460 cells (35,689 in run g), setup -0.268 ns at
+ss and hold -0.313 ns at ff with ideal clocks. Timing repair after the
+tree then stopped, because a link buffer that the stitching sets
+dont_touch stood on a net that repair had to buffer:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'scan_link_4_15/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net sram_wdata\[95\]
+
+The stitching's dont_touch on its link buffers was meant to keep repair
+from resizing the FIRM staging flops in place, which the legalization
+after repair now handles, so it can go. None of the trial's changes is in
+the committed flow.

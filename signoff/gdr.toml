@@ -9,10 +9,14 @@ design   = "design.json"
 # takes the decks and the netlist simulations far beyond a small block's
 patience = 4
 
+# The flow's build folder; another run's folder is named by -D flow=...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/8_final.odb"
-gds   = "build/flow/8_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/8_final.odb"
+gds   = "$flow/8_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
