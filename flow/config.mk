@@ -149,6 +149,11 @@ WIRE_RC_TT         = met1 1.31e-3 1.71e-4 met2 1.32e-3 1.57e-4 met3 2.42e-4 2.02
 WIRE_RC_FF         = met1 9.41e-4 1.56e-4 met2 9.49e-4 1.39e-4 met3 1.72e-4 1.85e-4 \
                      met4 1.69e-4 1.69e-4 met5 1.93e-5 1.95e-4
 
+# Cells padded by a site on each side at every legalization, since
+# they break npc.2 beside some cells: conb_1 (run g, 23 markers) and
+# and2_0 (run i, all 12 markers)
+NPC_PADDED_CELLS   = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
+
 # Routed over Steiner length of signal nets, for placement estimates
 WIRE_DETOUR        = 1.27
 
@@ -209,8 +214,6 @@ ROUTE_CONGESTION_ITERATIONS = 30
 # Overflow stops the stage unless this is 1
 ROUTE_ALLOW_OVERFLOW        = 0
 
-# conb_1 beside some cells (o21ai_0, and3_1) breaks npc.2
-TIE_CELL                    = sky130_fd_sc_hd__conb_1
 
 # The macro's LEF gives its inputs no gate area, so nets into them can
 # break the antenna rule in the GDS while check_antennas passes. Each
@@ -244,6 +247,11 @@ ECO_HOLD_MARGIN    = 0.03
 # Antenna repairs on the wires of one round, each with its detailed
 # route
 ECO_ANTENNA_ROUNDS = 2
+
+# Further passes of the func round, each on the extraction of the one
+# before: electrical repair, then setup and hold, with their reroute.
+# They stop early once nothing is over a limit and the slack is met.
+ECO_FUNC_PASSES    = 2
 
 # --------------------------------------------------------------
 #  Final

@@ -227,7 +227,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PADDED_CELLS) -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -143,7 +143,7 @@ proc end_edit {route_options} {
             lappend held $inst
         }
     }
-    set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+    set_placement_padding -masters $::env(NPC_PADDED_CELLS) -left 1 -right 1
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED
@@ -305,23 +305,52 @@ while {$antenna_nets > 0 && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
     incr rerouted $more_rerouted
     set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
 }
-# Second pass in func on the new wires
+# Further passes in func on the new wires
 # The electrical repair and the diodes of the first pass reroute
 # hundreds of nets, and in run j setup at ss fell from +0.215 to -0.150
-# ns on them. The func round extracts its own result once more and
-# repairs setup and hold again.
+# ns on them. The electrical repair also buffered nets on placement
+# estimates that the router then routed longer: run j's sign-off found
+# 484 pins over the slew limit at ss (worst 3.868 ns) and 4 drivers over
+# their capacitance limit, all on such nets. Each pass extracts the
+# result of the one before and repairs slew and capacitance, then setup
+# and hold, on those wires, until nothing is left or ECO_FUNC_PASSES
+# further passes have run.
+proc electrical_count {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+proc timing_met {} {
+    foreach corner {ss tt ff} {
+        set scene [sta::find_scene $corner]
+        if {[sta::worst_slack_scene $scene min] < 0} {
+            return 0
+        }
+    }
+    expr {[sta::worst_slack_scene [sta::find_scene ss] max] >= 0}
+}
+set func_passes 0
 if {$mode eq "func"} {
-    write_db $flow_dir/$::env(ECO_OUTPUT)_first.odb
-    extract_corners $::env(ECO_OUTPUT)_first $eco_dir/$::env(ECO_OUTPUT)_second
-    flow_note [slack_line "second pass ($mode)"]
-    begin_edit
-    repair_setup
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    lassign [end_edit $route_options] more_added more_resized more_rerouted
-    incr added $more_added
-    incr resized $more_resized
-    incr rerouted $more_rerouted
-    set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
+    while {$func_passes < $::env(ECO_FUNC_PASSES)} {
+        incr func_passes
+        write_db $flow_dir/$::env(ECO_OUTPUT)_pass$func_passes.odb
+        extract_corners $::env(ECO_OUTPUT)_pass$func_passes $eco_dir/$::env(ECO_OUTPUT)_pass$func_passes
+        set electrical [electrical_count]
+        flow_note [slack_line "pass [expr {$func_passes + 1}] ($mode)"]
+        flow_note [format "%-34s %12d" "pins over slew or capacitance" $electrical]
+        if {$electrical == 0 && [timing_met]} {
+            break
+        }
+        begin_edit
+        if {$electrical > 0 && [catch {repair_design} message]} {
+            flow_note "electrical repair stopped ($message)"
+        }
+        repair_setup
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+        lassign [end_edit $route_options] more_added more_resized more_rerouted
+        incr added $more_added
+        incr resized $more_resized
+        incr rerouted $more_rerouted
+        set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
+    }
 }
 set drc_count [drt::detailed_route_num_drvs]
 
@@ -334,6 +363,7 @@ write_db $flow_dir/$::env(ECO_OUTPUT).odb
 # Slack after the round, on the parasitics of the routed wires
 extract_corners $::env(ECO_OUTPUT) $eco_dir/$::env(ECO_OUTPUT)_after
 set slack_after [slack_line "after ($mode)"]
+set electrical_after [electrical_count]
 
 set summary [open $report_dir/$::env(ECO_OUTPUT).rpt w]
 puts $summary [format "%-24s %9s %9s %9s %9s %9s %9s" "worst slack (ns)" "setup ss" "setup tt" "setup ff" "hold ss" "hold tt" "hold ff"]
@@ -347,6 +377,8 @@ puts $summary [format "%-34s %12d" "antenna nets before the round" $antenna_befo
 puts $summary [format "%-34s %12d" "diodes added" $diodes]
 puts $summary [format "%-34s %12d" "antenna rounds" $rounds]
 puts $summary [format "%-34s %12d" "nets breaking antenna rules" $antenna_nets]
+puts $summary [format "%-34s %12d" "further func passes" $func_passes]
+puts $summary [format "%-34s %12d" "pins over slew or capacitance" $electrical_after]
 puts $summary [format "%-34s %12d" "router DRC violations" $drc_count]
 close $summary
 

@@ -63,6 +63,33 @@ foreach box $lifted {
     odb::dbBlockage_create $block {*}$box
 }
 
+# Synchronizer stages side by side
+# The placer pulls a first stage toward the other clock's source and
+# its second stage toward its loads: in runs i and j the stages of
+# u_lb_write.release_rx[1].u_release_sync.u_toggle_sync stood 1.3 mm
+# apart behind a chain of wire buffers, which eats the resolution time.
+# Each first stage (meta_reg) is set beside its second stage (q_reg);
+# the long wire is then the crossing itself, which the crossing budget
+# of the constraints covers. The legalizer below finds its site.
+set synchronizers_joined 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*)\.meta_reg$} [$inst getName] -> prefix]} {
+        continue
+    }
+    set second [$block findInst $prefix.q_reg]
+    if {$second eq "NULL"} {
+        error "synchronizer [plain_name $inst] has no second stage $prefix.q_reg"
+    }
+    if {[$inst getGroup] ne [$second getGroup]} {
+        flow_note "synchronizer [plain_name $inst]: stages in different regions, left in place"
+        continue
+    }
+    lassign [$second getLocation] x y
+    $inst setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
+    incr synchronizers_joined
+}
+flow_note [format "%-34s %12d" "synchronizer stages joined" $synchronizers_joined]
+
 source flow/stitch.tcl
 
 # The SDC's scan-port and lockup constraints apply once chains exist
@@ -143,7 +170,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PADDED_CELLS) -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

@@ -60,12 +60,12 @@ flow_wire_rc
 set_routing_layers -signal [join $::env(SIGNAL_LAYERS) -] -clock [join $::env(CLOCK_LAYERS) -]
 
 # ==============================================================
-#  Tie cell spacing
+#  Cell spacing for npc.2
 # ==============================================================
 
 # The padding holds for every legalization from here on, the diodes'
-# among them, and this one spaces any tie cell placed too close.
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+# among them, and this one spaces any such cell placed too close.
+set_placement_padding -masters $::env(NPC_PADDED_CELLS) -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

@@ -81,6 +81,9 @@ proc cell_kind {inst} {
     if {[regexp {__dlxtn_} $master]} {
         return lockup
     }
+    if {[regexp {__diode_\d+$} $master]} {
+        return diode
+    }
     if {[$inst findITerm SCD] ne "NULL"} {
         return flop
     }
@@ -103,6 +106,14 @@ proc loads_through_buffers {net} {
                 continue
             }
             set inst [$iterm getInst]
+            # An antenna diode is no load: its pin only discharges the
+            # gate's net. Antenna repair in routing and in the ECO may
+            # place them on a net between synchronizer stages, and the
+            # placed database, which has none, passed where the final
+            # one failed.
+            if {[cell_kind $inst] eq "diode"} {
+                continue
+            }
             if {[cell_kind $inst] in {buffer inverter}} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
