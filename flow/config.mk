@@ -154,6 +154,9 @@ WIRE_RC_FF         = met1 9.41e-4 1.56e-4 met2 9.49e-4 1.39e-4 met3 1.72e-4 1.85
 # and2_0 (run i, all 12 markers)
 NPC_PADDED_CELLS   = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 
+# Tie cell of synthesis, one for each load from placement on
+TIE_CELL           = sky130_fd_sc_hd__conb_1
+
 # Routed over Steiner length of signal nets, for placement estimates
 WIRE_DETOUR        = 1.27
 

@@ -53,6 +53,43 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# One tie cell for each load
+# Synthesis maps each constant to a single tie cell, so one conb_1 HI
+# served the ready flops of clk_pix, clk_core and hclk. In run k it
+# pulled pix_ready_reg, whose port is on the west edge, to the east end
+# of the center band, 3 mm from its port, where it became clk_pix's
+# latest sink (5.2 ns at ss at the tree stage) and set the padding of
+# the whole tree. Each load gets its own tie cell, which joins the
+# load's region.
+set tie_count 0
+foreach port {HI LO} {
+    set tie_lib [get_name [get_property [lindex [get_lib_cells $::env(TIE_CELL)] 0] library]]
+    repair_tie_fanout $tie_lib/$::env(TIE_CELL)/$port
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TIE_CELL)} {
+        continue
+    }
+    incr tie_count
+    if {[$inst getGroup] ne "NULL"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set group [[$load getInst] getGroup]
+            if {$load ne $iterm && $group ne "NULL"} {
+                $group addInst $inst
+                break
+            }
+        }
+        break
+    }
+}
+flow_note [format "%-34s %12d" "tie cells, one for each load" $tie_count]
+
 # Timing drives no placement weights here. The placer's virtual repair
 # spent over an hour on the nets of very high fanout, and a placed
 # netlist without it met timing at ss with margin.
