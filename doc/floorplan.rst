@@ -169,6 +169,24 @@ some of them in place, and legalization then moves them by a few sites.
 Soft blockages of 15 um cover both ends of every vertical channel, so that
 logic does not fill the channel mouths.
 
+Three netlist details would otherwise draw single cells across the strip,
+and placement corrects them before or right after global placement.
+Synthesis maps each constant to a single tie cell, so one conb_1 fed the
+ready flops of clk_pix, clk_core and hclk. Each load now gets its own tie
+cell (repair_tie_fanout), in its load's region. pix_ready_reg, the pixel
+domain's ready flag at the top, is read only by clk_core and hclk
+synchronizers, and the placer drew it toward them, 3.9 mm down the clk_pix
+spine in run k and 3.3 mm in run l (with the tie cells split), where it
+was clk_pix's latest sink (5.2 ns at ss at the tree stage of run k) and
+set the padding of the whole tree. It is fenced west with the other
+pixel-clock units (WEST_FENCE_UNITS), and its crossing budget covers the
+long wire. The placer also drew the first stage of a synchronizer toward
+the sending domain and its second stage toward its loads: in runs i and j
+one pair stood 1.3 mm apart behind a chain of wire buffers. After global
+placement each first stage is set beside its second stage, so that the
+long wire is the crossing, which the constraints' crossing budgets cover,
+and not the resolution path.
+
 4 Macros
 ========
 

@@ -81,9 +81,13 @@ CHANNEL_MOUTH      = 15.0
 WEST_UNITS         = u_pix_capture u_lb_write u_pix_cfg_rx u_rst_pix_sync \
                      u_clk_pix_mux u_proto_error_tx u_dropped_tx u_done_tx
 
-# Pixel-clock units held in the west zone by a region
+# Pixel-clock units held in the west zone by a region. pix_ready_reg
+# is the pixel domain's ready flag at the top, read only by clk_core
+# and hclk synchronizers: left free, the placer drew it 3.3 to 3.9 mm
+# down the clk_pix spine toward its readers (runs k and l), where it
+# was clk_pix's latest sink. Its crossing budget covers the long wire.
 WEST_FENCE_UNITS   = u_pix_capture u_pix_cfg_rx u_rst_pix_sync u_core_ready_pix_sync \
-                     u_proto_error_tx u_dropped_tx u_done_tx
+                     u_proto_error_tx u_dropped_tx u_done_tx pix_ready_reg
 
 ORIENT_SOUTH       = R0
 ORIENT_NORTH       = MX

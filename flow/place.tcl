@@ -55,12 +55,9 @@ foreach blockage [$block getBlockages] {
 
 # One tie cell for each load
 # Synthesis maps each constant to a single tie cell, so one conb_1 HI
-# served the ready flops of clk_pix, clk_core and hclk. In run k it
-# pulled pix_ready_reg, whose port is on the west edge, to the east end
-# of the center band, 3 mm from its port, where it became clk_pix's
-# latest sink (5.2 ns at ss at the tree stage) and set the padding of
-# the whole tree. Each load gets its own tie cell, which joins the
-# load's region.
+# served the ready flops of clk_pix, clk_core and hclk across the strip
+# (run k). Each load gets its own tie cell, which joins the load's
+# region.
 set tie_count 0
 foreach port {HI LO} {
     set tie_lib [get_name [get_property [lindex [get_lib_cells $::env(TIE_CELL)] 0] library]]
