@@ -5,7 +5,7 @@
 1 Placement in the SoC
 ======================
 
-The block is a strip of 4,232.46 x 1,058.08 um (run g), long axis
+The block is a strip of 4,939.94 x 1,234.88 um (run m, release 1.0), long axis
 east-west, between the ISP to the north and the video encoder to the south.
 Its long edges carry no pins. The pixel port, clk_pix and rst_pix_n are on
 the west edge on met2 and met3. The DMA link, the AHB-Lite slave, clk_core,
@@ -13,7 +13,7 @@ rst_core_n, hclk, hresetn and the test port are on the east edge. Signals
 inside the block use met1 to met4, so the SoC may route met5 over it only
 where it joins the block's supply straps.
 
-The pins of the abstract are counted by edge in the following table (run g).
+The pins of the abstract are counted by edge in the following table (run m).
 A supply pin counts each of its shapes.
 
 ===================  ====================  ======
@@ -21,8 +21,8 @@ Edge                 Kind                  Count
 ===================  ====================  ======
 east                 signal                180
 west                 signal                29
-east and west        supply VSS            76
-east and west        supply VDD            76
+east and west        supply VSS            90
+east and west        supply VDD            88
 ===================  ====================  ======
 
 The abstract obstructs nwell to met4 over the whole outline. On met5 it
@@ -33,17 +33,19 @@ at both edges.
 ==========
 
 The block's supply pins are the ends of its horizontal met5 straps at the
-west and east edges (VDD and VSS). Each net has 38 straps of 3.2 um at a
+west and east edges (VDD and VSS). In run m VDD has 44 straps and VSS 45,
+of 3.2 um at a
 pitch of 27.2 um, and each strap ends in a pin of 3.2 x 3.2 um at both
 edges. The SoC grid must feed them at both edges, because the static drop
 budget of the block assumes those feeds and 5 mW for each SRAM macro. The
 IR-drop limit of 3% per rail is shared between the block and the SoC grid,
 since their drops add.
 
-Sign-off computed the block's static drop of run g as 8.5 mV (0.47%) on
-each rail with the strap ends as the only feeds. It took each macro at
-9.0 mW, the macro Liberty's power at the workload's activity, which is more
-than the 5 mW assumed. The SoC grid therefore has 2.5% of the 3% up to the
+Sign-off computed the block's static drop of run m (release 1.0) as
+9.8 mV (0.54%) on VDD and 9.6 mV (0.53%) on VSS, with the strap ends as
+the only feeds, at 131 mW in all. In run g it took each macro at 9.0 mW,
+the macro Liberty's power at the workload's activity, which is more than
+the 5 mW assumed; the macro share of run m was not read out. The SoC grid therefore has 2.5% of the 3% up to the
 block's pins. The macro power comes from the typical-only model and is an
 estimate (section 5).
 
@@ -62,7 +64,7 @@ drives all three trees through the clock muxes at the domain roots in the
 scan modes.
 
 The insertion delay of each clock from its pin is listed in the following
-table (run g, rising edge, flat timing on the view netlist and SPEF). The
+table (run m, rising edge, flat timing on the view netlist and SPEF). The
 earliest and latest arrival cover every register and macro clock pin. The
 mean covers flops and latches only, and it is the arrival from which the
 DMA and AHB budgets count. The pin is driven by an ideal edge, so the SoC
@@ -72,25 +74,26 @@ about 0.04 ns at ss.
 ==========  ======  ===========  ===========  ==========  ================
 Clock       Corner  Earliest     Latest       Mean        Macro clock pins
 ==========  ======  ===========  ===========  ==========  ================
-clk_core    ss      3.887        5.626        4.737       3.954 to 5.215
-clk_core    tt      2.100        3.166        2.626       2.149 to 2.920
-clk_core    ff      1.375        2.025        1.697       1.408 to 1.862
-clk_pix     ss      3.958        5.994        4.753       4.043 to 5.452
-clk_pix     tt      2.147        3.410        2.642       2.187 to 3.043
-clk_pix     ff      1.396        2.134        1.684       1.424 to 1.908
-clk_scan    ss      5.638        9.901        7.014       6.068 to 9.360
-clk_scan    tt      3.139        5.626        3.911       3.340 to 5.260
-clk_scan    ff      2.098        3.488        2.537       2.198 to 3.262
-hclk        ss      1.467        1.493        1.478       none
-hclk        tt      0.803        0.820        0.811       none
-hclk        ff      0.531        0.541        0.536       none
+clk_core    ss      3.320        4.045        3.800       3.320 to 3.723
+clk_core    tt      1.891        2.255        2.118       1.891 to 2.090
+clk_core    ff      1.266        1.515        1.415       1.266 to 1.401
+clk_pix     ss      3.490        4.070        3.755       3.557 to 3.867
+clk_pix     tt      1.965        2.277        2.118       1.985 to 2.145
+clk_pix     ff      1.313        1.538        1.420       1.338 to 1.447
+clk_scan    ss      6.116        7.460        6.996       6.183 to 6.982
+clk_scan    tt      3.476        4.199        3.948       3.497 to 3.952
+clk_scan    ff      2.319        2.804        2.618       2.345 to 2.623
+hclk        ss      3.781        3.806        3.792       none
+hclk        tt      2.101        2.118        2.108       none
+hclk        ff      1.423        1.434        1.428       none
 ==========  ======  ===========  ===========  ==========  ================
 
 The same figures stand in the Liberty view of each corner as the clock
-pin's minimum and maximum clock tree path. In run g the trees of clk_core
-and clk_pix exceed the insertion target of 3.5 ns and the skew target of
-0.6 ns, and clk_scan spreads over 4.3 ns at ss, because the trees were
-balanced on placement parasitics. The SoC's clock generator must allow for
+pin's minimum and maximum clock tree path. In run m the latest sinks of
+clk_core and clk_pix exceed the insertion target of 3.5 ns at ss (4.045
+and 4.070 ns), and clk_core spreads over 0.725 ns at ss against the skew
+target of 0.6 ns; at tt and ff both trees meet both targets. clk_scan
+spreads over 1.344 ns at ss. The SoC's clock generator must allow for
 these delays where it balances the block against its neighbours.
 
 3.2 Resets
@@ -119,7 +122,7 @@ Section 2.2 of the interface description gives every budget. The pixel and
 test budgets count from the clock at the pin, and the DMA and AHB budgets
 from the mean arrival of section 3.1.
 
-What the block needs at its pins is listed in the following table (run g,
+What the block needs at its pins is listed in the following table (run m,
 ns, worst port of each group, no derate or uncertainty). Setup and hold are
 the time that an input needs before and after the clock edge at the block's
 clock pin, and the output columns give the latest and earliest output change
@@ -129,34 +132,32 @@ figures within 2 ps.
 =====  ========  ===========  ===========  ===========  ===========  ===========  ===========
 Group  Clock     Setup ss     Hold ss      Hold tt      Hold ff      Out max ss   Out min ff
 =====  ========  ===========  ===========  ===========  ===========  ===========  ===========
-pix    clk_pix   -0.046       0.883        0.550        0.321        none         none
-dma    clk_core  0.815        2.659        1.509        1.024        6.361        1.879
-ahb    hclk      2.823        0.808        0.449        0.312        3.903        0.909
-scan   clk_scan  2.003        8.354        4.733        2.931        11.824       2.668
+pix    clk_pix   1.332        -0.446       -0.070       -0.056       none         none
+dma    clk_core  -0.257       3.102        1.779        1.218        6.562        1.878
+ahb    hclk      0.741        2.985        1.728        1.203        7.811        1.710
+scan   clk_scan  4.403        6.484        3.695        2.473        11.009       3.110
 =====  ========  ===========  ===========  ===========  ===========  ===========  ===========
 
 The slack of each group against its budget, under the mode's SDC view with
-its derates and uncertainty, is listed in the following table (run g, ns).
+its derates and uncertainty, is listed in the following table (run m, ns).
 The hold columns give the worst corner.
 
 =====  =======  ==============  =============  ==============  =============
 Group  Mode     In setup ss     In hold min    Out setup ss    Out hold min
 =====  =======  ==============  =============  ==============  =============
-pix    func     8.354           -0.300 (ss)    none            none
-dma    func     -1.943          0.756 (ff)     5.226           -0.183 (ff)
-ahb    func     4.690           0.121 (ff)     6.854           0.304 (ff)
-scan   shift    31.062          -0.970 (ss)    14.287          2.510 (ff)
-scan   capture  9.158           -0.970 (ss)    14.287          2.510 (ff)
+pix    func     6.909           0.796 (tt)     none            none
+dma    func     0.284           0.307 (ff)     3.945           0.097 (ff)
+ahb    func     4.260           0.036 (ff)     5.182           0.219 (ff)
+scan   shift    31.095          1.089 (ss)     15.198          2.916 (ff)
+scan   capture  21.411          1.089 (ss)     15.198          2.916 (ff)
 =====  =======  ==============  =============  ==============  =============
 
-Run g misses four budgets. dma_ready misses its setup by 1.94 ns at ss. It
-reaches the record flops through a delay buffer and a chain of five buffers,
-4.6 ns in all, and those flops are clocked 1.1 ns before the register from
-which the budget counts. pix_data misses its hold by 0.30 ns at ss, because
-the pixel budget counts from the pin and the capture flops are clocked
-4.0 ns after it. dma_data misses its
-output hold by 0.18 ns at ff, and scan_in misses the tester's hold by
-0.97 ns at ss. The SoC must not plan on margin beyond the budgets.
+In run m every group meets its budget in every mode and corner. The least
+margins are the DMA input setup (0.284 ns at ss), the DMA output hold
+(0.097 ns at ff) and the AHB input hold (0.036 ns at ff). Run g had
+missed four budgets (dma_ready setup by 1.94 ns, pix_data hold by
+0.30 ns, dma_data output hold by 0.18 ns and scan_in hold by 0.97 ns).
+The SoC must not plan on margin beyond the budgets.
 
 4 Test
 ======
@@ -186,9 +187,10 @@ from scan_in[k] to scan_out[k]. Chain 4 holds the 698 clk_pix flops, chain
 1 passes from clk_core to hclk through one lockup latch
 (sky130_fd_sc_hd__dlxtn), and the others hold clk_core flops only. The
 chain order is written by the flow to build/flow/reports/scan_chains.rpt.
-The flow balances clk_scan at the three clock muxes, but in run g the
-extracted clk_scan arrivals spread from 5.6 to 9.9 ns at ss (section 3.1),
-which leaves scan_in short of the tester's hold by 0.97 ns (section 3.3).
+The flow balances clk_scan at the three clock muxes through a copy of its
+trunk. In run m the extracted clk_scan arrivals spread from 6.116 to
+7.460 ns at ss (section 3.1), and scan_in meets the tester's hold with
+1.089 ns to spare (section 3.3).
 
 5 Estimates
 ===========
@@ -239,8 +241,16 @@ not in every view, on its edge and accounted for, a driver without
 parasitics, an SDC warning, and on a Liberty figure more than 20 ps from
 flat timing. With SIGNOFF_REPORT set, it also holds the worst slack of each
 mode and corner to within 50 ps of sign-off's. On run g every item passed,
-and the slack matched sign-off's to within 35 ps. The tables of sections 1,
-3.1 and 3.3 are copied from the figures at the end of its report.
+and the slack matched sign-off's to within 35 ps. On run m (release 1.0)
+it was run without SIGNOFF_REPORT, since the sign-off report was not yet
+written, so slack was not compared with sign-off; every item passed but
+one: the abstract's obstructions cover 0.983 of the outline on nwell to
+met4 (0.99 required), so a band along the outline's edges, 1.7% of its
+area, is left open below met5. Its cause was not traced, and the parent
+must keep its routing out of the block's outline on met1 to met4 until
+the abstract is mended. The Liberty figures matched flat timing to within
+2 ps. The tables of sections 1, 3.1 and 3.3 are copied from the figures at
+the end of its report.
 
 7 What the SoC must guarantee
 =============================

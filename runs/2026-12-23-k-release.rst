@@ -104,7 +104,39 @@ stage placed 1,534 diodes (farthest 131.4 um from its gate), and detailed
 routing ended with no violation after 63 minutes, leaving 27 nets over
 the antenna rule for the ECO.
 
-ECO_FIGURES
+The ECO stage took 62 minutes for func, 22 for shift and 12 for
+capture. Its summary lines (extracted parasitics, every corner):
+
+.. code-block:: text
+
+   worst slack (ns)          setup ss  setup tt  setup ff   hold ss   hold tt   hold ff
+   before (func)                0.192     2.278     3.101     0.373     0.126     0.037
+   pass 2 (func)                0.292     2.277     3.101     0.372     0.125     0.036
+   pins over slew or capacitance               489
+   pass 3 (func)                0.291     2.277     3.101     0.372     0.125     0.036
+   pins over slew or capacitance               411
+   after (func)                 0.291     2.277     3.101     0.372     0.125     0.036
+   before (shift)              14.722    17.566    17.845     0.316     0.083     0.000
+   after (shift)               14.718    17.568    17.845     0.412     0.143     0.034
+   before (capture)            14.718    17.568    17.845     0.412     0.143     0.034
+   after (capture)             14.719    17.567    17.845     0.413     0.144     0.034
+
+   func: 110 cells added, 207 resized, 744 nets routed again, 37 diodes
+   (27 nets over the antenna rule before, 4 after two antenna rounds),
+   402 pins over slew or capacitance after it, router DRC 0
+   shift: 6 cells added, 7 nets routed again, 5 diodes, 0 nets over the
+   antenna rule; capture: nothing to do
+
+Setup and hold held in every pass, but the further passes did not bring
+the pins over the electrical limits down (489, 411, then 402): their
+repair_design judges on its own estimate (section 6). The final stage
+added 245,785 decap and 17,989 fill cells beside 48,482 taps and 1,576
+diodes, and streamed 417,764 vias to both the DEF and the GDS.
+
+.. image:: 2026-12-23-m-place.png
+
+.. image:: 2026-12-23-m-route.png
+
 
 5 Insertion delay: what limits it
 =================================
@@ -150,9 +182,111 @@ an upsizing stopped on EST-0104 (inconsistent parasitics state) in an
 earlier session. Neither change is in the flow: both need a whole ECO
 run, which this session did not have after run m's ECO had started.
 
-SIGNOFF_SECTION
+7 Sign-off of run m
+===================
+
+`make signoff SIGNOFF_ARGS=--record` ran `signoff run signoff/gdr.toml -j 8
+--record` on the final database, and `signoff run signoff/gdr.toml -j 6
+--release` ran beside it on the same build with its own folder
+(build/flow/signoff_release). Both were run from the clone, which has no
+lock folder beside it, so lock is not applicable in both. The checks'
+lines of the recorded run:
+
+.. code-block:: text
+
+   PASS  design 14/14, size 2/2, structure 7/7, equiv 6/6, crossings 8/8,
+         placement 4/4, lvs 10/10, antenna 1/1, routing 6/6, grid 7/7,
+         bench 18/18, parasitics 3/3, macros 7/7, slack 72/72, power 6/6,
+         corners 15/15, coverage 3/3, exceptions 3/3, clocks 21/21,
+         constrained 26/26, sdc 32/32, gatesim 24/24, ir 2/2, mutants 2/2
+   OPEN  electrical   10 of 28 items passed
+         slew/func/ss_100C_1v60: 396 pins over; worst wire5496/A 3.85 ns (at most 0.5)
+         capacitance/func/ss_100C_1v60: 6 pins over; worst wire7625/X 210.9 fF (at most 81.49)
+         (the same in shift; 22 and 14 pins over slew at tt and ff)
+   OPEN  drc          3 of 4 items passed
+         rule/npc.2: 18 markers
+   N/A   rebuilt, lock, frozen
+
+.. code-block:: text
+
+   SIGNOFF OPEN gdr (not signed off): 26 passed; open: drc, electrical;
+     not applicable: lock, frozen, rebuilt, levels, faults, record
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+runs/signoff.csv holds the recorded figures: setup slack +0.288 ns, hold
+slack +0.034 ns, 66,418 timed endpoints, power 131.066 mW, cell area
+525,376 um2, core 5,968,190 um2, die 6,100,230 um2, 31,973 synthesized
+cells, 2,198,730 um of wire and rowgroup_cycles 4,170.
+
+The release run gave the same lines, with electrical and drc as FAIL,
+since the release bars fail an open item: RELEASE_BLOCK
+
+Slack from the sign-off reports (worst of each mode and corner, ns):
+
+.. code-block:: text
+
+   mode     corner   setup     hold
+   func     ss       +0.288    +0.372
+   func     tt       +2.277    +0.126
+   func     ff       +3.097    +0.036
+   shift    ss      +14.719    +0.413
+   shift    tt      +17.567    +0.144
+   shift    ff      +17.845    +0.034
+   capture  (the same figures as shift)
+
+Static drop 9.8 mV (0.54%) on VDD and 9.6 mV (0.53%) on VSS; total power
+131.066 mW.
+
+Every npc.2 marker stands where an and2_0 abuts a decap_12 (the cells at
+each marker were listed from 8_final.odb). Padding and2_0 by a site at
+every legalization kept logic cells off it, but the final stage fills
+each gap widest cell first, and the padded gaps took decap_12, which
+breaks the rule beside and2_0 as the logic cells did in runs i and j.
+
+The make process that was to run the own checks after the sign-off was
+ended during the sign-off by a process-kill command aimed at another
+process; the sign-off process went on and finished. The own checks were
+then run separately on the same build with scripts/own_checks.sh
+(OWN_OUT=build/flow/own_early):
+
+OWN_BLOCK
+
+8 Views
+=======
+
+make views built every view from the final database, and make
+views-check read them back (without SIGNOFF_REPORT, since the sign-off
+report was not yet written, so slack was not compared with sign-off). Every
+item passed but obstructions:
+
+.. code-block:: text
+
+   FAIL  obstructions   cover of the outline by layer: nwell 0.983 pwell 0.983 li1 0.983
+                        met1 0.983 met2 0.983 met3 0.983 met4 0.983 met5 0.999
+   PASS  spef_ss/tt/ff  0 drivers without parasitics
+   PASS  insertion_clk_core_ss  model 3.320 to 4.045, flat 3.320 to 4.045 ns
+   PASS  insertion_clk_pix_ss   model 3.490 to 4.070, flat 3.490 to 4.070 ns
+   VIEWS CHECK FAIL (1)
+
+The Liberty figures matched flat timing to within 2 ps, and every port
+group met its budget in every mode (integration notes, section 3.3). The
+obstruction cover below 0.99 leaves a band of 1.7% of the outline open
+below met5; its cause was not traced.
+
 
 9 Not run or not checked
 ========================
 
-NOT_RUN
+* The ECO's electrical fixes of section 6 (placement estimate before the
+  extraction, driver upsizing on the extracted wires) were tried on run
+  k's pass-2 database only, in scripts/trials/eco_electrical_trial.tcl,
+  and are not in the flow.
+* The npc.2 fix (decap cells kept off and2_0, or and2_0 barred) was not
+  made or run.
+* The views check ran without SIGNOFF_REPORT, so its slack was not
+  compared with sign-off's; its obstruction item fails, and the cause was
+  not traced.
+* The own checks ran outside make signoff (section 7).
+* A whole ECO or sign-off of the changes after commit 400ea63 was not
+  run; those commits change documents, records, the open list and
+  analysis scripts only.

@@ -117,3 +117,30 @@ run reaches them. The choice of N_LANES from the cell counts is recorded in
      - 0
      - 12 (npc.2)
      - 2026-12-23-i-closure.rst
+   * - 2026-12-23-k
+     - routed, ECO func pass 3, stopped
+     - not recorded
+     - -0.128 extracted, pass 3 (-1.30 at global route)
+     - not recorded
+     - +0.034 extracted, ff
+     - 0
+     - router 0
+     - 2026-12-23-k-release.rst
+   * - 2026-12-23-l
+     - tree stage, stopped
+     - not recorded
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 2026-12-23-k-release.rst
+   * - 2026-12-23-m
+     - GDS, ECO, sign-off (SO_VERDICT), release run
+     - SO_CELLS
+     - SO_SETUP
+     - SO_TNS
+     - SO_HOLD
+     - 0
+     - SO_DRC
+     - 2026-12-23-k-release.rst

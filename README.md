@@ -9,94 +9,128 @@ in sky130 (sky130_fd_sc_hd and eight sky130_sram_2kbyte_1rw1r_32x512_8) at
 an 83.3 MHz core clock, with a 60 MHz pixel clock, a 50 MHz AHB-Lite clock
 and two scan modes.
 
-![Routed layout, run 2026-12-23-j: the eight SRAM macros centred in two rows, the four lanes east of them, the output packer and registers at the east edge](runs/2026-12-23-j-route.png)
+![Routed layout of release 1.0, run 2026-12-23-m: the eight SRAM macros centred in two rows, the four lanes east of them, the output packer and registers at the east edge](runs/2026-12-23-m-route.png)
 
-The design is **not signed off**. The RTL is frozen at commit 38138c0
-(section "RTL freeze" below). The flow takes it on the 45% outline through
-scan stitching, clock spines, timing repair in every mode, routing, a
-timing and antenna ECO on the routed database in every mode, fill and GDS.
-Run 2026-12-23-j, the latest whole sign-off (`make signoff
-SIGNOFF_ARGS=--record` on a clean clone, the scripts of commit 4e91245,
-whose stages up to routing are those of run i), ended SIGNOFF FAIL with 26
-checks passed, among them slack in every mode and corner, clocks, antenna,
-lvs, ir and goals. electrical failed (slew and capacitance on nets that the
-ECO's electrical repair buffered) and drc stayed open (12 npc.2 markers at
-and2_0 cells). The run wrote `runs/signoff.csv`. Run i, the first whole run
-on this outline, had passed electrical's capacitance items but missed slew
-at the macro inputs, clock slew and record.
+**The design is not signed off.** Release 1.0 is the routed database of
+run 2026-12-23-m, built by `make signoff SIGNOFF_ARGS=--record` on a clean
+clone of main at commit 400ea63. Its sign-off ended SIGNOFF OPEN
+(26 checks passed; open: drc, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record). The open items, each with its figure and cause, are in
+`signoff/pending` and below.
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Commit of the release database | 400ea63 (scripts and RTL; later commits change documents, records and analysis scripts only) |
+| Build | `make signoff SIGNOFF_ARGS=--record` on a clean clone, eight threads, run 2026-12-23-m |
+| Sign-off | SIGNOFF OPEN: 26 checks passed; open: drc, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record |
+| Release bars | `signoff run signoff/gdr.toml --release`: {RELEASE_LINE} |
+| Recorded figures | `runs/signoff.csv`, written by the run's `--record` |
+| Hand-off views | `make views` from the final database; read back by `make views-check` (every item passed but one: the abstract's obstructions cover 0.983 of the outline below met5, 0.99 required) |
+| Run record | `runs/2026-12-23-k-release.rst` (runs k, l and m) |
+
+The release run's own checks (chain check, flush, four-state check, clock
+report, hold report, utilization) were to run after the sign-off in the
+same `make signoff`; that make process was ended during the sign-off by a
+process-kill command aimed at another process, so they were run
+separately on the same build with `scripts/own_checks.sh` (run record,
+section 7): {OWN_LINE}
 
 ## Targets
 
 Every figure names the run that made it. The runs are recorded in
-`runs/runs.rst` and `runs/2026-12-23-i-closure.rst`. Flow and sign-off
-figures come from run 2026-12-23-j (scripts of commit 4e91245, verdict
-SIGNOFF FAIL, 26 checks passed), unless a row names run i. The testbench,
-coverage and mutant figures come from the same sign-off run.
+`runs/runs.rst` and `runs/2026-12-23-k-release.rst`. Flow and sign-off
+figures come from run 2026-12-23-m (commit 400ea63), unless a row names
+another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | setup +0.062 ns at ss, 66,424 timed endpoints | sign-off, run j |
-| Pixel and bus clocks | 16.666 ns, 20.0 ns | met at ss | sign-off, run j |
-| Scan modes | 40.0 ns | setup +15.95 ns; hold +0.377 ns ss, met at tt and ff | sign-off, run j |
-| Hold at ss, tt and ff | no violation, 50 ps uncertainty | func +0.061 ns ss, +0.124 ns tt, +0.037 ns ff | sign-off, run j |
-| Port budgets and port skew | the specification's budgets | met in every mode (slack and clocks pass) | sign-off, run j |
-| Clock slew | 150 ps | 117 ps (run i: 262 ps on one leaf net loaded by ECO diodes) | sign-off, run j |
-| Uncertainty | setup 3% of period, hold 50 ps | sign-off sdc passes in every mode | sign-off, run j |
-| Skew | 0.6 ns in each domain | extracted, nominal: clk_core 0.684 ns ss, 0.338 tt, 0.239 ff; clk_pix 0.367, 0.211, 0.147; hclk 0.072; clk_scan 1.104 ns ss, 0.592 tt, 0.382 ff | own clock report, run j, open |
-| Insertion delay | 3.5 ns on clk_core and clk_pix | extracted at ss: clk_core 3.432 to 4.116 ns, clk_pix 3.621 to 3.988 ns; tt and ff within 2.3 ns | own clock report, run j, open |
-| Hold buffers | under 8% of cell area | 160 buffers, 1,567.8 um2, 0.30% (156 func, 4 shift, 0 capture) | own hold report, run j |
-| Starting utilization | 45% (44 to 46%) | 44.94% (cells, taps and macros over the core) | own utilization check, runs i and j |
-| Die area | 5,950,000 to 6,250,000 um2 | 6,100,233 um2 (4,939.94 x 1,234.88 um) | sign-off goals, run j |
-| Global route | no overflow | 0 | run i |
-| Routing | no violation, no open or short | router 0; sign-off routing and antenna pass | sign-off, run j |
-| DRC, LVS | clean | DRC 12 npc.2 markers at and2_0 cells; LVS passes | sign-off, run j, open |
-| Electrical | slew, capacitance, fanout | 484 pins over 0.5 ns of slew at ss (worst 3.868 ns), 4 drivers over their capacitance limit | sign-off, run j, open |
-| Static IR drop | 3% per rail | 0.55% (9.8 mV) at 131.2 mW | sign-off, run j |
-| Scan chains | ten, within 10% | ten chains of 666 to 698 flops (4.2%), one lockup latch; flush passes on the final netlist; the chain check fails on one synchronizer whose stages stand 1.3 mm apart | own checks, run j, open |
-| Cells | about 36,000 (ceiling 72,000) | 31,973 synthesized, 42,970 placed | sign-off, run j |
-| Throughput | rowgroup_cycles at most 4,266 | 4,170 | sign-off bench, run j |
-| Testbench | every run passes | 12 of 12 runs on RTL; gatesim passes; 35 of 35 runs with the random synchronizer model | sign-off, run j; `make sync-random` |
-| Coverage | 90% of lines and branches | 100% of lines and branches | sign-off, run j |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 95% | sign-off, run j |
-| Four-state check | no unknown control output after reset | passes on the final netlist | own checks, run j |
+| Core clock | 83.3 MHz (12.0 ns) | setup +0.288 ns at ss, +2.277 tt, +3.097 ff | sign-off slack, run m |
+| Pixel and bus clocks | 16.666 ns, 20.0 ns | met at ss (slack passes) | sign-off slack, run m |
+| Scan modes | 40.0 ns | setup +14.72 ns at ss; hold +0.413 ss, +0.144 tt, +0.034 ff | sign-off slack, run m |
+| Hold at ss, tt and ff | no violation, 50 ps uncertainty | func +0.372 ns ss, +0.126 ns tt, +0.036 ns ff | sign-off slack, run m |
+| Port budgets and port skew | the specification's budgets | met in every mode and corner; least margins DMA input setup 0.284 ns, DMA output hold 0.097 ns, AHB input hold 0.036 ns | sign-off slack and clocks; views check, run m |
+| Clock slew | 150 ps | clocks passes (21 of 21 items) | sign-off, run m |
+| Uncertainty | setup 3% of period, hold 50 ps | sdc passes in every mode (32 of 32 items) | sign-off, run m |
+| Skew | 0.6 ns in each domain | view SPEF, flat: clk_core 0.725 ns ss, 0.364 tt, 0.249 ff; clk_pix 0.580, 0.312, 0.225; hclk 0.025; clk_scan 1.344 ns ss | views check, run m, open at ss for clk_core and clk_scan |
+| Insertion delay | 3.5 ns on clk_core and clk_pix | view SPEF at ss: clk_core 3.320 to 4.045 ns, clk_pix 3.490 to 4.070 ns; tt within 2.28 ns, ff within 1.54 ns | views check, run m, open at ss |
+| Hold buffers | under 8% of cell area | HOLD_LINE | own hold report, run m |
+| Starting utilization | 45% (44 to 46%) | UTIL_LINE | own utilization check, run m |
+| Die area | 5,950,000 to 6,250,000 um2 | 6,100,233 um2 (4,939.94 x 1,234.88 um) | views check and floorplan, run m |
+| Global route | no overflow | 0 (12.01% of capacity used) | run m |
+| Routing | no violation, no open or short | router 0; sign-off routing (6 of 6) and antenna (1 of 1) pass | sign-off, run m |
+| DRC, LVS | clean | DRC 18 npc.2 markers, each an and2_0 beside a decap_12; LVS passes (10 of 10) | sign-off, run m, open |
+| Electrical | slew, capacitance, fanout | 396 pins over 0.5 ns of slew at ss (worst wire5496/A 3.85 ns), 6 drivers over their capacitance limit (worst 210.9 fF against 81.49) | sign-off, run m, open |
+| Static IR drop | 3% per rail | 0.54% (9.8 mV) on VDD, 0.53% on VSS, at 131 mW | sign-off ir and power, run m |
+| Scan chains | ten, within 10% | the chain check passes on the final database (its own check is listed as failing only because signoff/pending still named it in commit 400ea63); the flush passes on the final netlist | own checks, run m |
+| Cells | about 36,000 (ceiling 72,000) | 31,973 synthesized; size passes (2 of 2) | sign-off, run m |
+| Throughput | rowgroup_cycles at most 4,266 | 4,170 | sign-off bench (18 of 18 items), run m |
+| Testbench | every run passes | bench passes (18 of 18 items); gatesim passes (24 of 24); 35 of 35 runs with the random synchronizer model | sign-off, run m; `make sync-random` in CI at 400ea63 |
+| Coverage | 90% of lines and branches | coverage passes (3 of 3 items) | sign-off, run m |
+| Mutants | 85% of 30, 70% of 20 in control | mutants passes (2 of 2 items); one control survivor (94), kept with its reason | sign-off, run m |
+| Four-state check | no unknown control output after reset | passes | own checks, run m |
 | Fit accuracy | within 1/32 slice of a floating-point fit | worst 0.0272 slice over 46,239 returns | `model/check_accuracy.py` |
 
 ## Open items
 
 The open items are listed in `signoff/pending`. In short:
 
-* Insertion delay at ss is 3.4 to 4.1 ns against 3.5 ns, and clk_core's
-  skew at ss 0.684 ns against 0.6 ns. The latest sinks are the lanes,
-  whose clock gates feed local trees four stages deep. The attempts were
-  run g's single band spine, run h's corridor chains, and run i's chains
-  with the pixel units fenced west (tt and ff meet both targets).
-* 12 npc.2 markers in the lane regions, every one at an and2_0 cell and
-  none at conb_1, which is padded at every legalization. and2_0 needs the
-  same padding (tried in commit 2ff71cd and taken back until run j is
-  through, since it changes every stage).
-* The first stage of one synchronizer (u_lb_write.release_rx[1]) stands
-  1.3 mm from its second stage behind a chain of wire buffers.
-* Electrical: the routing stage's antenna repair puts up to a dozen diodes
-  on a macro input net (run i: 1,121 macro inputs over the slew limit). The
-  ECO's electrical repair in run j cleared those but buffered other nets
-  on placement estimates, which the router then routed longer (484 pins
-  over the slew limit, 4 drivers over their capacitance limit).
-* The view SPEF leaves 809 drivers without parasitics in the clock report.
-* The integration notes still quote run g's view figures.
-* Release 1.0 is not made: sign-off is not PASS, and no `--release` run
-  was made.
+* Electrical (sign-off electrical, open): 396 pins over the slew limit at
+  ss and 6 drivers over their capacitance limit, on nets that the ECO
+  buffered or left on wire-load models (EST-0027) and on the write bus
+  with the routing stage's diodes. The cause and a trial fix (placement
+  estimate before the extraction, drivers upsized on the extracted
+  wires: 413 to 270 pins on run k's database) are in the run record; the
+  fix has not been through a whole run.
+* DRC (sign-off drc, open): 18 npc.2 markers, every one where an and2_0
+  abuts a decap_12. Padding and2_0 moved the markers from logic
+  neighbours (runs i and j, 12) to the decap cells that the final stage
+  puts in the padded gaps. The next pass keeps decap cells off and2_0 or
+  bars and2_0 from synthesis.
+* Insertion delay at ss is 3.3 to 4.1 ns against 3.5 ns, and clk_core's
+  skew at ss 0.725 ns against 0.6 ns (view SPEF, run m); tt and ff meet
+  both. Three attempts missed it (run g's band spine, run h's corridor
+  chains, runs i to m's chains with the pixel units fenced west). A
+  clkbuf_16 chain stage costs about 0.64 ns a millimetre at ss on met3 at
+  the extracted capacitance, so a spine alone takes the far sinks, 3.2 to
+  3.9 mm from their ports, to about 3.5 ns (run record, section 5).
+  clk_scan spreads over 1.344 ns at ss.
+* The views check fails one item: the abstract's obstructions cover 0.983
+  of the outline on nwell to met4 (0.99 required); the cause was not
+  traced, and the integration notes tell the parent to keep its routing
+  out of the outline.
+
+## Known weaknesses
+
+These stay in the design as built. Each was found by a model sweep or
+follows from the fit rules, and is listed with its figure.
+
+* Range accuracy beyond the specified pulse width: within the specified
+  sigma of 0.6 to 2.8 slices the worst range error is 0.0272 slice over
+  46,239 returns and 0.0279 over 300,000 random ones (limit 1/32 =
+  0.03125). A sweep of 40,000 random returns per band found 0.0340 slice
+  for sigma 2.8 to 3.0 and 0.0467 for 3.2 to 3.5, over the limit
+  (`model/check_accuracy.py`; description of the reference model,
+  section 7).
+* An edge peak with D <= 0 (peak index 0 or 11 beside a sample that does
+  not fall) is reported at the neighbouring slice: the fit index is
+  clamped to 1 or 10 and d = 0, so the range is 4,096 or 40,960 with the
+  edge flag set (specification, section 4.4, steps 2 to 4).
+* Protocol-error events that arrive while one waits in the pixel-clock
+  event sender are merged: PROTO_ERR sets STATUS only and has no counter,
+  so a burst of protocol errors shows as one (interface description,
+  section 6.2).
 
 ## RTL freeze
 
 The RTL (`rtl/`) is frozen at commit 38138c0. One later commit changes
 only the start-spacing assertion of gdr_fit_lane, which now waits for the
 reset: from a start with every register at one it fired before reset
-acted. Synthesis of the changed RTL gives the same 31,973 cells and cell
-report (only the order of Yosys's assign lines differs, as it does between
-two syntheses of unchanged RTL), and runs i and j were built before it, so
-a `make signoff` at a later commit reruns every stage. Coverage has been
-part of `make ci` since the freeze. Later changes to the design are made as
+acted. Synthesis of the changed RTL gives the same 31,973 cells, and
+release 1.0 is built from the RTL with that change. Coverage has been part
+of `make ci` since the freeze. Later changes to the design are made as
 ECOs on the routed database.
+
 
 ## Building and testing
 
@@ -108,9 +142,10 @@ scan stitching, `signoff run --early` on the placed database, the
 floorplan check, the chain check, the scan flush on the placed netlist,
 the four-state check on the synthesized netlist and `make sync-random`. The
 function sign-off and the random synchronizer runs go beside the flow. A
-rehearsal at commit 8248271 on a clean clone with an empty HOME took 20.5
-minutes (`ci: 13 passed, 0 failed`). `.ci/run` installs the Debian packages
-it needs and calls it.
+rehearsal at commit 400ea63 (the release scripts) on a clean clone with an
+empty HOME passed (`ci: 13 passed, 0 failed`) in about 38 minutes while a
+flow run shared the machine; alone, the rehearsal at commit 8248271 took
+20.5 minutes. `.ci/run` installs the Debian packages it needs and calls it.
 
 | Target | What it does |
 |---|---|
@@ -149,4 +184,4 @@ sky130A under `$PDK_ROOT`, used in place.
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `doc/` | Specification, interface, line buffer, fit schedule, floorplan, constraints, verification, integration, design review |
 | `runs/` | Run table and records |
-| `scripts/` | CI and the project's own checks |
+| `scripts/` | CI and the project's own checks; `scripts/trials/`, analysis scripts that run records cite |
