@@ -219,7 +219,13 @@ slack +0.034 ns, 66,418 timed endpoints, power 131.066 mW, cell area
 cells, 2,198,730 um of wire and rowgroup_cycles 4,170.
 
 The release run gave the same lines, with electrical and drc as FAIL,
-since the release bars fail an open item: RELEASE_BLOCK
+since the release bars fail an open item: 
+
+.. code-block:: text
+
+   SIGNOFF FAIL gdr (not signed off): 27 passed; failed: drc, electrical;
+     not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed
 
 Slack from the sign-off reports (worst of each mode and corner, ns):
 
@@ -249,7 +255,36 @@ process; the sign-off process went on and finished. The own checks were
 then run separately on the same build with scripts/own_checks.sh
 (OWN_OUT=build/flow/own_early):
 
-OWN_BLOCK
+.. code-block:: text
+
+   FAIL  scan_chains passes but is still listed in signoff/pending
+   PASS  scan_flush
+   PASS  xcheck
+   OPEN  clock_tree (listed in signoff/pending)
+   PASS  hold_buffers
+   PASS  floorplan_utilization
+   own checks: 4 passed, 1 open, 1 failed
+
+   clock report, func, ss (view SPEF, nominal):
+   FAIL  clk_core_skew          0.725 ns against 0.6 ns, 5867 sinks, estimate (macro pin)
+   FAIL  clk_core_insertion     3.357 to 4.082 ns against 3.5 ns
+   PASS  clk_pix_skew           0.580 ns against 0.6 ns, 706 sinks
+   FAIL  clk_pix_insertion      3.526 to 4.106 ns against 3.5 ns
+   FAIL  parasitics             855 drivers without parasitics in the SPEF
+   clock report, shift, ss:
+   FAIL  clk_scan_skew          1.345 ns against 0.6 ns, 6715 sinks
+   tt and ff: skew and insertion pass for clk_core, clk_pix and hclk
+
+   hold report: 197 hold buffers, 1,933.1 um2, 0.368% of 525,376 um2
+   (193 func, 3 shift, 1 capture; 191 functional, 4 crossing, 2 scan link)
+   starting utilization 44.94%
+
+The chain check passes on the final database: the first stage of every
+synchronizer now stands beside its second stage, and antenna diodes are
+no load. It is counted as failed only because signoff/pending still
+listed it at commit 400ea63; the row is removed since. The clock report's
+855 drivers without parasitics, against none in the views check, were not
+explained.
 
 8 Views
 =======

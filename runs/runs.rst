@@ -136,11 +136,11 @@ run reaches them. The choice of N_LANES from the cell counts is recorded in
      - not reached
      - 2026-12-23-k-release.rst
    * - 2026-12-23-m
-     - GDS, ECO, sign-off (SO_VERDICT), release run
-     - SO_CELLS
-     - SO_SETUP
-     - SO_TNS
-     - SO_HOLD
+     - GDS, ECO, sign-off (OPEN, electrical and drc), release run
+     - 31,973 synthesized (525,376 um2 of cells at sign-off)
+     - +0.288 signed off (-0.16 at global route)
+     - 0 signed off
+     - +0.034 signed off, ff
      - 0
-     - SO_DRC
+     - 18 (npc.2)
      - 2026-12-23-k-release.rst

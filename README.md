@@ -21,10 +21,10 @@ clone of main at commit 400ea63. Its sign-off ended SIGNOFF OPEN
 
 | Item | Value |
 |---|---|
-| Commit of the release database | 400ea63 (scripts and RTL; later commits change documents, records and analysis scripts only) |
+| Commit of the release database | 400ea63 (scripts and RTL; later commits change documents, records, the open list and analysis scripts only) |
 | Build | `make signoff SIGNOFF_ARGS=--record` on a clean clone, eight threads, run 2026-12-23-m |
 | Sign-off | SIGNOFF OPEN: 26 checks passed; open: drc, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record |
-| Release bars | `signoff run signoff/gdr.toml --release`: {RELEASE_LINE} |
+| Release bars | `signoff run signoff/gdr.toml --release`: SIGNOFF FAIL: 27 passed (record among them, against runs/signoff.csv); failed: drc, electrical (the open items, which the release bars fail); not applicable: lock, frozen, rebuilt, levels, faults |
 | Recorded figures | `runs/signoff.csv`, written by the run's `--record` |
 | Hand-off views | `make views` from the final database; read back by `make views-check` (every item passed but one: the abstract's obstructions cover 0.983 of the outline below met5, 0.99 required) |
 | Run record | `runs/2026-12-23-k-release.rst` (runs k, l and m) |
@@ -34,7 +34,7 @@ report, hold report, utilization) were to run after the sign-off in the
 same `make signoff`; that make process was ended during the sign-off by a
 process-kill command aimed at another process, so they were run
 separately on the same build with `scripts/own_checks.sh` (run record,
-section 7): {OWN_LINE}
+section 7): own checks: 4 passed, 1 open, 1 failed. The chain check passes on the final database but is counted as failed because signoff/pending still named it at commit 400ea63 (the row is gone since); the clock report is open (insertion at ss and clk_core and clk_scan skew, listed in signoff/pending), and it counts 855 drivers without parasitics in the view SPEF where the views check counts none; flush, four-state check, hold report and starting utilization pass.
 
 ## Targets
 
@@ -52,10 +52,10 @@ another run.
 | Port budgets and port skew | the specification's budgets | met in every mode and corner; least margins DMA input setup 0.284 ns, DMA output hold 0.097 ns, AHB input hold 0.036 ns | sign-off slack and clocks; views check, run m |
 | Clock slew | 150 ps | clocks passes (21 of 21 items) | sign-off, run m |
 | Uncertainty | setup 3% of period, hold 50 ps | sdc passes in every mode (32 of 32 items) | sign-off, run m |
-| Skew | 0.6 ns in each domain | view SPEF, flat: clk_core 0.725 ns ss, 0.364 tt, 0.249 ff; clk_pix 0.580, 0.312, 0.225; hclk 0.025; clk_scan 1.344 ns ss | views check, run m, open at ss for clk_core and clk_scan |
-| Insertion delay | 3.5 ns on clk_core and clk_pix | view SPEF at ss: clk_core 3.320 to 4.045 ns, clk_pix 3.490 to 4.070 ns; tt within 2.28 ns, ff within 1.54 ns | views check, run m, open at ss |
-| Hold buffers | under 8% of cell area | HOLD_LINE | own hold report, run m |
-| Starting utilization | 45% (44 to 46%) | UTIL_LINE | own utilization check, run m |
+| Skew | 0.6 ns in each domain | nominal, view SPEF: clk_core 0.725 ns ss, 0.363 tt, 0.249 ff; clk_pix 0.580, 0.312, 0.225; hclk 0.026; clk_scan 1.345 ns ss in shift | own clock report, run m, open at ss for clk_core and clk_scan |
+| Insertion delay | 3.5 ns on clk_core and clk_pix | view SPEF at ss: clk_core 3.357 to 4.082 ns, clk_pix 3.526 to 4.106 ns (own clock report; the views check, from the pin without the port driver, gives 3.320 to 4.045 and 3.490 to 4.070); tt within 2.30 ns, ff within 1.55 ns | own clock report and views check, run m, open at ss |
+| Hold buffers | under 8% of cell area | 197 buffers, 1,933.1 um2, 0.368% (193 func, 3 shift, 1 capture; 191 functional, 4 crossing, 2 scan link, 0 macro pin) | own hold report, run m |
+| Starting utilization | 45% (44 to 46%) | 44.94% (cells, taps and macros over the core) | own utilization check, run m |
 | Die area | 5,950,000 to 6,250,000 um2 | 6,100,233 um2 (4,939.94 x 1,234.88 um) | views check and floorplan, run m |
 | Global route | no overflow | 0 (12.01% of capacity used) | run m |
 | Routing | no violation, no open or short | router 0; sign-off routing (6 of 6) and antenna (1 of 1) pass | sign-off, run m |
