@@ -299,6 +299,16 @@ and clk_pix at 3.995 to 6.047 ns at ss. The plan above and the layer
 factors of the wire estimate follow from that comparison, and a layout is
 accepted only on its extracted insertion delay and skew.
 
+On this outline, the release database of run m measured on its view SPEF
+by scripts/clock_report.tcl (nominal arrivals at ss, flops, latches and
+macro clock pins) gave clk_core 3.357 to 4.082 ns (skew 0.725 ns) and
+clk_pix 3.526 to 4.106 ns (skew 0.580 ns); at tt and ff both trees stay
+within 2.30 ns and 0.363 ns of skew. clk_scan spreads over 1.345 ns at ss
+in shift. A clkbuf_16 chain stage that drives about 1 mm of met3 takes
+0.43 to 0.82 ns at ss from input to output, about 0.64 ns a millimetre,
+so the 3.5 ns target is out of reach at ss for sinks 3.2 to 3.9 mm from
+their ports (record of runs k to m, section 5).
+
 7 Power grid
 ============
 
@@ -421,7 +431,9 @@ Database            Row                     Count        Cell density
 
 The final database of run h was not built, so its utilisation_pct row has
 not been seen. On the final database of run g the script gave 63.78%, the
-utilisation_pct that sign-off reported for that run.
+utilisation_pct that sign-off reported for that run. On the final database
+of run m (release 1.0), on the same outline, it gave 47.96% with a cell
+density of 14.6%, from a start of 44.94%.
 
 scripts/check_floorplan.tcl (make check-floorplan, run in CI) reads the
 placed database of the build folder (FLOW_DIR, as make exports it), the
