@@ -362,7 +362,8 @@ Cell density outside the keep-outs     9.6%
 
 The sign-off command's utilisation_pct is read on the final layout, with
 scan, tree and repair cells, and comes to about 48% (47.98% on the routed
-database of run h, before fill). It is reported in a row of its own, and
+database of run h, before fill, and 47.96% on the final database of run m,
+release 1.0, whose floorplan equals run h's). It is reported in a row of its own, and
 the standard-cell density outside the macros and their keep-outs beside
 it, as information. That density cannot reach 45% on a 4:1 strip with two
 macro rows, since the rows and their bands fix the die height near 1 mm.
@@ -376,7 +377,16 @@ clk_scan runs from the east edge along the center band to the west clock
 mux, and an out-and-back copy of that trunk feeds the two east muxes, so
 all three see clk_scan at one time at every corner. Spine segments are at
 most 1.25 mm. The trees are balanced against each other by whole delay
-stages after their muxes.
+stages after their muxes. Release 1.0 (run m) reaches its latest sinks at
+4.082 ns (clk_core) and 4.106 ns (clk_pix) at ss on its extracted
+parasitics, above the 3.5 ns target, which tt and ff meet; a clkbuf_16
+chain stage costs about 0.64 ns a millimetre at ss (record of runs k to m,
+section 5).
+
+After routing, an ECO stage repairs timing and antenna rules on the
+routed database, one round a mode (func, shift, capture), each on
+parasitics extracted per corner in a session of its own; only the nets
+that it changed are routed again.
 
 The power grid has met1 rails, met4 vertical and met5 horizontal straps.
 The met5 straps cross the macros and join their met4 supply pins. The
