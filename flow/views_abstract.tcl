@@ -27,36 +27,66 @@ set lef [read $source]
 close $source
 file delete $view_dir/$design.lef.bloated
 
-# met5 obstruction
-# The abstract covers met5 whole, the supply pins too, which are the
-# met5 strap ends at the west and east edges. met5 is obstructed
-# between the pin ends instead, so that the parent's grid reaches the
-# pins at both edges and crosses the block nowhere else.
+foreach net_name {VDD VSS} {
+    if {[$block findBTerm $net_name] eq "NULL" || ![regexp "\n  PIN $net_name\n" $lef]} {
+        error "the abstract has no $net_name pin"
+    }
+}
+
+# Obstructions
+# The tool draws each occupied layer's obstruction over the extent of
+# the block's shapes, which stops at the outermost rails and leaves a
+# band open along the north and south edges, and it covers the pins.
+# Every layer is obstructed over the whole outline instead, less each
+# pin on it grown by one track pitch, so that a parent router reaches
+# the signal pins and the met5 strap ends from the edge and crosses the
+# block nowhere else.
+set pin_cutouts [dict create]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            set pin [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            dict lappend pin_cutouts [$layer getName] [odb::bloatSet $pin [$layer getPitch]]
+        }
+    }
+}
+
+set obstruction_start [string first "\n  OBS\n" $lef]
+set obstruction_end   [string first "\n  END\n" $lef $obstruction_start]
+if {$obstruction_start < 0 || $obstruction_end < 0} {
+    error "the abstract has no obstructions"
+}
+set obstruction_layers {}
+foreach {match layer_name} [regexp -all -inline {LAYER (\S+) ;} \
+                                [string range $lef $obstruction_start $obstruction_end]] {
+    lappend obstruction_layers $layer_name
+}
+if {[llength $obstruction_layers] == 0} {
+    error "the abstract's obstructions name no layer"
+}
+
 proc microns {value} {
     global dbu
     format %.3f [expr {$value / double($dbu)}]
 }
 
-set pin_depth 0
-foreach net_name {VDD VSS} {
-    set bterm [$block findBTerm $net_name]
-    if {$bterm eq "NULL" || ![regexp "\n  PIN $net_name\n" $lef]} {
-        error "the abstract has no $net_name pin"
-    }
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set pin_depth [expr {max($pin_depth, [$box xMax] - [$box xMin])}]
+set die [$block getDieArea]
+set obstructions "\n  OBS\n"
+foreach layer_name $obstruction_layers {
+    set cover [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    if {[dict exists $pin_cutouts $layer_name]} {
+        foreach cutout [dict get $pin_cutouts $layer_name] {
+            set cover [odb::subtractSet $cover $cutout]
         }
     }
+    append obstructions "    LAYER $layer_name ;\n"
+    foreach rect [odb::getRectangles $cover] {
+        append obstructions [format "     RECT  %s %s %s %s ;\n" [microns [$rect xMin]] [microns [$rect yMin]] \
+                                 [microns [$rect xMax]] [microns [$rect yMax]]]
+    }
 }
-
-set die [$block getDieArea]
-set met5_obstruction [format "    LAYER met5 ;\n     RECT  %s %s %s %s ;\n" \
-    [microns [expr {[$die xMin] + $pin_depth}]] [microns [$die yMin]] \
-    [microns [expr {[$die xMax] - $pin_depth}]] [microns [$die yMax]]]
-if {![regsub {    LAYER met5 ;\n(     RECT [^\n]*\n)+} $lef $met5_obstruction lef]} {
-    error "the abstract has no met5 obstruction to replace"
-}
+set lef [string replace $lef $obstruction_start $obstruction_end $obstructions]
 
 set view [open $view_dir/$design.lef w]
 puts -nonewline $view $lef

@@ -112,6 +112,13 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
         verdict FAIL input "$::env(SPEF) is missing"
         finish
     }
+
+    # The view sessions give every open output a net of its own before
+    # they write the SPEF, and the database keeps none. The same nets are
+    # made here, or the SPEF's D_NETs for them are not found and each
+    # of those pins counts as a driver without parasitics.
+    source flow/views_open_outputs.tcl
+
     sta::redirect_string_begin
     set spef_failed [catch {
         read_spef $::env(SPEF)
