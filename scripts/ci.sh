@@ -46,14 +46,23 @@ step model_cases     $python model/make_cases.py --check
 step unit_benches    env OUT=$out/units scripts/unit_benches.sh
 
 # The function sign-off and the bench with random synchronizer
-# resolution run beside the flow, which takes the other cores, and are
-# counted once the flow's steps are done.
-passed_at_fork=$passed
-failed_at_fork=$failed
-( { signoff_step function --only lock,design,bench,coverage,mutants
-    step sync_random env OUT=$out/sync_random scripts/sync_random.sh; } > "$out/function.step" 2>&1
-  echo "$passed $failed" > "$out/function.count" ) &
-function_job=$!
+# resolution run beside the flow and beside each other, each on a few
+# of the other cores, and are counted once the flow's steps are done.
+# Each background job starts its counters from zero and hands them back
+# through a file.
+background() {
+    local name=$1
+    shift
+    ( passed=0
+      failed=0
+      "$@" > "$out/$name.step" 2>&1
+      echo "$passed $failed" > "$out/$name.count" ) &
+    background_jobs="$background_jobs $name:$!"
+}
+background_jobs=""
+rm -f "$out"/*.count
+background function signoff_step function --only lock,design,bench,coverage,mutants
+background sync_random step sync_random env OUT=$out/sync_random JOBS=3 scripts/sync_random.sh
 
 # --------------------------------------------------------------
 #  Flow through placement, early sign-off, floorplan targets
@@ -67,17 +76,20 @@ step scan_chains     make check-chains
 step scan_flush      make scan-flush
 step xcheck          make xcheck
 
-# The background step's own counters come back through a file
-wait "$function_job"
-cat "$out/function.step"
-if [ -f "$out/function.count" ]; then
-    read -r function_passed function_failed < "$out/function.count"
-    passed=$((passed + function_passed - ${passed_at_fork}))
-    failed=$((failed + function_failed - ${failed_at_fork}))
-else
-    failed=$((failed + 1))
-    echo "FAIL  function (no count written)"
-fi
+# The background jobs' counters
+for job in $background_jobs; do
+    name=${job%%:*}
+    wait "${job#*:}"
+    cat "$out/$name.step"
+    if [ -f "$out/$name.count" ]; then
+        read -r job_passed job_failed < "$out/$name.count"
+        passed=$((passed + job_passed))
+        failed=$((failed + job_failed))
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name (no count written)"
+    fi
+done
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
