@@ -35,7 +35,7 @@ REPAIR_VARS    := $(CTS_VARS) $(call block_vars,Timing repair)
 ROUTE_VARS     := $(KIT_VARS) $(call block_vars,Routing) $(call block_vars,Placement) SYNTH_DONT_USE
 ECO_VARS       := $(KIT_VARS) $(call block_vars,Engineering change) $(call block_vars,Routing) \
                   $(call block_vars,Placement) $(call block_vars,Hand-off views) SYNTH_DONT_USE
-FINAL_VARS     := $(KIT_VARS) $(call block_vars,Final) $(call block_vars,Routing) IMAGE_WIDTH
+FINAL_VARS     := $(KIT_VARS) $(call block_vars,Final) $(call block_vars,Routing) IMAGE_WIDTH NPC_PADDED_CELLS
 VIEW_VARS      := $(KIT_VARS) $(call block_vars,Hand-off views) $(call block_vars,Final)
 
 export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS) \

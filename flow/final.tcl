@@ -14,6 +14,79 @@ set block [ord::get_db_block]
 # Decap cells draw no metal beside the met1 rails that the grid
 # already holds, so they can follow routing.
 filler_placement $::env(FILL_CELLS)
+
+# No decap cell beside a cell that breaks npc.2
+# The cells of NPC_PADDED_CELLS keep a site free on each side through
+# every legalization, and the filler put decap_12 into those gaps: run
+# m's 18 npc.2 markers were each an and2_0 abutting a decap_12, as
+# runs i and j had them beside logic cells. Each decap cell that abuts
+# such a cell in its row is removed, and fill cells, which draw no
+# poly, take its place.
+proc npc_neighbour_decaps {block} {
+    set edges [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $::env(NPC_PADDED_CELLS)} {
+            set box [$inst getBBox]
+            dict set edges "[$box yMin],[$box xMin]" 1
+            dict set edges "[$box yMin],[$box xMax]" 1
+        }
+    }
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match *__decap_* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            if {[dict exists $edges "[$box yMin],[$box xMax]"] || [dict exists $edges "[$box yMin],[$box xMin]"]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+# Each such decap cell gives way to fill cells of its width, widest
+# first, in its place and orientation. A second filler_placement would
+# not see the first one's cells.
+set plain_fill {}
+foreach name $::env(FILL_CELLS) {
+    if {[string match *__fill_* $name]} {
+        set master [[ord::get_db] findMaster $name]
+        lappend plain_fill [list [$master getWidth] $master]
+    }
+}
+set plain_fill [lsort -integer -decreasing -index 0 $plain_fill]
+set npc_decaps [npc_neighbour_decaps $block]
+set fill_index 0
+foreach inst $npc_decaps {
+    set box    [$inst getBBox]
+    set orient [$inst getOrient]
+    set x      [$box xMin]
+    set y      [$box yMin]
+    set x_end  [$box xMax]
+    odb::dbInst_destroy $inst
+    while {$x < $x_end} {
+        set placed 0
+        foreach entry $plain_fill {
+            lassign $entry width master
+            if {$x + $width <= $x_end} {
+                set fill [odb::dbInst_create $block $master NPC_FILL_$fill_index]
+                incr fill_index
+                $fill setOrient $orient
+                $fill setLocation $x $y
+                $fill setPlacementStatus PLACED
+                incr x $width
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            error "no fill cell fits the [expr {$x_end - $x}] dbu left of a decap cell at $x $y"
+        }
+    }
+}
+set npc_left [llength [npc_neighbour_decaps $block]]
+flow_note [format "%-34s %12d" "decap cells swapped for fill" [llength $npc_decaps]]
+if {$npc_left > 0} {
+    error "$npc_left decap cells still abut a cell of NPC_PADDED_CELLS"
+}
 check_placement -verbose
 
 global_connect
