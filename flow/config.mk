@@ -260,6 +260,19 @@ ECO_ANTENNA_ROUNDS = 2
 # They stop early once nothing is over a limit and the slack is met.
 ECO_FUNC_PASSES    = 2
 
+# Margins of the electrical repair on extracted parasitics (percent of
+# each limit), since repair_design buffers a net on its own estimate,
+# below the extraction of the routed wire; and rounds of driver
+# upsizing, one size a round, on the pins still over a limit
+ECO_SLEW_MARGIN    = 20
+ECO_CAP_MARGIN     = 20
+ECO_UPSIZE_ROUNDS  = 3
+
+# Buffers at the midpoint of a net that is still over the slew limit,
+# on data and on clock nets
+ECO_SPLIT_BUFFER       = sky130_fd_sc_hd__buf_8
+ECO_SPLIT_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+
 # --------------------------------------------------------------
 #  Final
 # --------------------------------------------------------------

@@ -20,9 +20,14 @@ set mode  $::env(MODE)
 # under its corner.
 set eco_dir $flow_dir/eco
 file mkdir $eco_dir
+# The placement estimate is made first and the extraction read over it:
+# without one the resizer sized the nets that it changed on wire-load
+# models (EST-0027), which see no wire, and run m's last pass left
+# clkbuf_1 wire buffers driving over 200 fF with 3.8 ns of slew at ss.
 proc extract_corners {input prefix} {
     set log [exec env EXTRACT_INPUT=$input EXTRACT_PREFIX=$prefix \
         openroad -exit -no_init -threads $::env(THREADS) flow/eco_extract.tcl 2>@1]
+    estimate_parasitics -placement
     foreach corner {ss tt ff} {
         if {![file exists ${prefix}_$corner.spef]} {
             puts $log
@@ -31,11 +36,11 @@ proc extract_corners {input prefix} {
         read_spef -corner $corner ${prefix}_$corner.spef
     }
 }
-extract_corners $::env(ECO_INPUT) $eco_dir/$::env(ECO_OUTPUT)_before
-
 # Changed nets are estimated from placement until routed
 flow_wire_rc
 set_routing_layers -signal [join $::env(SIGNAL_LAYERS) -] -clock [join $::env(CLOCK_LAYERS) -]
+
+extract_corners $::env(ECO_INPUT) $eco_dir/$::env(ECO_OUTPUT)_before
 
 # ==============================================================
 #  Constraints
@@ -258,6 +263,174 @@ set route_options [list -output_drc $report_dir/$::env(ECO_OUTPUT)_drc.rpt \
     -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 
 # ==============================================================
+#  Electrical repair
+# ==============================================================
+
+# Slew and capacitance first: in run i the routing stage's diodes on
+# the macro input nets loaded a write staging flop with 0.16 pF, and
+# 1,121 macro pins saw up to 0.99 ns of slew at ss (0.5 allowed).
+# repair_design buffers a net on its own estimate, which lies below the
+# extraction of the routed wire, so it repairs to a margin.
+# scan_en and scan_mode are held constant in func, and repair_design
+# leaves a constant net alone, so their case analysis is lifted for the
+# repair: run m's sign-off had scan_en leaf nets at up to 0.77 ns.
+proc repair_electrical {} {
+    set test_ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $test_ports
+    if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)} message]} {
+        flow_note "electrical repair stopped ($message)"
+    }
+    set_case_analysis 0 $test_ports
+}
+
+# Drivers of pins over the slew or capacitance limit at ss, upsized
+# on the extracted wires
+# In run m's sign-off most of the 396 pins over the slew limit at ss
+# lay on nets already driven by buf_8 and buf_12 wire buffers, whose
+# extracted wires repair_design had judged short enough. A larger
+# driver leaves the net's wire as it is, so its extraction stays valid.
+# This runs last in an edit, since the resizer's estimates stop on a
+# replaced cell (EST-0104). Clock drivers, macros and delay cells are
+# left alone.
+proc violating_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -corner ss -digits 3
+    set text [sta::redirect_string_end]
+    regexp -all -inline -line {^\S+(?=\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $text
+}
+
+proc next_size {master} {
+    if {![regexp {^(.*)_(\d+)$} $master -> base size]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet */${base}_*] {
+        set name [get_name $cell]
+        if {![regexp {_(\d+)$} $name -> other] || $other <= $size || [get_property $cell dont_use]} {
+            continue
+        }
+        if {$best eq "" || $other < [lindex $best 0]} {
+            set best [list $other $name]
+        }
+    }
+    lindex $best 1
+}
+
+proc upsize_slew_drivers {rounds} {
+    set upsized 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set drivers [dict create]
+        foreach name [violating_pins] {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {$pin eq ""} {
+                continue
+            }
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+            } else {
+                set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+            }
+            if {[llength $driver] != 1 || [llength [get_property $driver clocks]] > 0} {
+                continue
+            }
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] [get_property $cell ref_name]
+        }
+        set changed 0
+        dict for {cell master} $drivers {
+            if {[string match *__dly* $master] || [string match *sram* $master]} {
+                continue
+            }
+            set larger [next_size $master]
+            if {$larger ne ""} {
+                replace_cell [get_cells $cell] [lindex [get_lib_cells */$larger] 0]
+                incr changed
+            }
+        }
+        flow_note [format "%-34s %12d" "drivers upsized, round $round" $changed]
+        incr upsized $changed
+        if {$changed == 0} {
+            break
+        }
+    }
+    return $upsized
+}
+
+# Long nets still over the slew limit, split at their midpoint
+# repair_design left nets of the write bus over the limit at ss whose
+# extracted wire, with the routing stage's diodes, it judged short
+# enough. Each such net gets a buffer halfway between its driver and
+# the loads over the limit, which it then drives, so that each half of
+# the wire carries about a quarter of the wire's delay. A clock net
+# gets a clock buffer: in run m a clk_pix spine stage drove 1.05 mm to
+# its delay stages with 0.55 ns of slew at ss. The later passes repair
+# the timing that the moved clock arrivals change.
+# The database keeps the escapes of a bracketed name that the timer's
+# names drop, so each spelling is tried.
+proc pin_location {block pin} {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst "NULL"
+    foreach spelling [list $inst_name [string map {\\ {}} $inst_name] [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]] {
+        set inst [$block findInst $spelling]
+        if {$inst ne "NULL"} {
+            break
+        }
+    }
+    if {$inst eq "NULL"} {
+        error "pin $name is not in the database"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    lassign [$iterm getAvgXY] found x y
+    list $x $y
+}
+
+proc split_slow_nets {buffer_cell clock_buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set slow [dict create]
+    foreach name [violating_pins] {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        dict lappend slow [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set count 0
+    dict for {net_name pins} $slow {
+        set net [get_nets $net_name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set cell $buffer_cell
+        if {[llength [get_property $driver clocks]] > 0} {
+            set cell $clock_buffer_cell
+        }
+        lassign [pin_location $block $driver] x0 y0
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [pin_location $block $pin] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set n [llength $pins]
+        set location [list [expr {($x0 + $sum_x / $n) / 2.0 / $dbu}] [expr {($y0 + $sum_y / $n) / 2.0 / $dbu}]]
+        while {[$block findInst eco_split_$::split_count] ne "NULL"} {
+            incr ::split_count
+        }
+        insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location $location \
+            -buffer_name eco_split_$::split_count -net_name eco_split_net_$::split_count
+        incr count
+    }
+    flow_note [format "%-34s %12d" "slow nets split" $count]
+    return $count
+}
+set ::split_count 0
+
+# ==============================================================
 #  Repair
 # ==============================================================
 
@@ -265,13 +438,10 @@ set route_options [list -output_drc $report_dir/$::env(ECO_OUTPUT)_drc.rpt \
 set antenna_before [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna_before.rpt]
 begin_edit
 set diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna_before.rpt]
-# Slew and capacitance first: in run i the routing stage's diodes on
-# the macro input nets loaded a write staging flop with 0.16 pF, and
-# 1,121 macro pins saw up to 0.99 ns of slew at ss (0.5 allowed).
+set split 0
 if {$mode eq "func"} {
-    if {[catch {repair_design} message]} {
-        flow_note "electrical repair stopped ($message)"
-    }
+    repair_electrical
+    incr split [split_slow_nets $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_CLOCK_BUFFER)]
 }
 
 # Setup repair, falling back to sizing and pin swaps alone
@@ -292,6 +462,10 @@ if {$mode eq "func"} {
     repair_setup
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set upsized 0
+if {$mode eq "func"} {
+    incr upsized [upsize_slew_drivers $::env(ECO_UPSIZE_ROUNDS)]
+}
 lassign [end_edit $route_options] added resized rerouted
 
 set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
@@ -340,11 +514,15 @@ if {$mode eq "func"} {
             break
         }
         begin_edit
-        if {$electrical > 0 && [catch {repair_design} message]} {
-            flow_note "electrical repair stopped ($message)"
+        if {$electrical > 0} {
+            repair_electrical
+            incr split [split_slow_nets $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_CLOCK_BUFFER)]
         }
         repair_setup
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+        if {$electrical > 0} {
+            incr upsized [upsize_slew_drivers $::env(ECO_UPSIZE_ROUNDS)]
+        }
         lassign [end_edit $route_options] more_added more_resized more_rerouted
         incr added $more_added
         incr resized $more_resized
@@ -378,6 +556,8 @@ puts $summary [format "%-34s %12d" "diodes added" $diodes]
 puts $summary [format "%-34s %12d" "antenna rounds" $rounds]
 puts $summary [format "%-34s %12d" "nets breaking antenna rules" $antenna_nets]
 puts $summary [format "%-34s %12d" "further func passes" $func_passes]
+puts $summary [format "%-34s %12d" "slow nets split" $split]
+puts $summary [format "%-34s %12d" "drivers upsized" $upsized]
 puts $summary [format "%-34s %12d" "pins over slew or capacitance" $electrical_after]
 puts $summary [format "%-34s %12d" "router DRC violations" $drc_count]
 close $summary
