@@ -230,19 +230,21 @@ proc add_diodes {report_file} {
             lappend violating [list $net $pin]
         }
     }
+    # The diodes follow the edit's repairs, which can move a gate to a new
+    # net or remove its cell, so each diode joins the gate's net as it
+    # now stands, and a removed gate needs none.
+    set placed 0
     foreach entry $violating {
         lassign $entry name pin
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
         set iterm [$block findITerm $pin]
         if {$iterm eq "NULL"} {
             set iterm [$block findITerm [string map {\\ {}} $pin]]
         }
-        if {$net eq "NULL" || $iterm eq "NULL"} {
-            error "antenna report names $name / $pin, which is not in the design"
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            flow_note "antenna gate $pin of $name is gone after the repair"
+            continue
         }
+        set net [$iterm getNet]
         while {[$block findInst eco_diode_$::diode_count] ne "NULL"} {
             incr ::diode_count
         }
@@ -255,8 +257,9 @@ proc add_diodes {report_file} {
             $gate_group addInst $diode
         }
         [$diode findITerm DIODE] connect $net
+        incr placed
     }
-    return [llength $violating]
+    return $placed
 }
 
 set route_options [list -output_drc $report_dir/$::env(ECO_OUTPUT)_drc.rpt \
@@ -434,16 +437,6 @@ set ::split_count 0
 #  Repair
 # ==============================================================
 
-# Antenna diodes and timing repair share one round of routing
-set antenna_before [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna_before.rpt]
-begin_edit
-set diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna_before.rpt]
-set split 0
-if {$mode eq "func"} {
-    repair_electrical
-    incr split [split_slow_nets $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_CLOCK_BUFFER)]
-}
-
 # Setup repair, falling back to sizing and pin swaps alone
 # Rebuffering and other moves build their trees from the global routes,
 # and stopped on trees that reach only some pins of their nets (RSZ-0074
@@ -458,7 +451,16 @@ proc repair_setup {} {
     flow_note "setup repair left as it stands"
 }
 
+# Antenna diodes and timing repair share one round of routing
+# The diodes and the upsized drivers are database edits that the
+# resizer's estimate does not follow, and any resizer command after them
+# stopped on EST-0104, so they come last in the edit.
+set antenna_before [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna_before.rpt]
+begin_edit
+set split 0
 if {$mode eq "func"} {
+    repair_electrical
+    incr split [split_slow_nets $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_CLOCK_BUFFER)]
     repair_setup
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -466,6 +468,7 @@ set upsized 0
 if {$mode eq "func"} {
     incr upsized [upsize_slew_drivers $::env(ECO_UPSIZE_ROUNDS)]
 }
+set diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna_before.rpt]
 lassign [end_edit $route_options] added resized rerouted
 
 set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
