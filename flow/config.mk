@@ -260,12 +260,12 @@ ECO_ANTENNA_ROUNDS = 2
 # They stop early once nothing is over a limit and the slack is met.
 ECO_FUNC_PASSES    = 2
 
-# Margins of the electrical repair on extracted parasitics (percent of
-# each limit), since repair_design buffers a net on its own estimate,
-# below the extraction of the routed wire; and rounds of driver
-# upsizing, one size a round, on the pins still over a limit
-ECO_SLEW_MARGIN    = 20
-ECO_CAP_MARGIN     = 20
+# Margin of the first electrical repair on extracted parasitics
+# (percent of the slew and capacitance limits), since repair_design
+# buffers a net on its own estimate, below the extraction of the routed
+# wire; and rounds of driver upsizing, one size a round, on the pins
+# still over a limit
+ECO_MARGIN         = 10
 ECO_UPSIZE_ROUNDS  = 3
 
 # Buffers at the midpoint of a net that is still over the slew limit,

@@ -273,14 +273,18 @@ set route_options [list -output_drc $report_dir/$::env(ECO_OUTPUT)_drc.rpt \
 # the macro input nets loaded a write staging flop with 0.16 pF, and
 # 1,121 macro pins saw up to 0.99 ns of slew at ss (0.5 allowed).
 # repair_design buffers a net on its own estimate, which lies below the
-# extraction of the routed wire, so it repairs to a margin.
+# extraction of the routed wire, so the first edit repairs to a margin.
+# The further passes repair without one, since a margin then reaches
+# the nets that the first edit brought just under it: in run n's first
+# attempt a 20% margin resized 3,214 cells and buffered 814 nets, and
+# the router still had over a hundred violations after 17 iterations.
 # scan_en and scan_mode are held constant in func, and repair_design
 # leaves a constant net alone, so their case analysis is lifted for the
 # repair: run m's sign-off had scan_en leaf nets at up to 0.77 ns.
-proc repair_electrical {} {
+proc repair_electrical {margin} {
     set test_ports [get_ports {scan_en scan_mode}]
     unset_case_analysis $test_ports
-    if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)} message]} {
+    if {[catch {repair_design -slew_margin $margin -cap_margin $margin} message]} {
         flow_note "electrical repair stopped ($message)"
     }
     set_case_analysis 0 $test_ports
@@ -459,7 +463,7 @@ set antenna_before [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_a
 begin_edit
 set split 0
 if {$mode eq "func"} {
-    repair_electrical
+    repair_electrical $::env(ECO_MARGIN)
     incr split [split_slow_nets $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_CLOCK_BUFFER)]
     repair_setup
 }
@@ -518,7 +522,7 @@ if {$mode eq "func"} {
         }
         begin_edit
         if {$electrical > 0} {
-            repair_electrical
+            repair_electrical 0
             incr split [split_slow_nets $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_CLOCK_BUFFER)]
         }
         repair_setup

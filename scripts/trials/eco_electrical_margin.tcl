@@ -10,7 +10,7 @@
 # Nothing is routed, so the counts after a step rest on the estimate
 # for the nets that it changed.
 #   make tcl SCRIPT=scripts/trials/eco_electrical_margin.tcl FLOW_DIR=<flow folder> \
-#       TRIAL_DB=7_1_eco_func TRIAL_SPEF=eco/7_1_eco_func_after
+#       TRIAL_DB=7_1_eco_func TRIAL_SPEF=eco/7_1_eco_func_after [TRIAL_MARGIN=percent]
 
 source flow/load.tcl
 read_db $flow_dir/$::env(TRIAL_DB).odb
@@ -42,7 +42,11 @@ proc counts {label} {
 
 set ::split_count 0
 counts "extracted"
-repair_electrical
+set margin $::env(ECO_MARGIN)
+if {[info exists ::env(TRIAL_MARGIN)]} {
+    set margin $::env(TRIAL_MARGIN)
+}
+repair_electrical $margin
 counts "after repair_design"
 split_slow_nets $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_CLOCK_BUFFER)
 counts "after the midpoint split"
