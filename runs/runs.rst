@@ -144,3 +144,21 @@ run reaches them. The choice of N_LANES from the cell counts is recorded in
      - 0
      - 18 (npc.2)
      - 2026-12-23-k-release.rst
+   * - 2026-12-24-n
+     - ECO from run m's routed database (20% margin), stopped in its first reroute
+     - 31,973 synthesized; 3,214 resized and 1,211 buffers in the first edit
+     - +0.192 at the ECO's start (extracted)
+     - not recorded
+     - +0.037 at the ECO's start, ff
+     - 0 (run m's routing)
+     - router 8 after 36 iterations
+     - 2026-12-24-n-closure.rst
+   * - 2026-12-24-o
+     - ECO from run m's routed database (10% margin), then GDS and sign-off
+     - 31,973 synthesized; 962 resized and 250 buffers in the first edit
+     - +0.295 after the second edit (extracted)
+     - not recorded
+     - +0.033 after the second edit, ff
+     - 0 (run m's routing)
+     - router 0 after each edit so far
+     - 2026-12-24-n-closure.rst

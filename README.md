@@ -26,7 +26,7 @@ clone of main at commit 400ea63. Its sign-off ended SIGNOFF OPEN
 | Sign-off | SIGNOFF OPEN: 26 checks passed; open: drc, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record |
 | Release bars | `signoff run signoff/gdr.toml --release`: SIGNOFF FAIL: 27 passed (record among them, against runs/signoff.csv); failed: drc, electrical (the open items, which the release bars fail); not applicable: lock, frozen, rebuilt, levels, faults |
 | Recorded figures | `runs/signoff.csv`, written by the run's `--record` |
-| Hand-off views | `make views` from the final database; read back by `make views-check` (every item passed but one: the abstract's obstructions cover 0.983 of the outline below met5, 0.99 required) |
+| Hand-off views | `make views` from the final database; read back by `make views-check` (every item passed but one: the abstract's obstructions cover 0.983 of the outline below met5, 0.99 required; the abstract script was mended after the release, section "Since release 1.0") |
 | Run record | `runs/2026-12-23-k-release.rst` (runs k, l and m) |
 
 The release run's own checks (chain check, flush, four-state check, clock
@@ -35,6 +35,34 @@ same `make signoff`; that make process was ended during the sign-off by a
 process-kill command aimed at another process, so they were run
 separately on the same build with `scripts/own_checks.sh` (run record,
 section 7): own checks: 4 passed, 1 open, 1 failed. The chain check passes on the final database but is counted as failed because signoff/pending still named it at commit 400ea63 (the row is gone since); the clock report is open (insertion at ss and clk_core and clk_scan skew, listed in signoff/pending), and it counts 855 drivers without parasitics in the view SPEF where the views check counts none; flush, four-state check, hold report and starting utilization pass.
+
+## Since release 1.0
+
+These changes came after the release database and are not in it. The
+figures name the run or trial that made them.
+
+* DRC: the final stage swaps each decap cell that abuts and2_0 or conb_1
+  for fill cells (460 on run m's database). Run m's ECO database taken
+  through the changed final stage gives a clean drc check (sign-off
+  `--only drc`), so the drc row left `signoff/pending`.
+* Electrical: the ECO makes a placement estimate before it reads the
+  extraction, repairs slew and capacitance to a 10% margin in its first
+  edit with scan_en and scan_mode freed from case analysis, splits each
+  net still over the slew limit with a buffer at its midpoint, and
+  upsizes drivers last. Run o (commit b59a65b) took the pins over a
+  limit at ss from 396 (run m) to 282 after the first edit and 155 after
+  the second; a first try at a 20% margin (run n) left a reroute that did
+  not converge in this session. See `runs/2026-12-24-n-closure.rst`.
+* Views: the abstract obstructs every layer over the whole outline less
+  each pin grown by a track pitch (the tool's box stopped at the
+  outermost rails and left 10.64 um bands open north and south); on run
+  m's final database the cover is 1.000 on nwell to met4. The clock
+  report gives open outputs their view nets before it reads the view
+  SPEF; the 855 drivers without parasitics were those outputs.
+* CI: the function sign-off and the random-resolution bench run beside
+  each other as well as beside the flow. A rehearsal at commit 909c9ba
+  on a clean clone with an empty HOME passed (`ci: 13 passed, 0 failed`)
+  in 31 minutes, at low priority while run n used eight cores.
 
 ## Targets
 
@@ -75,18 +103,18 @@ another run.
 
 The open items are listed in `signoff/pending`. In short:
 
-* Electrical (sign-off electrical, open): 396 pins over the slew limit at
-  ss and 6 drivers over their capacitance limit, on nets that the ECO
-  buffered or left on wire-load models (EST-0027) and on the write bus
-  with the routing stage's diodes. The cause and a trial fix (placement
-  estimate before the extraction, drivers upsized on the extracted
-  wires: 413 to 270 pins on run k's database) are in the run record; the
-  fix has not been through a whole run.
-* DRC (sign-off drc, open): 18 npc.2 markers, every one where an and2_0
-  abuts a decap_12. Padding and2_0 moved the markers from logic
-  neighbours (runs i and j, 12) to the decap cells that the final stage
-  puts in the padded gaps. The next pass keeps decap cells off and2_0 or
-  bars and2_0 from synthesis.
+* Electrical (sign-off electrical, open): release 1.0 has 396 pins over
+  the slew limit at ss and 6 drivers over their capacitance limit, on
+  nets that the ECO buffered on wire-load models (EST-0027), on the write
+  bus with the routing stage's diodes and on scan_en's leaf nets. The
+  reworked ECO (section "Since release 1.0") brought run o to 155 pins
+  after its second edit; what is left is led by weak gates that drive a
+  long net into a split buffer (up to 0.91 ns), the write bus with its
+  diodes (0.70 ns) and scan_en leaf nets (0.63 ns).
+* DRC (sign-off drc, open in release 1.0): 18 npc.2 markers, every one
+  where an and2_0 abuts a decap_12. The final stage now keeps decap cells
+  off and2_0 and conb_1, and the drc check passes on run m's ECO database
+  taken through it; no release database has it yet.
 * Insertion delay at ss is 3.3 to 4.1 ns against 3.5 ns, and clk_core's
   skew at ss 0.725 ns against 0.6 ns (view SPEF, run m); tt and ff meet
   both. Three attempts missed it (run g's band spine, run h's corridor
@@ -95,10 +123,12 @@ The open items are listed in `signoff/pending`. In short:
   the extracted capacitance, so a spine alone takes the far sinks, 3.2 to
   3.9 mm from their ports, to about 3.5 ns (run record, section 5).
   clk_scan spreads over 1.344 ns at ss.
-* The views check fails one item: the abstract's obstructions cover 0.983
-  of the outline on nwell to met4 (0.99 required); the cause was not
-  traced, and the integration notes tell the parent to keep its routing
-  out of the outline.
+* The views check of release 1.0 fails one item: the abstract's
+  obstructions cover 0.983 of the outline on nwell to met4 (0.99
+  required), since the tool's box stopped at the outermost rails. The
+  abstract script is mended (1.000 on run m's final database), and the
+  integration notes still tell the parent to keep its routing out of the
+  outline on met1 to met4 for release 1.0's abstract.
 
 ## Known weaknesses
 
