@@ -168,3 +168,27 @@ there; a buffer next to the driver would. The write-bus nets with the
 routing stage's diodes stay near 0.7 ns at their far ends. The scan_en
 leaf nets stay at 0.63 ns: the leaf buffers are already the largest, and
 their own inputs are slow.
+
+The func ECO took 130 minutes. Its summary:
+
+.. code-block:: text
+
+   worst slack (ns)          setup ss  setup tt  setup ff   hold ss   hold tt   hold ff
+   before (func)                0.192     2.278     3.101     0.373     0.126     0.037
+   after (func)                 0.294     2.248     3.100     0.356     0.122     0.034
+
+   cells added                                 459
+   cells resized                               997
+   nets routed again                          3936
+   antenna nets before the round                27
+   diodes added                                 56
+   nets breaking antenna rules                  24
+   slow nets split                             111
+   drivers upsized                               0
+   pins over slew or capacitance               138
+   router DRC violations                         0
+
+The third edit's reroute needed 14 iterations to reach no violation. The
+24 nets over the antenna rule after the last pass are left to the shift
+round, whose first edit places diodes on the nets that its own check
+finds.
