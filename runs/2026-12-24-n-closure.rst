@@ -192,3 +192,14 @@ The third edit's reroute needed 14 iterations to reach no violation. The
 24 nets over the antenna rule after the last pass are left to the shift
 round, whose first edit places diodes on the nets that its own check
 finds.
+
+The shift round found the 24 nets over the antenna rule and placed 26
+diodes, after which none was left; it repaired hold at ff from -0.000 to
++0.034 ns, and setup at ss in shift stayed at +14.634 ns. The capture
+round had nothing to do. Its diodes brought the pins over slew or
+capacitance at ss to 147. The final stage swapped 460 decap cells beside
+and2_0 and conb_1 for fill, and placed 244,940 decap and 19,728 fill
+cells beside 48,482 taps and 1,616 diodes; 421,279 vias went to both the
+DEF and the GDS.
+
+.. image:: 2026-12-24-o-route.png
