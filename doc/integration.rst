@@ -25,9 +25,11 @@ east and west        supply VSS            90
 east and west        supply VDD            88
 ===================  ====================  ======
 
-The abstract obstructs nwell to met4 over the whole outline. On met5 it
-obstructs everything except the 3.2 um strap ends that form the supply pins
-at both edges.
+The abstract obstructs every layer over the whole outline, less each pin
+grown by one track pitch (0.68 um on met3, 3.4 um on met5), so that the
+parent reaches the signal pins and the 3.2 um strap ends that form the
+supply pins from the edge. Release 1.0's abstract left a band of 10.64 um
+open along the north and south edges below met5 (see section 6).
 
 2 Supplies
 ==========
@@ -245,11 +247,14 @@ and the slack matched sign-off's to within 35 ps. On run m (release 1.0)
 it was run without SIGNOFF_REPORT, since the sign-off report was not yet
 written, so slack was not compared with sign-off; every item passed but
 one: the abstract's obstructions cover 0.983 of the outline on nwell to
-met4 (0.99 required), so a band along the outline's edges, 1.7% of its
-area, is left open below met5. Its cause was not traced, and the parent
-must keep its routing out of the block's outline on met1 to met4 until
-the abstract is mended. The Liberty figures matched flat timing to within
-2 ps. The tables of sections 1, 3.1 and 3.3 are copied from the figures at
+met4 (0.99 required). write_abstract_lef drew each layer's obstruction
+over the extent of the block's shapes, which stops at the outermost
+rails, 10.64 um inside the north and south edges; with release 1.0's
+abstract the parent must keep its routing out of those bands on met1 to
+met4. The abstract script now obstructs the whole outline, and on run o
+(commit b59a65b, not a release) every item of the views check passed,
+with a cover of 1.000 on nwell to met4 and 0.998 on met5. The Liberty
+figures matched flat timing to within 2 ps on run m and 3 ps on run o. The tables of sections 1, 3.1 and 3.3 are copied from the figures at
 the end of its report.
 
 7 What the SoC must guarantee
