@@ -55,8 +55,9 @@ figures name the run or trial that made them.
   not converge in this session. See `runs/2026-12-24-n-closure.rst`.
 * Views: the abstract obstructs every layer over the whole outline less
   each pin grown by a track pitch (the tool's box stopped at the
-  outermost rails and left 10.64 um bands open north and south); on run
-  m's final database the cover is 1.000 on nwell to met4. The clock
+  outermost rails and left 10.64 um bands open north and south). On run
+  o's final database `make views-check` passed every item, with a cover
+  of 1.000 on nwell to met4. The clock
   report gives open outputs their view nets before it reads the view
   SPEF; the 855 drivers without parasitics were those outputs.
 * CI: the function sign-off and the random-resolution bench run beside
