@@ -203,3 +203,59 @@ cells beside 48,482 taps and 1,616 diodes; 421,279 vias went to both the
 DEF and the GDS.
 
 .. image:: 2026-12-24-o-route.png
+
+6 Sign-off of run o
+===================
+
+`make signoff SIGNOFF_ARGS=--record` ran the sign-off on run o's final
+database from its clone (no lock folder beside it, so lock is not
+applicable), then the own checks:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3881 s
+   OPEN  electrical   22 of 28 items passed
+         slew/func/ss_100C_1v60: 147 pins over; worst eco_split_07955/A 0.8642 ns (at most 0.5)
+         slew/func/tt_025C_1v80: 2 pins over; worst eco_split_07955/A 0.5208 ns
+         (the same in shift and capture; none at ff; capacitance passes at every corner)
+   PASS  slack 72/72, clocks 21/21, antenna 1/1, routing 6/6, lvs 10/10, ir 2/2,
+         power 6/6, bench 18/18, gatesim 24/24, coverage 3/3, mutants 2/2, rtl 6/6
+   SIGNOFF OPEN gdr (not signed off): 27 passed; open: electrical;
+     not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   own checks: 5 passed, 1 open, 0 failed
+   OPEN  clock_tree: clk_core 3.351 to 4.085 ns (skew 0.734), clk_pix 3.302 to
+         4.106 ns (skew 0.804), clk_scan skew 1.617 ns in shift at ss
+   hold report: 197 hold buffers, 1,933.1 um2, 0.363% of cell area
+
+Worst slack (sign-off, ns): setup +0.291 at ss in func (dma_ready to
+u_out_pack.dma_data[1]_reg), +2.248 tt, +3.096 ff; hold +0.348 ss, +0.124
+tt, +0.036 ff in func and +0.034 ff in shift and capture. Power 131.3 mW,
+static drop 0.545% (9.8 mV), cell area 532,842 um2, utilisation 48.09%.
+runs/signoff.csv was re-recorded from this run. make views-check passed
+every item (section 5 of the integration notes' views check).
+
+Before and after by class (sign-off):
+
+.. code-block:: text
+
+   class                     run m (release 1.0)        run o
+   drc                       18 npc.2                   0
+   slew at ss                396 pins, worst 3.85 ns    147 pins, worst 0.864 ns
+   slew at tt / ff           22 / 14 pins               2 / 0 pins
+   capacitance               6 drivers                  0
+   setup ss / hold ff        +0.288 / +0.034 ns         +0.291 / +0.034 ns
+   clk_pix skew at ss (own)  0.580 ns                   0.804 ns
+
+The clk_pix skew got worse: the midpoint split of pix_clock_spine_0_3's
+net took load off that stage, so its nearer sinks came earlier. A clock
+net split needs the tree's balance rechecked; the ECO does not do that.
+
+7 Not run or not checked
+========================
+
+* Run o reuses run m's stages up to routing, built at commit 400ea63 on a
+  clean clone; make found their inputs unchanged by checksum. No stage
+  before the ECO was rebuilt at commit b59a65b.
+* The release bars (`signoff run --release`) were not run on run o.
+* Run o is not a release; release 1.0 (run m) stays the released database.

@@ -154,11 +154,11 @@ run reaches them. The choice of N_LANES from the cell counts is recorded in
      - router 8 after 36 iterations
      - 2026-12-24-n-closure.rst
    * - 2026-12-24-o
-     - ECO from run m's routed database (10% margin), then GDS and sign-off
-     - 31,973 synthesized; 962 resized and 250 buffers in the first edit
-     - +0.295 after the second edit (extracted)
-     - not recorded
-     - +0.033 after the second edit, ff
+     - ECO from run m's routed database (10% margin), GDS, sign-off (OPEN, electrical)
+     - 31,973 synthesized (532,842 um2 of cells at sign-off)
+     - +0.291 signed off
+     - 0 signed off
+     - +0.034 signed off, ff
      - 0 (run m's routing)
-     - router 0 after each edit so far
+     - 0 (router and sign-off drc)
      - 2026-12-24-n-closure.rst

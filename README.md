@@ -65,6 +65,15 @@ figures name the run or trial that made them.
   on a clean clone with an empty HOME passed (`ci: 13 passed, 0 failed`)
   in 31 minutes, at low priority while run n used eight cores.
 
+Run o's sign-off (`make signoff SIGNOFF_ARGS=--record`, run
+2026-12-24-o at commit b59a65b, stages up to routing reused from run m)
+ended SIGNOFF OPEN with 27 checks passed and only electrical open: 147
+pins over the slew limit at ss (worst 0.864 ns) and 2 at tt, none over
+capacitance; drc passes. Setup +0.291 ns at ss, hold +0.034 ns at ff; own
+checks 5 passed, 1 open (clock report; clk_pix skew at ss rose to 0.804
+ns after the ECO split a clk_pix spine net). `runs/signoff.csv` holds run
+o's figures. Run o is not a release.
+
 ## Targets
 
 Every figure names the run that made it. The runs are recorded in
