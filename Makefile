@@ -35,11 +35,12 @@ REPAIR_VARS    := $(CTS_VARS) $(call block_vars,Timing repair)
 ROUTE_VARS     := $(KIT_VARS) $(call block_vars,Routing) $(call block_vars,Placement) SYNTH_DONT_USE
 ECO_VARS       := $(KIT_VARS) $(call block_vars,Engineering change) $(call block_vars,Routing) \
                   $(call block_vars,Placement) $(call block_vars,Hand-off views) SYNTH_DONT_USE
+SLEW_VARS      := $(ECO_VARS) $(call block_vars,Slew repair)
 FINAL_VARS     := $(KIT_VARS) $(call block_vars,Final) $(call block_vars,Routing) IMAGE_WIDTH NPC_PADDED_CELLS
 VIEW_VARS      := $(KIT_VARS) $(call block_vars,Hand-off views) $(call block_vars,Final)
 
 export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS) \
-               $(ROUTE_VARS) $(ECO_VARS) $(FINAL_VARS) $(VIEW_VARS))
+               $(ROUTE_VARS) $(ECO_VARS) $(SLEW_VARS) $(FINAL_VARS) $(VIEW_VARS))
 
 # A stamp is rewritten only when the checksum of its inputs changes,
 # so a stage reruns after a change of content and never after a touch.
@@ -147,11 +148,19 @@ $(STAMPS)/eco_func.md5: FORCE
 $(B)/7_1_eco_func.odb: $(B)/7_route.odb $(STAMPS)/eco_func.md5
 	$(call openroad,7_1_eco_func,flow/eco.tcl,MODE=func ECO_INPUT=7_route ECO_OUTPUT=7_1_eco_func)
 
-$(STAMPS)/eco_shift.md5: FORCE
-	$(call stamp,$(B)/7_1_eco_func.odb flow/load.tcl flow/eco.tcl flow/eco_extract.tcl $(wildcard constraints/*.sdc),$(ECO_VARS))
+# Slew on the extracted wires of the func round, before the shift and
+# capture rounds repair hold on them
+$(STAMPS)/eco_slew.md5: FORCE
+	$(call stamp,$(B)/7_1_eco_func.odb flow/load.tcl flow/eco.tcl flow/eco_slew.tcl flow/eco_extract.tcl $(wildcard constraints/*.sdc),$(SLEW_VARS))
 
-$(B)/7_2_eco_shift.odb: $(B)/7_1_eco_func.odb $(STAMPS)/eco_shift.md5
-	$(call openroad,7_2_eco_shift,flow/eco.tcl,MODE=shift ECO_INPUT=7_1_eco_func ECO_OUTPUT=7_2_eco_shift)
+$(B)/7_1_eco_slew.odb: $(B)/7_1_eco_func.odb $(STAMPS)/eco_slew.md5
+	$(call openroad,7_1_eco_slew,flow/eco_slew.tcl,MODE=func ECO_INPUT=7_1_eco_func ECO_OUTPUT=7_1_eco_slew)
+
+$(STAMPS)/eco_shift.md5: FORCE
+	$(call stamp,$(B)/7_1_eco_slew.odb flow/load.tcl flow/eco.tcl flow/eco_extract.tcl $(wildcard constraints/*.sdc),$(ECO_VARS))
+
+$(B)/7_2_eco_shift.odb: $(B)/7_1_eco_slew.odb $(STAMPS)/eco_shift.md5
+	$(call openroad,7_2_eco_shift,flow/eco.tcl,MODE=shift ECO_INPUT=7_1_eco_slew ECO_OUTPUT=7_2_eco_shift)
 
 $(STAMPS)/eco_capture.md5: FORCE
 	$(call stamp,$(B)/7_2_eco_shift.odb flow/load.tcl flow/eco.tcl flow/eco_extract.tcl $(wildcard constraints/*.sdc),$(ECO_VARS))

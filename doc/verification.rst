@@ -516,7 +516,8 @@ real loads, which antenna diodes are not, and to the mode and stage that
 inserted it. scripts/hold_stages.tcl lists the hold buffers of each stage
 database from 6_cts to 7_3_eco_capture in a short session of its own, and a
 buffer belongs to the stage from which its name is present in every later
-database. Func is repaired in 6_1_func and 7_1_eco_func, shift in 6_2_shift
+database. Func is repaired in 6_1_func, 7_1_eco_func and 7_1_eco_slew (the
+slew stage repairs func hold before its slew repairs), shift in 6_2_shift
 and 7_2_eco_shift, and capture in 6_3_capture and 7_3_eco_capture. Each mode
 is repaired at ss, tt and ff together, and repair_timing does not record
 which corner needed a buffer, so no buffer is assigned to a corner and the

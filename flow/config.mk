@@ -274,6 +274,26 @@ ECO_SPLIT_BUFFER       = sky130_fd_sc_hd__buf_8
 ECO_SPLIT_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 
 # --------------------------------------------------------------
+#  Slew repair
+# --------------------------------------------------------------
+
+# Pins over the design's slew limit at ss on the extracted wires of the
+# func round, repaired by cause (flow/eco_slew.tcl) to a margin below
+# the limit, since the reroute of a repaired net changes its wire.
+# A net whose loads lie more than a segment (um) from the driver gets a
+# chain of buffers, one a segment: run o's sign-off found wire-buffer
+# stages of about 440 um over the limit, so the segment is half that
+# with some room. A short net behind a driver without a larger size
+# gets a small buffer beside the driver, or the chain buffer when the
+# net holds more than the small load (fF).
+SLEW_ECO_MARGIN       = 10
+SLEW_ECO_SEGMENT      = 200
+SLEW_ECO_BUFFER       = sky130_fd_sc_hd__buf_8
+SLEW_ECO_SMALL_BUFFER = sky130_fd_sc_hd__buf_2
+SLEW_ECO_SMALL_LOAD   = 25
+SLEW_ECO_PASSES       = 3
+
+# --------------------------------------------------------------
 #  Final
 # --------------------------------------------------------------
 

@@ -191,7 +191,7 @@ flow run shared the machine; alone, the rehearsal at commit 8248271 took
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `place` | One flow stage each, a checkpoint in `build/flow/` |
 | `make cts`, `repair` | Clock spines and local trees; timing repair in func, shift and capture |
-| `make route`, `eco`, `final` | Global and detailed routing with antenna repair; timing and antenna ECO on extracted parasitics, one round a mode; fill, netlist, DEF, GDS |
+| `make route`, `eco`, `final` | Global and detailed routing with antenna repair; timing and antenna ECO on extracted parasitics, one round a mode, with a slew round on the func round's extracted wires before shift and capture; fill, netlist, DEF, GDS |
 | `make views`, `views-check` | Hand-off views in `build/flow/views/`: abstract LEF, Liberty and SPEF per corner, SDC per mode, netlists with and without supplies; each read back in a session of its own and compared |
 | `make signoff` | Everything above from a clean checkout, then `signoff run signoff/gdr.toml` and `scripts/own_checks.sh` (`SIGNOFF_ARGS=--record` for a closing run) |
 | `make sync-random` | Crossing and reset runs of the testbench with a synchronizer model that resolves at random, five seeds |
