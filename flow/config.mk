@@ -291,7 +291,7 @@ SLEW_ECO_SEGMENT      = 200
 SLEW_ECO_BUFFER       = sky130_fd_sc_hd__buf_8
 SLEW_ECO_SMALL_BUFFER = sky130_fd_sc_hd__buf_2
 SLEW_ECO_SMALL_LOAD   = 25
-SLEW_ECO_PASSES       = 3
+SLEW_ECO_PASSES       = 4
 
 # --------------------------------------------------------------
 #  Final

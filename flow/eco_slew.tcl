@@ -289,6 +289,66 @@ proc split_loads {loads} {
     list [lmap p [lrange $sorted 0 $half-1] {lindex $p 2}] [lmap p [lrange $sorted $half end] {lindex $p 2}]
 }
 
+# Single-size gates rebuilt in two cells
+# a222oi_1 comes in one size only; its table gives 0.42 ns at 3.3 fF and
+# 0.67 ns at 8.4 fF at ss. In run p's first pass the small buffer put
+# beside fourteen of them was legalized 7 to 26 um away in the packed
+# output packer, and they still drove 5 to 9.5 fF at 0.50 to 0.72 ns.
+# The same function, Y = !(A1 A2 + B1 B2 + C1 C2), is built as
+# a21oi(C1, C2, a22o(A1, A2, B1, B2)), whose output stage has sizes.
+# Each entry: first cell and its pins from the gate's pins, its output
+# pin, then the second cell with its pins, the first cell's output
+# taking the last input, and the output pin.
+set ::two_cell_forms [dict create \
+    sky130_fd_sc_hd__a222oi_1 [list \
+        sky130_fd_sc_hd__a22o_2  {A1 A1 A2 A2 B1 B1 B2 B2} X \
+        sky130_fd_sc_hd__a21oi_2 {A1 C1 A2 C2} B1 {Y Y}]]
+set ::rebuild_count 0
+
+proc rebuild_in_two {cell} {
+    global block
+    set master [get_property $cell ref_name]
+    lassign [dict get $::two_cell_forms $master] first first_pins first_out second second_pins second_in second_out
+    set nets [dict create]
+    foreach pin [get_pins -of_objects $cell] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set nets [get_property $pin lib_pin_name] $net
+        }
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    set group [$inst getGroup]
+    delete_instance $cell
+    while {[$block findInst eco_slew_rebuilt_${::rebuild_count}_a] ne "NULL"} {
+        incr ::rebuild_count
+    }
+    set name_a eco_slew_rebuilt_${::rebuild_count}_a
+    set name_b eco_slew_rebuilt_${::rebuild_count}_b
+    set middle eco_slew_rebuilt_${::rebuild_count}_net
+    make_instance $name_a [lindex [get_lib_cells */$first] 0]
+    make_instance $name_b [lindex [get_lib_cells */$second] 0]
+    set middle [make_net $middle]
+    foreach {port from} $first_pins {
+        connect_pin [dict get $nets $from] $name_a/$port
+    }
+    connect_pin $middle $name_a/$first_out
+    foreach {port from} $second_pins {
+        connect_pin [dict get $nets $from] $name_b/$port
+    }
+    connect_pin $middle $name_b/$second_in
+    lassign $second_out port from
+    connect_pin [dict get $nets $from] $name_b/$port
+    foreach name [list $name_a $name_b] {
+        set new [$block findInst $name]
+        $new setLocation $x $y
+        $new setPlacementStatus PLACED
+        if {$group ne "NULL"} {
+            $group addInst $new
+        }
+    }
+}
+
 proc repair_slow_nets {limit} {
     global block dbu segment edits
     set pins [slow_pins $limit]
@@ -318,6 +378,8 @@ proc repair_slow_nets {limit} {
     set upsized 0
     set isolated 0
     set upsizes {}
+    set rebuilds {}
+    set rebuilt 0
     dict for {net_name loads} $nets {
         set net [get_nets $net_name]
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -360,6 +422,14 @@ proc repair_slow_nets {limit} {
             incr upsized
             continue
         }
+        # A gate that comes in one size and has a stronger form of two
+        # cells is rebuilt in that form
+        if {[dict exists $::two_cell_forms $master]} {
+            lappend rebuilds $cell
+            lappend edits [list rebuild $net_name [get_full_name $driver] $master]
+            incr rebuilt
+            continue
+        }
         # The driver has no larger size: a buffer beside it takes every load
         set capacitance [expr {[$net capacitance [sta::find_scene ss] max] * 1e15}]
         set buffer $::env(SLEW_ECO_SMALL_BUFFER)
@@ -380,13 +450,17 @@ proc repair_slow_nets {limit} {
         lassign $entry cell larger
         replace_cell $cell [lindex [get_lib_cells */$larger] 0]
     }
+    foreach cell $rebuilds {
+        rebuild_in_two $cell
+    }
     apply_moves
     flow_note [format "%-34s %12d" "slow nets" [dict size $nets]]
     flow_note [format "%-34s %12d" "buffers in chains" $chains]
     flow_note [format "%-34s %12d" "drivers upsized" $upsized]
     flow_note [format "%-34s %12d" "drivers given a buffer" $isolated]
+    flow_note [format "%-34s %12d" "gates rebuilt in two cells" $rebuilt]
     flow_note [format "%-34s %12d" "slow nets left alone" $skipped]
-    list [expr {$chains + $isolated}] $upsized $skipped
+    list [expr {$chains + $isolated + 2 * $rebuilt}] [expr {$upsized + $rebuilt}] $skipped
 }
 
 # ==============================================================
