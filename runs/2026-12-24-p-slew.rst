@@ -1,0 +1,99 @@
+==============================================================
+ 2026-12-24-p-slew.rst | runs p and q, the slew round
+==============================================================
+
+Runs p and q rebuild run o's design from the new slew round on. Each is
+a clone of main under /var/cache with run o's build folder copied in up
+to its func ECO database (7_1_eco_func.odb and the stamps of every stage
+before it); make found the inputs of every stage up to the func ECO
+unchanged by checksum, so those stages are run o's (and before the ECO,
+run m's). Every figure below is read from the named run's logs and
+reports, or from sign-off's report of run o where it says so.
+
+1 What was left in run o
+========================
+
+Run o's sign-off found 147 pins over the 0.5 ns slew limit at ss in
+every mode (max_slew.rpt of func at ss). They were read on run o's final
+database with sign-off's own ss extraction
+(scripts/trials/slew_nets.tcl, an analysis script): 147 pins on 58 nets,
+in three groups.
+
+* 33 wire-buffer stages of the write bus, driven by buf_8, buf_12 or
+  clkbuf_8 into
+  0.17 to 0.25 pF, 0.50 to 0.72 ns at the far end. Their driver and
+  loads lie about 440 um apart, on the two sides of a macro row. The
+  macros bar every routing layer, so the router goes round through the
+  nearest channel between the macro columns. net5628, for one, runs
+  333 um along the centre band on met3, 442 um up the channel at
+  x = 2,496 um on met4 and 333 um back on met3 to the staging flops:
+  about 1.1 mm, with 2.1 kohm and 0.24 pF in the ss extraction. The
+  routing stage's repair_design and the func ECO's midpoint split put
+  their buffers on the two sides of the macro, where the legalizer can
+  place them, so the long way round stayed unbuffered.
+* 12 a222oi_1 gates (in u_out_pack, u_regs and two lanes), which come in
+  one size only, driving the 7 to 13 fF input of a wire buffer or split
+  buffer a few um away: 0.53 to 0.86 ns. The cell's own table at ss
+  gives 0.42 ns at 3.3 fF and 0.67 ns at 8.4 fF, whatever the input
+  slew.
+* 3 scan_en leaf nets (buf_16 into ten or eleven SCE pins over about
+  580 um, 0.6 to 0.69 ns), 8 write staging flops driving a macro input
+  through 25 to 70 fF, up to 257 um away (0.50 to 0.56 ns; seven at
+  their largest size),
+  and one mux2i_4 and one buf_2 in the lanes and the write path.
+
+2 The slew round
+================
+
+flow/eco_slew.tcl is a new stage, 7_1_eco_slew, between the func ECO and
+the shift and capture rounds, which then repair hold on its wires. It
+runs the func ECO script up to its repair section (loading, extraction
+of every corner in a session of its own, constraints and the edit
+procedures), then passes of: hold repair on the extraction, the pins
+over 90% of the limit at ss read with scan_en and scan_mode free of
+their case analysis, a repair of each such net by its cause, diodes at
+the gates over the antenna rule, legalization of the new and changed
+cells, reroute of the changed nets and a new extraction. It stops when
+no pin is over the limit and no net breaks the antenna rule, or after
+four passes.
+
+* A net whose loads lie more than a segment (200 um) from the driver
+  gets a chain of buf_8, one every segment along the way to the centre
+  of the loads. The way is an L when one stays clear of the macros, and
+  else the shortest way through a channel between the macro columns
+  (or beside the outer ones). Loads spread over more than a segment
+  are cut in two along their longer side, each half with its own chain.
+* A short net behind a driver with a larger size gets that size.
+* An a222oi_1 driver is rebuilt as a21oi_2(C1, C2, a22o_2(A1, A2, B1,
+  B2)), the same function with a sized output stage.
+* Any other short net behind a driver without a larger size gets a
+  buf_2 (buf_8 above 25 fF) beside the driver.
+
+3 Run p: first attempts
+=======================
+
+Three attempts of the round were stopped after one or two passes, each
+for a cause read off its pass database:
+
+* insert_buffer takes -buffer_name as a prefix and adds its own number,
+  so the first chain code, which looked up the buffer by the given name,
+  put only the last buffer of each chain in. 138 pins over at the
+  start, 100 after the first pass. The same naming explains why run o's
+  func ECO's split buffers were named eco_split_07824 and onward.
+* A buffer before a single load pin is placed beside that load whatever
+  -location says. The chains were then moved to their places after the
+  insertion, but the resizer legalized the whole placement at the next
+  insertion after each move, about two minutes each time. The moves now
+  come after every insertion and upsizing of the edit.
+* With the buffers moved along the straight line from driver to loads,
+  the first pass left 158 pins over: the straight line crosses the
+  macro, and the legalizer pushed those buffers back to the macro's
+  sides (149.8 um for eco_slew_8129 in a legalization of that one cell).
+  This is what showed the way round of section 1. The buffer put beside
+  fourteen a222oi_1 gates was legalized 7 to 26 um away, and they stayed
+  at 0.50 to 0.72 ns.
+
+4 Run q (commit d1a2e3a)
+========================
+
+(filled in below as the run reports)
