@@ -349,6 +349,65 @@ proc rebuild_in_two {cell} {
     }
 }
 
+# Drivers ahead of an upsized gate
+# A larger gate has larger inputs, and in run q each pass found a few of
+# the gates that drive them over the limit (11 pins after the second
+# pass, 13 after the third, 2 after the fourth: an o21ai_0 went from
+# under 0.3 ns to 0.663 ns when its load took the next size). Each
+# driver's slew is scaled by its net's capacitance with the added input
+# capacitance over that without, and a driver that would go over the
+# repair limit takes its next size in the same edit, once.
+proc port_capacitance {master port} {
+    set most 0.0
+    foreach lib_pin [get_lib_pins -quiet */$master/$port] {
+        set most [expr {max($most, [get_property $lib_pin capacitance])}]
+    }
+    return $most
+}
+
+proc drivers_ahead {upsizes limit} {
+    set taken [dict create]
+    foreach entry $upsizes {
+        dict set taken [get_full_name [lindex $entry 0]] 1
+    }
+    set ahead {}
+    foreach entry $upsizes {
+        lassign $entry cell larger
+        set master [get_property $cell ref_name]
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            set port [get_property $pin lib_pin_name]
+            set added [expr {[port_capacitance $larger $port] - [port_capacitance $master $port]}]
+            set net [get_nets -quiet -of_objects $pin]
+            if {$added <= 0 || $net eq ""} {
+                continue
+            }
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1 || [llength [get_property $driver clocks]] > 0} {
+                continue
+            }
+            set load [expr {[$net capacitance [sta::find_scene ss] max] * 1e12}]
+            set slew [get_property $driver slew_max]
+            if {$load <= 0 || $slew * ($load + $added) / $load <= $limit} {
+                continue
+            }
+            set source [get_cells -of_objects $driver]
+            set source_master [get_property $source ref_name]
+            if {[dict exists $taken [get_full_name $source]] || [string match *__dly* $source_master] ||
+                [string match *sram* $source_master]} {
+                continue
+            }
+            set next [next_size $source_master]
+            if {$next ne ""} {
+                dict set taken [get_full_name $source] 1
+                lappend ahead [list $source $next]
+                lappend ::edits [list ahead [get_full_name $net] [get_full_name $driver] $source_master $next \
+                    [format %.3f $slew] [format %.3f [expr {$slew * ($load + $added) / $load}]]]
+            }
+        }
+    }
+    return $ahead
+}
+
 proc repair_slow_nets {limit} {
     global block dbu segment edits
     set pins [slow_pins $limit]
@@ -444,6 +503,8 @@ proc repair_slow_nets {limit} {
         lappend edits [list isolate $net_name [get_full_name $driver] $master [format %.1f $capacitance] $buffer]
         incr isolated
     }
+    set ahead [drivers_ahead $upsizes $limit]
+    lappend upsizes {*}$ahead
     # Upsizing after every insertion and the moves after that, since a
     # resizer command after either would legalize the whole placement
     foreach entry $upsizes {
@@ -459,8 +520,9 @@ proc repair_slow_nets {limit} {
     flow_note [format "%-34s %12d" "drivers upsized" $upsized]
     flow_note [format "%-34s %12d" "drivers given a buffer" $isolated]
     flow_note [format "%-34s %12d" "gates rebuilt in two cells" $rebuilt]
+    flow_note [format "%-34s %12d" "drivers ahead upsized" [llength $ahead]]
     flow_note [format "%-34s %12d" "slow nets left alone" $skipped]
-    list [expr {$chains + $isolated + 2 * $rebuilt}] [expr {$upsized + $rebuilt}] $skipped
+    list [expr {$chains + $isolated + 2 * $rebuilt}] [expr {$upsized + $rebuilt + [llength $ahead]}] $skipped
 }
 
 # ==============================================================

@@ -96,4 +96,53 @@ for a cause read off its pass database:
 4 Run q (commit d1a2e3a)
 ========================
 
-(filled in below as the run reports)
+Run q ran `make views` on a clone of commit d1a2e3a with run o's build
+folder up to 7_1_eco_func.odb copied in (stamps unchanged by checksum),
+at eight threads. The slew round took 83 minutes (4,993 s). Its passes
+(the pins over the limit at ss on the pass's own extraction, and the
+repairs of the edit that follows each count):
+
+.. code-block:: text
+
+   pins over at ss   before 138   pass 1  34   pass 2  11   pass 3  13   pass 4   2
+   edit              slow nets    chain buffers  upsized  small buffer  a222oi_1 rebuilt
+   1                 233          346            97       15            36
+   2                 56           93             28       2             3
+   3                 18           18             11       0             1
+   4                 8            0              5        0             1
+
+   worst slack (ns)          setup ss  setup tt  setup ff   hold ss   hold tt   hold ff
+   before (func)                0.294     2.248     3.100     0.356     0.122     0.034
+   after (func)                 0.296     2.252     3.100     0.355     0.125     0.035
+
+   buffers added                               556
+   drivers upsized or rebuilt                  182
+   diodes added                                 29
+   nets routed again                         1,450
+   pins over slew at ss, after                   2
+   pins over capacitance, after                  0
+   nets breaking antenna rules                   0
+   router DRC violations                         0
+
+Of the 108 chains (reports/7_1_eco_slew_edits.rpt), 98 went round a
+macro through a channel and 10 ran direct. The first edit's legalization
+moved 440 new and changed cells (max displacement 48.5 um); its reroute
+started from 5,469 violations and reached none. The two slow nets left
+alone in every pass are clock spine nets (pix_clock_spine_2_2 and
+core_clock_spine_0_1) between 0.45 and 0.5 ns, which the round leaves to
+the tree; neither is over the limit.
+
+What is left is one net: lane[0].u_fit_lane._20915_, an o21ai_0 driving
+11.1 fF at 0.663 ns, whose load _20916_ the fourth edit upsized. Each
+upsizing raises the input capacitance that the gate's own drivers see,
+so every pass found a few gates one level up over the limit (11 pins
+after pass 2, 13 after pass 3 on new nets, 2 after pass 4). Run q's round
+upsized a cell without looking at its drivers. Since commit d1a2e3a the
+round scales each driver's slew by its net's capacitance with the
+upsized gate's added input capacitance over that without, and a driver
+that would go over the repair limit takes its next size in the same
+edit. Tried on run q's pass-3 database and its extraction, without
+routing, the third edit would have taken two o21ai_0 drivers one size
+up, lane[0].u_fit_lane._20915_ among them (0.263 ns scaled to 0.472 ns;
+the fourth pass measured it at 0.663 ns after its load was upsized).
+This change was not in run q and has not run through a whole round.

@@ -162,3 +162,21 @@ run reaches them. The choice of N_LANES from the cell counts is recorded in
      - 0 (run m's routing)
      - 0 (router and sign-off drc)
      - 2026-12-24-n-closure.rst
+   * - 2026-12-24-p
+     - slew round from run o's func ECO database, stopped three times in its first passes
+     - 31,973 synthesized; 138 to 100, then 158 pins over at ss after a first pass
+     - +0.301 at ss (own extraction)
+     - not recorded
+     - +0.035 at ff (own extraction)
+     - 0 (run m's routing)
+     - router 0 after each pass
+     - 2026-12-24-p-slew.rst
+   * - 2026-12-24-q
+     - slew round from run o's func ECO database, shift and capture rounds, GDS, sign-off
+     - 31,973 synthesized; 556 buffers and 182 upsized or rebuilt cells in the slew round
+     - +0.296 at ss after the slew round (own extraction)
+     - 0 (own extraction)
+     - +0.035 at ff after the slew round (own extraction)
+     - 0 (run m's routing)
+     - router 0
+     - 2026-12-24-p-slew.rst

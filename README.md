@@ -53,6 +53,17 @@ figures name the run or trial that made them.
   limit at ss from 396 (run m) to 282 after the first edit and 155 after
   the second; a first try at a 20% margin (run n) left a reroute that did
   not converge in this session. See `runs/2026-12-24-n-closure.rst`.
+* Slew round: a new stage, 7_1_eco_slew, between the func ECO and the
+  shift and capture rounds, repairs each net over the slew limit at ss
+  on its extracted wire by cause: a chain of buffers along the way the
+  router takes round a macro row (the write bus's 440 um stages ran
+  about 1.1 mm through the channels between the macro columns), the
+  next size for a gate that has one, a21oi_2 of a22o_2 for a222oi_1
+  (which has one size only), and a small buffer beside any other driver.
+  In run q (commit d1a2e3a, on run o's func ECO database) it took the
+  pins over at ss from 138 to 2 in four passes (one o21ai_0 net whose
+  load the last pass upsized), with setup +0.296 ns at ss and hold
+  +0.035 ns at ff on its own extraction. See `runs/2026-12-24-p-slew.rst`.
 * Views: the abstract obstructs every layer over the whole outline less
   each pin grown by a track pitch (the tool's box stopped at the
   outermost rails and left 10.64 um bands open north and south). On run
