@@ -137,7 +137,7 @@ What is left is one net: lane[0].u_fit_lane._20915_, an o21ai_0 driving
 upsizing raises the input capacitance that the gate's own drivers see,
 so every pass found a few gates one level up over the limit (11 pins
 after pass 2, 13 after pass 3 on new nets, 2 after pass 4). Run q's round
-upsized a cell without looking at its drivers. Since commit d1a2e3a the
+upsized a cell without looking at its drivers. Since commit 7b4afb3 the
 round scales each driver's slew by its net's capacitance with the
 upsized gate's added input capacitance over that without, and a driver
 that would go over the repair limit takes its next size in the same
@@ -146,3 +146,19 @@ routing, the third edit would have taken two o21ai_0 drivers one size
 up, lane[0].u_fit_lane._20915_ among them (0.263 ns scaled to 0.472 ns;
 the fourth pass measured it at 0.663 ns after its load was upsized).
 This change was not in run q and has not run through a whole round.
+
+The shift round repaired hold at ff from -0.003 to +0.033 ns with one
+buffer (two nets routed again) and left setup at ss in shift at
++14.542 ns; the capture round had nothing to do (hold +0.355 ss, +0.130
+tt, +0.033 ff). Both counted the same 2 pins over the slew limit at ss.
+The final stage swapped 455 decap cells beside and2_0 and conb_1 for
+fill and placed 244,412 decap and 19,847 fill cells beside 48,482 taps
+and 1,619 diodes; 424,490 vias went to both the DEF and the GDS.
+
+.. image:: 2026-12-24-q-route.png
+
+5 Sign-off of run q
+===================
+
+`make signoff SIGNOFF_ARGS=--record` on run q's clone (commit d1a2e3a)
+was started after the views; its figures follow when it reports.
