@@ -74,7 +74,9 @@ figures name the run or trial that made them.
 * CI: the function sign-off and the random-resolution bench run beside
   each other as well as beside the flow. A rehearsal at commit 909c9ba
   on a clean clone with an empty HOME passed (`ci: 13 passed, 0 failed`)
-  in 31 minutes, at low priority while run n used eight cores.
+  in 31 minutes, at low priority while run n used eight cores; one at
+  commit 1acbcb5 passed as well (`ci: 13 passed, 0 failed`) in 29 minutes
+  beside run q's slew round.
 
 Run o's sign-off (`make signoff SIGNOFF_ARGS=--record`, run
 2026-12-24-o at commit b59a65b, stages up to routing reused from run m)
@@ -125,13 +127,12 @@ another run.
 The open items are listed in `signoff/pending`. In short:
 
 * Electrical (sign-off electrical, open): release 1.0 has 396 pins over
-  the slew limit at ss and 6 drivers over their capacitance limit, on
-  nets that the ECO buffered on wire-load models (EST-0027), on the write
-  bus with the routing stage's diodes and on scan_en's leaf nets. The
-  reworked ECO (section "Since release 1.0") brought run o to 155 pins
-  after its second edit; what is left is led by weak gates that drive a
-  long net into a split buffer (up to 0.91 ns), the write bus with its
-  diodes (0.70 ns) and scan_en leaf nets (0.63 ns).
+  the slew limit at ss and 6 drivers over their capacitance limit; run o
+  147 pins (sign-off). The slew round (section "Since release 1.0") left
+  run q with 2 pins on one net at ss on its own extraction: an o21ai_0
+  at 0.663 ns whose load the round's last pass upsized. The round now
+  also upsizes such drivers in the same edit; that change has not run
+  through a whole round.
 * DRC (sign-off drc, open in release 1.0): 18 npc.2 markers, every one
   where an and2_0 abuts a decap_12. The final stage now keeps decap cells
   off and2_0 and conb_1, and the drc check passes on run m's ECO database
