@@ -161,4 +161,28 @@ and 1,619 diodes; 424,490 vias went to both the DEF and the GDS.
 ===================
 
 `make signoff SIGNOFF_ARGS=--record` on run q's clone (commit d1a2e3a)
-was started after the views; its figures follow when it reports.
+was started after the views. The checks that had reported when this
+section was written (drc, lvs, ir and rtl had not):
+
+.. code-block:: text
+
+   OPEN  electrical   25 of 28 items passed
+         slew/func/ss_100C_1v60: 2 pins over; worst lane[0].u_fit_lane._20915_/Y 0.6631 ns (at most 0.5),
+         lane[0].u_fit_lane._20916_/B2 0.6631 ns (the same in shift and capture; tt and ff pass,
+         capacitance and fanout pass at every corner)
+   PASS  slack 72/72, corners 15/15, clocks 21/21, antenna 1/1, routing 6/6, power 6/6,
+         equiv 6/6, crossings 8/8, placement 4/4, parasitics 3/3, grid 7/7, macros 7/7,
+         sdc 32/32, constrained 26/26, exceptions 3/3, bench 18/18, gatesim 24/24,
+         coverage 3/3, structure 7/7, size 2/2, design 14/14
+
+Sign-off's extraction finds the same one net as the round's own. make
+views-check on run q's final database passed (VIEWS CHECK PASS).
+
+Before and after by class (sign-off):
+
+.. code-block:: text
+
+   class                     run m (release 1.0)        run o                      run q
+   slew at ss                396 pins, worst 3.85 ns    147 pins, worst 0.864 ns   2 pins, worst 0.663 ns
+   slew at tt / ff           22 / 14 pins               2 / 0 pins                 0 / 0 pins
+   capacitance               6 drivers                  0                          0

@@ -63,7 +63,12 @@ figures name the run or trial that made them.
   In run q (commit d1a2e3a, on run o's func ECO database) it took the
   pins over at ss from 138 to 2 in four passes (one o21ai_0 net whose
   load the last pass upsized), with setup +0.296 ns at ss and hold
-  +0.035 ns at ff on its own extraction. See `runs/2026-12-24-p-slew.rst`.
+  +0.035 ns at ff on its own extraction. Run q's sign-off
+  (`make signoff SIGNOFF_ARGS=--record` on its clone) found the same: 2
+  pins over at ss in each mode, none at tt or ff, none over capacitance;
+  slack, clocks, antenna and routing pass. Its drc, lvs, ir and rtl
+  checks had not reported when this was written. See
+  `runs/2026-12-24-p-slew.rst`.
 * Views: the abstract obstructs every layer over the whole outline less
   each pin grown by a track pitch (the tool's box stopped at the
   outermost rails and left 10.64 um bands open north and south). On run
