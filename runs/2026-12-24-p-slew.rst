@@ -161,8 +161,8 @@ and 1,619 diodes; 424,490 vias went to both the DEF and the GDS.
 ===================
 
 `make signoff SIGNOFF_ARGS=--record` on run q's clone (commit d1a2e3a)
-was started after the views. The checks that had reported when this
-section was written (drc, lvs, ir and rtl had not):
+ran the sign-off on run q's final database (no lock folder beside the
+clone, so lock is not applicable), then the own checks:
 
 .. code-block:: text
 
@@ -170,10 +170,25 @@ section was written (drc, lvs, ir and rtl had not):
          slew/func/ss_100C_1v60: 2 pins over; worst lane[0].u_fit_lane._20915_/Y 0.6631 ns (at most 0.5),
          lane[0].u_fit_lane._20916_/B2 0.6631 ns (the same in shift and capture; tt and ff pass,
          capacitance and fanout pass at every corner)
-   PASS  slack 72/72, corners 15/15, clocks 21/21, antenna 1/1, routing 6/6, power 6/6,
-         equiv 6/6, crossings 8/8, placement 4/4, parasitics 3/3, grid 7/7, macros 7/7,
-         sdc 32/32, constrained 26/26, exceptions 3/3, bench 18/18, gatesim 24/24,
-         coverage 3/3, structure 7/7, size 2/2, design 14/14
+   PASS  drc 3/3 (4115 s), lvs 10/10, ir 2/2, rtl 6/6 (4280 s), slack 72/72, corners 15/15,
+         clocks 21/21, antenna 1/1, routing 6/6, power 6/6, equiv 6/6, crossings 8/8,
+         placement 4/4, parasitics 3/3, grid 7/7, macros 7/7, sdc 32/32, constrained 26/26,
+         exceptions 3/3, bench 18/18, gatesim 24/24, coverage 3/3, mutants 2/2,
+         structure 7/7, size 2/2, design 14/14
+   SIGNOFF OPEN gdr (not signed off): 27 passed; open: electrical;
+     not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   own checks: 5 passed, 1 open, 0 failed
+   OPEN  clock_tree: clk_core 3.314 to 4.084 ns (skew 0.770 ns), clk_pix 3.303 to
+         4.107 ns (skew 0.804 ns) at ss in func
+   hold report: 197 hold buffers, 1,933.1 um2, 0.357% of standard-cell area
+
+Worst slack (sign-off, ns): setup +0.290 at ss in func, +2.250 tt, +3.096
+ff; +14.542 at ss in shift and capture; hold +0.355 ss, +0.125 tt, +0.035
+ff in func and +0.033 ff in shift and capture. Power 131.7 mW, static
+drop 0.547% (9.8 mV), cell area 540,770 um2 (43,589 placed cells),
+utilisation 48.22%, clock slew 124 ps. runs/signoff.csv was re-recorded
+from this run.
 
 Sign-off's extraction finds the same one net as the round's own. make
 views-check on run q's final database passed (VIEWS CHECK PASS).
@@ -183,6 +198,33 @@ Before and after by class (sign-off):
 .. code-block:: text
 
    class                     run m (release 1.0)        run o                      run q
+   drc                       18 npc.2                   0                          0
    slew at ss                396 pins, worst 3.85 ns    147 pins, worst 0.864 ns   2 pins, worst 0.663 ns
    slew at tt / ff           22 / 14 pins               2 / 0 pins                 0 / 0 pins
    capacitance               6 drivers                  0                          0
+   setup ss / hold ff        +0.288 / +0.034 ns         +0.291 / +0.034 ns         +0.290 / +0.033 ns
+   cell area                 525,376 um2                532,842 um2                540,770 um2
+
+6 Run r (commit 444ebf2, the slew round with the upsizing lookahead)
+====================================================================
+
+Run r was started on run o's func ECO database the same way, with the
+lookahead of section 4, and its slew round counted 38 pins over at ss
+after the first pass and 4 after the second (run q: 34 and 11). It had
+not finished when this record was written; nothing after its second
+pass is recorded.
+
+7 Not run or not checked
+========================
+
+* Runs q and r reuse run o's func ECO database and, before the ECO, run
+  m's stages, built on clean clones at commits b59a65b and 400ea63; make
+  found their inputs unchanged by checksum. No stage before the slew
+  round was rebuilt at commit d1a2e3a.
+* The release bars (`signoff run --release`) were not run on run q.
+* The a222oi_1 rebuild changes the netlist after synthesis. Run q's
+  sign-off passed equiv, gatesim and lvs, and the own four-state check
+  and scan flush passed on its final netlist; which netlist sign-off's
+  equiv reads was not looked up.
+* Incremental global route wrote another congestion report under a
+  garbled name (7_1_eco_slew_pass2) into run q's working directory.

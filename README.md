@@ -25,7 +25,7 @@ clone of main at commit 400ea63. Its sign-off ended SIGNOFF OPEN
 | Build | `make signoff SIGNOFF_ARGS=--record` on a clean clone, eight threads, run 2026-12-23-m |
 | Sign-off | SIGNOFF OPEN: 26 checks passed; open: drc, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record |
 | Release bars | `signoff run signoff/gdr.toml --release`: SIGNOFF FAIL: 27 passed (record among them, against runs/signoff.csv); failed: drc, electrical (the open items, which the release bars fail); not applicable: lock, frozen, rebuilt, levels, faults |
-| Recorded figures | `runs/signoff.csv`, written by the run's `--record` |
+| Recorded figures | `runs/signoff.csv` at commit 400ea63, written by the run's `--record` (later re-recorded from runs o and q) |
 | Hand-off views | `make views` from the final database; read back by `make views-check` (every item passed but one: the abstract's obstructions cover 0.983 of the outline below met5, 0.99 required; the abstract script was mended after the release, section "Since release 1.0") |
 | Run record | `runs/2026-12-23-k-release.rst` (runs k, l and m) |
 
@@ -65,10 +65,8 @@ figures name the run or trial that made them.
   load the last pass upsized), with setup +0.296 ns at ss and hold
   +0.035 ns at ff on its own extraction. Run q's sign-off
   (`make signoff SIGNOFF_ARGS=--record` on its clone) found the same: 2
-  pins over at ss in each mode, none at tt or ff, none over capacitance;
-  slack, clocks, antenna and routing pass. Its drc, lvs, ir and rtl
-  checks had not reported when this was written. See
-  `runs/2026-12-24-p-slew.rst`.
+  pins over at ss in each mode, none at tt or ff, none over capacitance.
+  See `runs/2026-12-24-p-slew.rst` and the paragraph on run q below.
 * Views: the abstract obstructs every layer over the whole outline less
   each pin grown by a track pitch (the tool's box stopped at the
   outermost rails and left 10.64 um bands open north and south). On run
@@ -83,14 +81,17 @@ figures name the run or trial that made them.
   commit 1acbcb5 passed as well (`ci: 13 passed, 0 failed`) in 29 minutes
   beside run q's slew round.
 
-Run o's sign-off (`make signoff SIGNOFF_ARGS=--record`, run
-2026-12-24-o at commit b59a65b, stages up to routing reused from run m)
-ended SIGNOFF OPEN with 27 checks passed and only electrical open: 147
-pins over the slew limit at ss (worst 0.864 ns) and 2 at tt, none over
-capacitance; drc passes. Setup +0.291 ns at ss, hold +0.034 ns at ff; own
-checks 5 passed, 1 open (clock report; clk_pix skew at ss rose to 0.804
-ns after the ECO split a clk_pix spine net). `runs/signoff.csv` holds run
-o's figures. Run o is not a release.
+Run q's sign-off (`make signoff SIGNOFF_ARGS=--record`, run 2026-12-24-q
+at commit d1a2e3a, stages up to the func ECO reused from run o and, before
+the ECO, from run m) ended SIGNOFF OPEN with 27 checks passed and only
+electrical open: 2 pins on one net over the slew limit at ss (0.663 ns),
+none at tt or ff, none over capacitance; drc, lvs, ir, slack, clocks,
+antenna and routing pass. Setup +0.290 ns at ss, hold +0.033 ns at ff;
+own checks 5 passed, 1 open (clock report: clk_core 3.314 to 4.084 ns
+with 0.770 ns of skew, clk_pix 3.303 to 4.107 ns with 0.804 ns, at ss);
+make views-check passed. `runs/signoff.csv` holds run q's figures. Run
+o (commit b59a65b) had ended the same way with 147 pins over at ss. Run
+q is not a release.
 
 ## Targets
 
