@@ -208,11 +208,34 @@ Before and after by class (sign-off):
 6 Run r (commit 444ebf2, the slew round with the upsizing lookahead)
 ====================================================================
 
-Run r was started on run o's func ECO database the same way, with the
-lookahead of section 4, and its slew round counted 38 pins over at ss
-after the first pass and 4 after the second (run q: 34 and 11). It had
-not finished when this record was written; nothing after its second
-pass is recorded.
+Run r was started on run o's func ECO database the same way (`make views`
+on a clone of commit 444ebf2), with the lookahead of section 4. Its slew
+round took 87 minutes (5,202 s) and ended with no pin over the limit:
+
+.. code-block:: text
+
+   pins over at ss   before 138   pass 1  38   pass 2   4   pass 3   0
+   edit              slow nets    chain buffers  a222oi_1 rebuilt  drivers ahead upsized
+   1                 233          346            36                26
+   2                 45           93             1                 7
+   3                 15           22             2                 2
+
+   worst slack (ns)          setup ss  setup tt  setup ff   hold ss   hold tt   hold ff
+   before (func)                0.294     2.248     3.100     0.356     0.122     0.034
+   after (func)                 0.288     2.249     3.098     0.355     0.124     0.035
+
+   buffers added                               556
+   drivers upsized or rebuilt                  196
+   diodes added                                 32
+   nets routed again                         1,457
+   pins over slew at ss, after                   0
+   pins over capacitance, after                  0
+   nets breaking antenna rules                   0
+   router DRC violations                         0
+
+These are the round's own extraction. Run r's shift and capture rounds
+were running when this record was written; its final stage, views and
+sign-off were not reached, so run r has no sign-off figure.
 
 7 Not run or not checked
 ========================

@@ -137,8 +137,10 @@ The open items are listed in `signoff/pending`. In short:
   147 pins (sign-off). The slew round (section "Since release 1.0") left
   run q with 2 pins on one net at ss on its own extraction: an o21ai_0
   at 0.663 ns whose load the round's last pass upsized. The round now
-  also upsizes such drivers in the same edit; that change has not run
-  through a whole round.
+  also upsizes such drivers in the same edit: in run r (commit 444ebf2)
+  the round ended with no pin over at ss on its own extraction after
+  three passes (setup +0.288 ns at ss, hold +0.035 ns at ff); run r's
+  later stages and sign-off were not reached.
 * DRC (sign-off drc, open in release 1.0): 18 npc.2 markers, every one
   where an and2_0 abuts a decap_12. The final stage now keeps decap cells
   off and2_0 and conb_1, and the drc check passes on run m's ECO database
