@@ -28,28 +28,32 @@ step() {
     fi
 }
 
-# A signoff verdict counts only when the command itself ran and printed one
+# A signoff verdict counts only when the command itself ran and printed
+# one; "-j N" right after the name sets the command's jobs (4 if not)
 signoff_step() {
     local name=$1
+    local jobs=4
     shift
-    step "$name" signoff run signoff/gdr.toml -j 4 --out "$out/$name" "$@"
+    if [ "${1:-}" = -j ]; then
+        jobs=$2
+        shift 2
+    fi
+    step "$name" signoff run signoff/gdr.toml -j "$jobs" --out "$out/$name" "$@"
     grep -E "^(SIGNOFF|LOCK) " "$out/$name.log" | tail -n 1
 }
 
 # --------------------------------------------------------------
-#  Function: reference model, unit benches, testbench, mutants
+#  Function: sign-off of the function, reference model, unit benches
 # --------------------------------------------------------------
 
-step model_accuracy  $python model/check_accuracy.py
-step model_schedule  $python model/check_schedule.py
-step model_cases     $python model/make_cases.py --check
-step unit_benches    env OUT=$out/units scripts/unit_benches.sh
-
-# The function sign-off and the bench with random synchronizer
-# resolution run beside the flow and beside each other, each on a few
-# of the other cores, and are counted once the flow's steps are done.
-# Each background job starts its counters from zero and hands them back
-# through a file.
+# The function sign-off (bench, coverage and mutants: three Verilator
+# builds of about seven minutes each and the runs) is the longest step,
+# so it starts first and runs beside everything else on five cores. The
+# bench with random synchronizer resolution starts once the unit
+# benches have handed back their cores, on two. The flow takes the
+# flow's own thread count. Each background job starts its counters
+# from zero and hands them back through a file, and is counted once the
+# flow's steps are done.
 background() {
     local name=$1
     shift
@@ -61,8 +65,14 @@ background() {
 }
 background_jobs=""
 rm -f "$out"/*.count
-background function signoff_step function --only lock,design,bench,coverage,mutants
-background sync_random step sync_random env OUT=$out/sync_random JOBS=3 scripts/sync_random.sh
+background function signoff_step function -j 5 --only lock,design,bench,coverage,mutants
+
+step model_accuracy  $python model/check_accuracy.py
+step model_schedule  $python model/check_schedule.py
+step model_cases     $python model/make_cases.py --check
+step unit_benches    env OUT=$out/units JOBS=4 scripts/unit_benches.sh
+
+background sync_random step sync_random env OUT=$out/sync_random JOBS=2 scripts/sync_random.sh
 
 # --------------------------------------------------------------
 #  Flow through placement, early sign-off, floorplan targets
