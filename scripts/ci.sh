@@ -47,13 +47,13 @@ signoff_step() {
 # --------------------------------------------------------------
 
 # The function sign-off (bench, coverage and mutants: three Verilator
-# builds of about seven minutes each and the runs) is the longest step,
-# so it starts first and runs beside everything else on five cores. The
-# bench with random synchronizer resolution starts once the unit
-# benches have handed back their cores, on two. The flow takes the
-# flow's own thread count. Each background job starts its counters
-# from zero and hands them back through a file, and is counted once the
-# flow's steps are done.
+# builds of about seven minutes each and the runs) starts first and runs
+# beside everything else on five jobs; the unit benches and then the
+# bench with random synchronizer resolution run beside it on two; the
+# flow takes the flow's own thread count, and after placement the early
+# sign-off runs beside the floorplan, chain, flush and four-state checks.
+# Each background job starts its counters from zero, hands them back
+# through a file, and is counted once the flow's steps are done.
 background() {
     local name=$1
     shift
@@ -63,24 +63,29 @@ background() {
       echo "$passed $failed" > "$out/$name.count" ) &
     background_jobs="$background_jobs $name:$!"
 }
+
+# Unit benches, then the random-resolution bench, in one background job
+benches() {
+    step unit_benches env OUT=$out/units JOBS=2 scripts/unit_benches.sh
+    step sync_random  env OUT=$out/sync_random JOBS=2 scripts/sync_random.sh
+}
+
 background_jobs=""
 rm -f "$out"/*.count
 background function signoff_step function -j 5 --only lock,design,bench,coverage,mutants
+background benches  benches
 
 step model_accuracy  $python model/check_accuracy.py
 step model_schedule  $python model/check_schedule.py
 step model_cases     $python model/make_cases.py --check
-step unit_benches    env OUT=$out/units JOBS=4 scripts/unit_benches.sh
-
-background sync_random step sync_random env OUT=$out/sync_random JOBS=2 scripts/sync_random.sh
 
 # --------------------------------------------------------------
 #  Flow through placement, early sign-off, floorplan targets
 # --------------------------------------------------------------
 
 step place           make place
+background early     signoff_step early --early build/flow/5_place.odb
 step report_modes    make report-modes
-signoff_step early   --early build/flow/5_place.odb
 step floorplan_check make check-floorplan
 step scan_chains     make check-chains
 step scan_flush      make scan-flush
