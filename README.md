@@ -79,7 +79,13 @@ figures name the run or trial that made them.
   on a clean clone with an empty HOME passed (`ci: 13 passed, 0 failed`)
   in 31 minutes, at low priority while run n used eight cores; one at
   commit 1acbcb5 passed as well (`ci: 13 passed, 0 failed`) in 29 minutes
-  beside run q's slew round.
+  beside run q's slew round. Since commit 8d7e449 the function sign-off
+  starts first on five jobs, the unit benches and the random-resolution
+  bench run in the background on two, and the early sign-off runs beside
+  the checks after placement; a rehearsal of that commit on a clean
+  clone with an empty HOME passed (`ci: 13 passed, 0 failed`) in 22
+  minutes, at low priority beside run r's sign-off (placement 1,059 s,
+  function sign-off 1,115 s).
 
 Run q's sign-off (`make signoff SIGNOFF_ARGS=--record`, run 2026-12-24-q
 at commit d1a2e3a, stages up to the func ECO reused from run o and, before
@@ -201,11 +207,12 @@ lock,design,bench,coverage,mutants`, the flow through placement with the
 scan stitching, `signoff run --early` on the placed database, the
 floorplan check, the chain check, the scan flush on the placed netlist,
 the four-state check on the synthesized netlist and `make sync-random`. The
-function sign-off and the random synchronizer runs go beside the flow. A
-rehearsal at commit 400ea63 (the release scripts) on a clean clone with an
-empty HOME passed (`ci: 13 passed, 0 failed`) in about 38 minutes while a
-flow run shared the machine; alone, the rehearsal at commit 8248271 took
-20.5 minutes. `.ci/run` installs the Debian packages it needs and calls it.
+function sign-off, the unit benches and the random synchronizer runs go
+beside the flow, and the early sign-off beside the checks after
+placement. A rehearsal at commit 8d7e449 on a clean clone with an empty
+HOME passed (`ci: 13 passed, 0 failed`) in 22 minutes at low priority
+while a sign-off run shared the machine; placement (about 14 to 18
+minutes) sets the time. `.ci/run` installs the Debian packages it needs and calls it.
 
 | Target | What it does |
 |---|---|
