@@ -1,8 +1,8 @@
 ==============================================================
- 2026-12-24-p-slew.rst | runs p and q, the slew round
+ 2026-12-24-p-slew.rst | runs p, q and r, the slew round
 ==============================================================
 
-Runs p and q rebuild run o's design from the new slew round on. Each is
+Runs p, q and r rebuild run o's design from the new slew round on. Each is
 a clone of main under /var/cache with run o's build folder copied in up
 to its func ECO database (7_1_eco_func.odb and the stamps of every stage
 before it); make found the inputs of every stage up to the func ECO
@@ -233,11 +233,111 @@ round took 87 minutes (5,202 s) and ended with no pin over the limit:
    nets breaking antenna rules                   0
    router DRC violations                         0
 
-These are the round's own extraction. Run r's shift and capture rounds
-were running when this record was written; its final stage, views and
-sign-off were not reached, so run r has no sign-off figure.
+These are the round's own extraction.
 
-7 Not run or not checked
+The shift round repaired hold at ff from -0.003 to +0.032 ns with one
+buffer (two nets routed again, 830 s). The capture round was stopped
+part-way by the end of a working session and run again from the shift
+round's database by `make views` (990 s): it had nothing to repair
+(setup +14.491 ns at ss, hold +0.355 ss, +0.139 tt, +0.032 ff). Both
+counted no pin over the slew or capacitance limit. The final stage
+(172 s) swapped 456 decap cells beside and2_0 and conb_1 for fill and
+placed 244,409 decap and 19,850 fill cells beside 48,482 taps and 1,622
+diodes; 424,482 vias went to both the DEF and the GDS. Views were built
+by the same `make views`.
+
+.. image:: 2026-12-24-r-route.png
+
+7 Sign-off of run r
+===================
+
+First `signoff run signoff/gdr.toml --only electrical` on run r's
+views, with the gdr:electrical row still in the open list:
+
+.. code-block:: text
+
+   FAIL  electrical   28 of 29 items passed, 244 s
+         fail pending/*: nothing fails under the pending row gdr:electrical: remove the row
+
+The row was removed (commit 12be098), and `make signoff
+SIGNOFF_ARGS=--record` ran on run r's clone at that commit (no lock
+folder beside the clone, so lock is not applicable; on main,
+`signoff run --only lock` compares the lock):
+
+.. code-block:: text
+
+   PASS  electrical 28/28 (1308 s), slack 72/72, corners 15/15, clocks 21/21,
+         drc 3/3 (3874 s), lvs 10/10, rtl 6/6 (4221 s), antenna 1/1, routing 6/6,
+         ir 2/2, power 6/6, equiv 6/6, gatesim 24/24, crossings 8/8, placement 4/4,
+         parasitics 3/3, grid 7/7, macros 7/7, sdc 32/32, constrained 26/26,
+         exceptions 3/3, bench 18/18, coverage 3/3, mutants 2/2, structure 7/7,
+         size 2/2, design 14/14, goals 3/3
+   N/A   levels, faults, record (14 figures written to runs/signoff.csv)
+   SIGNOFF PASS gdr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Figures (sign-off's report): power 131.69 mW (macros 71.83, clock
+25.45), static drop 0.547% (9.85 mV), cell area 540,896 um2 (43,594
+placed cells), utilisation 48.22%, wire 2,210,544 um, router violations
+0, drc 0, clock slew 124 ps, setup +0.287 ns, hold +0.032 ns.
+runs/signoff.csv was re-recorded from this run (commit 745de44).
+
+The own checks ran after the sign-off in the same make
+(scripts/own_checks.sh on run r's build):
+
+.. code-block:: text
+
+   PASS  scan_chains, scan_flush, xcheck
+   OPEN  clock_tree (listed in signoff/pending)
+         func ss:  clk_core 3.321 to 4.084 ns (skew 0.763), clk_pix 3.303 to 4.106 ns (skew 0.803),
+                   hclk skew 0.024; insertion and skew over 3.5 and 0.6 ns
+         func tt:  clk_core 1.895 to 2.274 (0.379), clk_pix 1.860 to 2.296 (0.436)  CLOCK REPORT PASS
+         func ff:  clk_core 1.269 to 1.527 (0.258), clk_pix 1.250 to 1.550 (0.300)  CLOCK REPORT PASS
+         shift:    clk_scan skew 1.620 ss, 0.881 tt, 0.578 ff (6,715 sinks)
+         0 drivers without parasitics in each view SPEF
+   PASS  hold_buffers: 197 buffers, 1,933.1 um2, 0.357% of 540,896 um2 (193 func, 3 shift,
+         1 capture; 191 functional, 4 crossing, 2 scan link, 0 macro pin)
+   PASS  floorplan_utilization: 44.94% at the start (band 44 to 46%), density outside the
+         macros 9.6%, east zone 26.0%
+   own checks: 5 passed, 1 open, 0 failed
+
+Worst path of each mode and corner (sign-off's setup.rpt and hold.rpt,
+least slack over the path groups, ns):
+
+.. code-block:: text
+
+   mode     corner  check   slack    path
+   func     ss      setup   +0.287   dma_ready -> u_out_pack.dma_data[1]_reg
+   func     ss      hold    +0.355   u_lb_write.sram_wdata[64]_reg -> stripe[2].u_sram.u_macro
+   func     tt      setup   +2.249   dma_ready -> u_out_pack.dma_data[2]_reg
+   func     tt      hold    +0.125   ahb_htrans[1] -> u_regs.write_phase_reg
+   func     ff      setup   +3.095   dma_ready -> u_out_pack.dma_data[2]_reg
+   func     ff      hold    +0.035   ahb_htrans[1] -> u_regs.write_phase_reg
+   shift    ss      setup  +14.491   u_lb_write.bus_data[3][0]_reg -> scan_out[5]
+   shift    ss      hold    +0.355   u_lb_write.sram_wdata[64]_reg -> stripe[2].u_sram.u_macro
+   shift    tt      setup  +17.567   scan_lockup_0_0 -> bus_ready_reg
+   shift    tt      hold    +0.139   u_lb_write.sram_wdata[89]_reg -> u_lb_write.sram_wdata[90]_reg
+   shift    ff      setup  +17.844   stripe[6].u_sram.u_macro -> u_lb_read.staged[1][86]_reg
+   shift    ff      hold    +0.032   core_ready_reg -> u_regs.u_parity_error_sync.u_ready_sync.meta_reg
+   capture  (the same paths and slacks as shift at every corner)
+
+Before and after by class (sign-off), from run g, where the closure
+began, to run r:
+
+.. code-block:: text
+
+   class         run g                      run m (release 1.0)       run q                  run r
+   antenna       68 nets                    0                         0                      0
+   drc           23 npc.2                   18 npc.2                  0                      0
+   setup ss      -1.908 ns (71 endpoints)   +0.288 ns                 +0.290 ns              +0.287 ns
+   hold          -3.024 ns ss shift,        +0.034 ns ff              +0.033 ns ff           +0.032 ns ff
+                 -0.320 ns tt func
+   port skew     clk_core 0.777 ns,         pass                      pass                   pass
+                 clk_scan 2.873 ns
+   slew at ss    24,410 pins, 24.29 ns      396 pins, 3.85 ns         2 pins, 0.663 ns       0
+   capacitance   31 pins ss, 21 tt          6 drivers                 0                      0
+   verdict       SIGNOFF FAIL               SIGNOFF OPEN              SIGNOFF OPEN           SIGNOFF PASS
+
+8 Not run or not checked
 ========================
 
 * Runs q and r reuse run o's func ECO database and, before the ECO, run
