@@ -180,3 +180,12 @@ run reaches them. The choice of N_LANES from the cell counts is recorded in
      - 0 (run m's routing)
      - router 0
      - 2026-12-24-p-slew.rst
+   * - 2026-12-24-r
+     - slew round with the upsizing lookahead from run o's func ECO database, shift and capture rounds, GDS, views, sign-off (PASS)
+     - 31,973 synthesized (540,896 um2 of cells at sign-off); 556 buffers and 196 upsized or rebuilt cells in the slew round
+     - +0.287 signed off
+     - 0 signed off
+     - +0.032 signed off, ff
+     - 0 (run m's routing)
+     - 0 (router and sign-off drc)
+     - 2026-12-24-p-slew.rst

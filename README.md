@@ -9,15 +9,37 @@ in sky130 (sky130_fd_sc_hd and eight sky130_sram_2kbyte_1rw1r_32x512_8) at
 an 83.3 MHz core clock, with a 60 MHz pixel clock, a 50 MHz AHB-Lite clock
 and two scan modes.
 
-![Routed layout of release 1.0, run 2026-12-23-m: the eight SRAM macros centred in two rows, the four lanes east of them, the output packer and registers at the east edge](runs/2026-12-23-m-route.png)
+![Routed layout of run 2026-12-24-r, the signed-off database: the eight SRAM macros centred in two rows, the four lanes east of them, the output packer and registers at the east edge](runs/2026-12-24-r-route.png)
 
-**The design is not signed off.** Release 1.0 is the routed database of
-run 2026-12-23-m, built by `make signoff SIGNOFF_ARGS=--record` on a clean
-clone of main at commit 400ea63. Its sign-off ended SIGNOFF OPEN
-(26 checks passed; open: drc, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record). The open items, each with its figure and cause, are in
-`signoff/pending` and below.
+**The sign-off passes.** The routed database of run 2026-12-24-r passed
+`signoff run signoff/gdr.toml` with SIGNOFF PASS: 28 checks passed, none
+failed or open; not applicable: lock (the build clone had no lock folder
+beside it; `signoff run --only lock` on main passes), frozen, rebuilt,
+levels, faults and record (the run wrote `runs/signoff.csv`). The
+project's own checks passed but one: the clock report is open at ss,
+where insertion delay and skew exceed their targets (section "Open
+items"); tt and ff meet them. Every figure of this README names its run;
+the run record is `runs/2026-12-24-p-slew.rst`, sections 6 and 7.
+
+## Signed-off database (run 2026-12-24-r)
+
+| Item | Value |
+|---|---|
+| Commit | 12be098 for the sign-off (`make signoff SIGNOFF_ARGS=--record`, eight threads); the flow scripts are those of commit 444ebf2, and later commits change documents, records, the open list and CI only |
+| Stages | synthesis to routing from run m (commit 400ea63, every stage built on a clean clone), the func ECO from run o (commit b59a65b), the slew round, shift and capture rounds, final stage and views built in run r; make found each reused stage's inputs unchanged by checksum |
+| Sign-off | SIGNOFF PASS: 28 passed (among them slack 72/72, electrical 28/28, clocks 21/21, drc 3/3, lvs 10/10, antenna, routing, ir, power, rtl, equiv, gatesim, bench, coverage, mutants); not applicable: lock, frozen, rebuilt, levels, faults, record |
+| Worst slack | setup +0.287 ns at ss (dma_ready to the output packer), +2.249 tt, +3.095 ff; hold +0.355 ss, +0.125 tt, +0.032 ff (shift, a synchronizer's first stage) |
+| Own checks | 5 passed, 1 open: chain check, flush, four-state check, hold report (197 buffers, 0.357% of cell area), starting utilization (44.94%) pass; clock report open at ss |
+| Recorded figures | `runs/signoff.csv`, written by the run's `--record` (commit 745de44) |
+| Run record | `runs/2026-12-24-p-slew.rst` (runs p, q and r), layout picture `runs/2026-12-24-r-route.png` |
 
 ## Release 1.0
+
+Release 1.0 is the routed database of run 2026-12-23-m, built by `make
+signoff SIGNOFF_ARGS=--record` on a clean clone of main at commit
+400ea63. Its sign-off ended SIGNOFF OPEN (26 checks passed; open: drc,
+electrical). Run r closed both on a database that keeps run m's
+placement and routing.
 
 | Item | Value |
 |---|---|
@@ -38,8 +60,10 @@ section 7): own checks: 4 passed, 1 open, 1 failed. The chain check passes on th
 
 ## Since release 1.0
 
-These changes came after the release database and are not in it. The
-figures name the run or trial that made them.
+These changes came after the release database and are not in it; the
+signed-off database of run r has every one of them but the CI changes,
+which do not touch the flow. The figures name the run or trial that made
+them.
 
 * DRC: the final stage swaps each decap cell that abuts and2_0 or conb_1
   for fill cells (460 on run m's database). Run m's ECO database taken
@@ -95,76 +119,77 @@ none at tt or ff, none over capacitance; drc, lvs, ir, slack, clocks,
 antenna and routing pass. Setup +0.290 ns at ss, hold +0.033 ns at ff;
 own checks 5 passed, 1 open (clock report: clk_core 3.314 to 4.084 ns
 with 0.770 ns of skew, clk_pix 3.303 to 4.107 ns with 0.804 ns, at ss);
-make views-check passed. `runs/signoff.csv` holds run q's figures. Run
-o (commit b59a65b) had ended the same way with 147 pins over at ss. Run
-q is not a release.
+make views-check passed. Run o (commit b59a65b) had ended the same way
+with 147 pins over at ss. Since commit 7b4afb3 the slew round also
+upsizes a driver that an upsized load's added input capacitance would
+take over the limit; with it, run r (commit 444ebf2, again on run o's
+func ECO database) ended its round with no pin over at ss in three
+passes, and its sign-off passed (section "Signed-off database").
+`runs/signoff.csv` holds run r's figures.
 
 ## Targets
 
 Every figure names the run that made it. The runs are recorded in
-`runs/runs.rst` and `runs/2026-12-23-k-release.rst`. Flow and sign-off
-figures come from run 2026-12-23-m (commit 400ea63), unless a row names
-another run.
+`runs/runs.rst`; run r in `runs/2026-12-24-p-slew.rst`. Flow and
+sign-off figures come from run 2026-12-24-r (sign-off at commit 12be098,
+flow scripts of commit 444ebf2), unless a row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | setup +0.288 ns at ss, +2.277 tt, +3.097 ff | sign-off slack, run m |
-| Pixel and bus clocks | 16.666 ns, 20.0 ns | met at ss (slack passes) | sign-off slack, run m |
-| Scan modes | 40.0 ns | setup +14.72 ns at ss; hold +0.413 ss, +0.144 tt, +0.034 ff | sign-off slack, run m |
-| Hold at ss, tt and ff | no violation, 50 ps uncertainty | func +0.372 ns ss, +0.126 ns tt, +0.036 ns ff | sign-off slack, run m |
-| Port budgets and port skew | the specification's budgets | met in every mode and corner; least margins DMA input setup 0.284 ns, DMA output hold 0.097 ns, AHB input hold 0.036 ns | sign-off slack and clocks; views check, run m |
-| Clock slew | 150 ps | clocks passes (21 of 21 items) | sign-off, run m |
-| Uncertainty | setup 3% of period, hold 50 ps | sdc passes in every mode (32 of 32 items) | sign-off, run m |
-| Skew | 0.6 ns in each domain | nominal, view SPEF: clk_core 0.725 ns ss, 0.363 tt, 0.249 ff; clk_pix 0.580, 0.312, 0.225; hclk 0.026; clk_scan 1.345 ns ss in shift | own clock report, run m, open at ss for clk_core and clk_scan |
-| Insertion delay | 3.5 ns on clk_core and clk_pix | view SPEF at ss: clk_core 3.357 to 4.082 ns, clk_pix 3.526 to 4.106 ns (own clock report; the views check, from the pin without the port driver, gives 3.320 to 4.045 and 3.490 to 4.070); tt within 2.30 ns, ff within 1.55 ns | own clock report and views check, run m, open at ss |
-| Hold buffers | under 8% of cell area | 197 buffers, 1,933.1 um2, 0.368% (193 func, 3 shift, 1 capture; 191 functional, 4 crossing, 2 scan link, 0 macro pin) | own hold report, run m |
-| Starting utilization | 45% (44 to 46%) | 44.94% (cells, taps and macros over the core) | own utilization check, run m |
-| Die area | 5,950,000 to 6,250,000 um2 | 6,100,233 um2 (4,939.94 x 1,234.88 um) | views check and floorplan, run m |
-| Global route | no overflow | 0 (12.01% of capacity used) | run m |
-| Routing | no violation, no open or short | router 0; sign-off routing (6 of 6) and antenna (1 of 1) pass | sign-off, run m |
-| DRC, LVS | clean | DRC 18 npc.2 markers, each an and2_0 beside a decap_12; LVS passes (10 of 10) | sign-off, run m, open |
-| Electrical | slew, capacitance, fanout | 396 pins over 0.5 ns of slew at ss (worst wire5496/A 3.85 ns), 6 drivers over their capacitance limit (worst 210.9 fF against 81.49) | sign-off, run m, open |
-| Static IR drop | 3% per rail | 0.54% (9.8 mV) on VDD, 0.53% on VSS, at 131 mW | sign-off ir and power, run m |
-| Scan chains | ten, within 10% | the chain check passes on the final database (its own check is listed as failing only because signoff/pending still named it in commit 400ea63); the flush passes on the final netlist | own checks, run m |
-| Cells | about 36,000 (ceiling 72,000) | 31,973 synthesized; size passes (2 of 2) | sign-off, run m |
-| Throughput | rowgroup_cycles at most 4,266 | 4,170 | sign-off bench (18 of 18 items), run m |
-| Testbench | every run passes | bench passes (18 of 18 items); gatesim passes (24 of 24); 35 of 35 runs with the random synchronizer model | sign-off, run m; `make sync-random` in CI at 400ea63 |
-| Coverage | 90% of lines and branches | coverage passes (3 of 3 items) | sign-off, run m |
-| Mutants | 85% of 30, 70% of 20 in control | mutants passes (2 of 2 items); one control survivor (94), kept with its reason | sign-off, run m |
-| Four-state check | no unknown control output after reset | passes | own checks, run m |
+| Core clock | 83.3 MHz (12.0 ns) | setup +0.287 ns at ss, +2.249 tt, +3.095 ff | sign-off slack, run r |
+| Pixel and bus clocks | 16.666 ns, 20.0 ns | met at ss, tt and ff (slack passes, 72 of 72 items) | sign-off slack, run r |
+| Scan modes | 40.0 ns | setup +14.491 ns at ss; hold +0.355 ss, +0.139 tt, +0.032 ff | sign-off slack, run r |
+| Hold at ss, tt and ff | no violation, 50 ps uncertainty | func +0.355 ns ss, +0.125 ns tt, +0.035 ns ff | sign-off slack, run r |
+| Port budgets and port skew | the specification's budgets | met in every mode and corner; least margins DMA input setup 0.281 ns, DMA output hold 0.102 ns, AHB input hold 0.035 ns; port skew at ss clk_core 0.186 ns, clk_pix 0.250, hclk 0.012 | sign-off slack and clocks; views check, run r |
+| Clock slew | 150 ps | 124 ps (clocks passes, 21 of 21 items) | sign-off, run r |
+| Uncertainty | setup 3% of period, hold 50 ps | sdc passes in every mode (32 of 32 items) | sign-off, run r |
+| Skew | 0.6 ns in each domain | view SPEF: clk_core 0.763 ns ss, 0.379 tt, 0.258 ff; clk_pix 0.803, 0.436, 0.300; hclk 0.024; clk_scan 1.620 ns ss, 0.881 tt, 0.578 ff in shift | own clock report, run r, open at ss (and tt for clk_scan); best at ss: clk_pix 0.580 ns (run m), clk_core 0.684 ns (run i) |
+| Insertion delay | 3.5 ns on clk_core and clk_pix | view SPEF at ss: clk_core 3.321 to 4.084 ns, clk_pix 3.303 to 4.106 ns (the views check, from the pin without the port driver, gives 3.284 to 4.047 and 3.267 to 4.070); tt within 2.30 ns, ff within 1.55 ns | own clock report and views check, run r, open at ss |
+| Hold buffers | under 8% of cell area | 197 buffers, 1,933.1 um2, 0.357% (193 func, 3 shift, 1 capture; 191 functional, 4 crossing, 2 scan link, 0 macro pin) | own hold report, run r |
+| Starting utilization | 45% (44 to 46%) | 44.94% (cells, taps and macros over the core) | own utilization check, run r (run m's floorplan) |
+| Die area | 5,950,000 to 6,250,000 um2 | 6,100,233 um2 (4,939.94 x 1,234.88 um); goals pass | sign-off goals, run r |
+| Global route | no overflow | 0 (12.01% of capacity used) | run m (run r keeps its routing) |
+| Routing | no violation, no open or short | router 0; sign-off routing (6 of 6) and antenna (1 of 1) pass | sign-off, run r |
+| DRC, LVS | clean | drc passes (3 of 3, no marker); LVS passes (10 of 10) | sign-off, run r |
+| Electrical | slew, capacitance, fanout | passes (28 of 28 items): no pin over the slew or capacitance limit in any mode or corner | sign-off, run r |
+| Static IR drop | 3% per rail | 0.547% (9.85 mV) on VDD, 0.536% on VSS, at 131.69 mW | sign-off ir and power, run r |
+| Scan chains | ten, within 10% | the chain check passes on the final database; the flush passes on the final netlist | own checks, run r |
+| Cells | about 36,000 (ceiling 72,000) | 31,973 synthesized (31,927 logic cells); size passes (2 of 2) | sign-off, run r |
+| Throughput | rowgroup_cycles at most 4,266 | 4,170 | sign-off bench (18 of 18 items), run r |
+| Testbench | every run passes | bench passes (18 of 18 items); gatesim passes (24 of 24); 35 of 35 runs with the random synchronizer model | sign-off, run r; `make sync-random` in the CI rehearsal at 8d7e449 |
+| Coverage | 90% of lines and branches | 100% of 1,432 lines and 909 branches (coverage passes, 3 of 3) | sign-off, run r |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30; 19 of 20 in control; one control survivor (94), kept with its reason | sign-off, run r |
+| Four-state check | no unknown control output after reset | passes | own checks, run r |
 | Fit accuracy | within 1/32 slice of a floating-point fit | worst 0.0272 slice over 46,239 returns | `model/check_accuracy.py` |
 
 ## Open items
 
-The open items are listed in `signoff/pending`. In short:
+The open items are listed in `signoff/pending`. The sign-off command has
+none open; the project's own clock report has one:
 
-* Electrical (sign-off electrical, open): release 1.0 has 396 pins over
-  the slew limit at ss and 6 drivers over their capacitance limit; run o
-  147 pins (sign-off). The slew round (section "Since release 1.0") left
-  run q with 2 pins on one net at ss on its own extraction: an o21ai_0
-  at 0.663 ns whose load the round's last pass upsized. The round now
-  also upsizes such drivers in the same edit: in run r (commit 444ebf2)
-  the round ended with no pin over at ss on its own extraction after
-  three passes (setup +0.288 ns at ss, hold +0.035 ns at ff); run r's
-  later stages and sign-off were not reached.
-* DRC (sign-off drc, open in release 1.0): 18 npc.2 markers, every one
-  where an and2_0 abuts a decap_12. The final stage now keeps decap cells
-  off and2_0 and conb_1, and the drc check passes on run m's ECO database
-  taken through it; no release database has it yet.
-* Insertion delay at ss is 3.3 to 4.1 ns against 3.5 ns, and clk_core's
-  skew at ss 0.725 ns against 0.6 ns (view SPEF, run m); tt and ff meet
-  both. Three attempts missed it (run g's band spine, run h's corridor
-  chains, runs i to m's chains with the pixel units fenced west). A
-  clkbuf_16 chain stage costs about 0.64 ns a millimetre at ss on met3 at
-  the extracted capacitance, so a spine alone takes the far sinks, 3.2 to
-  3.9 mm from their ports, to about 3.5 ns (run record, section 5).
-  clk_scan spreads over 1.344 ns at ss.
-* The views check of release 1.0 fails one item: the abstract's
-  obstructions cover 0.983 of the outline on nwell to met4 (0.99
-  required), since the tool's box stopped at the outermost rails. The
-  abstract script is mended (1.000 on run m's final database), and the
-  integration notes still tell the parent to keep its routing out of the
-  outline on met1 to met4 for release 1.0's abstract.
+* Clock insertion delay and skew at ss (own clock report, view SPEF, run
+  r): clk_core 3.321 to 4.084 ns with 0.763 ns of skew and clk_pix 3.303
+  to 4.106 ns with 0.803 ns, against 3.5 ns and 0.6 ns; tt and ff meet
+  both. clk_scan spreads over 1.620 ns at ss and 0.881 ns at tt in shift
+  (0.578 ns at ff); sign-off's clocks check (port skew, clock slew)
+  passes and shift and capture hold is met at every corner. Three
+  attempts missed the ss targets (run g's band spine, run h's corridor
+  chains, runs i to m's chains with the pixel units fenced west); the
+  best figures are clk_pix 0.580 ns of skew (run m) and clk_core 0.684
+  ns (run i). What limits them: a clkbuf_16 chain stage costs about 0.64
+  ns a millimetre at ss on met3 at the extracted capacitance, so a spine
+  alone takes the far sinks, 3.2 to 3.9 mm from their ports, to about
+  3.5 ns (record `runs/2026-12-23-k-release.rst`, section 5). The ECO
+  rounds after run m split a clk_pix spine stage over the slew limit
+  without rebalancing, which took clk_pix's skew from 0.580 to 0.80 ns.
+* Release 1.0's views check fails one item (its abstract's obstructions
+  cover 0.983 of the outline on nwell to met4, 0.99 required), and the
+  integration notes tell the parent to keep its routing out of the
+  outline on met1 to met4 for that abstract. The abstract script is
+  mended; run r's views check passes every item (make views-check with
+  the sign-off report, slack within 8 ps of sign-off's).
+* No `signoff run --release` has passed yet: release 1.0's failed on drc
+  and electrical, which run r closed.
 
 ## Known weaknesses
 
