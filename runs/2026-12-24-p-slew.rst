@@ -300,6 +300,17 @@ The own checks ran after the sign-off in the same make
          macros 9.6%, east zone 26.0%
    own checks: 5 passed, 1 open, 0 failed
 
+`make views-check SIGNOFF_REPORT=build/flow/signoff/report.json` on run
+r's views (excerpt of views_check/views_check.rpt):
+
+.. code-block:: text
+
+   PASS  obstructions            cover of the outline by layer: nwell 1.000 ... met4 1.000 met5 0.998
+   PASS  signoff_setup_func_ff   views 3.103 (u_out_pack.dma_data[2]_reg/D), sign-off 3.095, off by 0.008 ns
+   PASS  signoff_hold_shift_ff   views 0.032 (u_regs.u_parity_error_sync.u_ready_sync.meta_reg/D), sign-off 0.032
+   ... 112 items passed, none failed; Liberty figures within 3 ps of flat timing
+   VIEWS CHECK PASS
+
 Worst path of each mode and corner (sign-off's setup.rpt and hold.rpt,
 least slack over the path groups, ns):
 
