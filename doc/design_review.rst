@@ -173,7 +173,7 @@ listed in the following table.
      - High
      - Every lane east, the macro block centred, chains of 1.25 mm segments along corridors
      - Own clock report on the extracted SPEF at ss, tt and ff
-     - open, run 2026-12-23-m (release 1.0, view SPEF): ss 3.320 to 4.045 ns on clk_core and 3.490 to 4.070 ns on clk_pix; tt and ff meet 3.5 ns; a clkbuf_16 chain stage costs about 0.64 ns/mm at ss (record 2026-12-23-k-release, section 5)
+     - open, run 2026-12-24-r (the signed-off database, view SPEF, views check): ss 3.284 to 4.047 ns on clk_core and 3.267 to 4.070 ns on clk_pix; tt and ff meet 3.5 ns (run m, release 1.0: 3.320 to 4.045 and 3.490 to 4.070 ns); a clkbuf_16 chain stage costs about 0.64 ns/mm at ss (record 2026-12-23-k-release, section 5)
    * - L2
      - An east-west spine cannot use met4, which carries the grid's straps, so it lands on met3 beside the buses
      - Medium
@@ -185,7 +185,7 @@ listed in the following table.
      - Medium
      - The east muxes take clk_scan through an out-and-back copy of the trunk
      - clk_scan clock report at three corners, sign-off hold in shift and capture
-     - closed for hold, runs 2026-12-23-i and m (shift and capture hold met at ss, tt and ff; run m +0.034 ns at ff); clk_scan spreads over 1.344 ns at ss in run m's view SPEF, which stays open
+     - closed for hold, runs 2026-12-23-i, m and 2026-12-24-r (shift and capture hold met at ss, tt and ff; run r +0.032 ns at ff, signed off); clk_scan spreads over 1.620 ns at ss in run r's view SPEF (1.344 ns in run m), which stays open
    * - L4
      - Sign-off's utilisation figure is read on the final layout (about 48%), and a wide die goal would admit 43% to 47% at the start
      - Low
