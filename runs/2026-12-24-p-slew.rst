@@ -300,6 +300,17 @@ The own checks ran after the sign-off in the same make
          macros 9.6%, east zone 26.0%
    own checks: 5 passed, 1 open, 0 failed
 
+The release bars, `signoff run signoff/gdr.toml --release` on the same
+database after the --record run (its own output folder):
+
+.. code-block:: text
+
+   PASS  drc 3/3 (4299 s), rtl 6/6 (4500 s), electrical 28/28, slack 72/72, ... (as above)
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gdr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The database is release 1.1.
+
 `make views-check SIGNOFF_REPORT=build/flow/signoff/report.json` on run
 r's views (excerpt of views_check/views_check.rpt):
 
@@ -355,7 +366,8 @@ began, to run r:
   m's stages, built on clean clones at commits b59a65b and 400ea63; make
   found their inputs unchanged by checksum. No stage before the slew
   round was rebuilt at commit d1a2e3a.
-* The release bars (`signoff run --release`) were not run on run q.
+* The release bars (`signoff run --release`) were not run on run q;
+  they passed on run r.
 * The a222oi_1 rebuild changes the netlist after synthesis. Run q's
   sign-off passed equiv, gatesim and lvs, and the own four-state check
   and scan flush passed on its final netlist; which netlist sign-off's

@@ -11,7 +11,8 @@ and two scan modes.
 
 ![Routed layout of run 2026-12-24-r, the signed-off database: the eight SRAM macros centred in two rows, the four lanes east of them, the output packer and registers at the east edge](runs/2026-12-24-r-route.png)
 
-**The sign-off passes.** The routed database of run 2026-12-24-r passed
+**The sign-off passes.** Release 1.1 is the routed database of run
+2026-12-24-r. It passed
 `signoff run signoff/gdr.toml` with SIGNOFF PASS: 28 checks passed, none
 failed or open; not applicable: lock (the build clone had no lock folder
 beside it; `signoff run --only lock` on main passes), frozen, rebuilt,
@@ -21,7 +22,7 @@ where insertion delay and skew exceed their targets (section "Open
 items"); tt and ff meet them. Every figure of this README names its run;
 the run record is `runs/2026-12-24-p-slew.rst`, sections 6 and 7.
 
-## Signed-off database (run 2026-12-24-r)
+## Release 1.1 (run 2026-12-24-r)
 
 | Item | Value |
 |---|---|
@@ -30,7 +31,9 @@ the run record is `runs/2026-12-24-p-slew.rst`, sections 6 and 7.
 | Sign-off | SIGNOFF PASS: 28 passed (among them slack 72/72, electrical 28/28, clocks 21/21, drc 3/3, lvs 10/10, antenna, routing, ir, power, rtl, equiv, gatesim, bench, coverage, mutants); not applicable: lock, frozen, rebuilt, levels, faults, record |
 | Worst slack | setup +0.287 ns at ss (dma_ready to the output packer), +2.249 tt, +3.095 ff; hold +0.355 ss, +0.125 tt, +0.032 ff (shift, a synchronizer's first stage) |
 | Own checks | 5 passed, 1 open: chain check, flush, four-state check, hold report (197 buffers, 0.357% of cell area), starting utilization (44.94%) pass; clock report open at ss |
+| Release bars | `signoff run signoff/gdr.toml --release` on the same database: SIGNOFF PASS: 29 passed, record among them (16 of 16 figures against `runs/signoff.csv`); not applicable: lock, frozen, rebuilt, levels, faults |
 | Recorded figures | `runs/signoff.csv`, written by the run's `--record` (commit 745de44) |
+| Hand-off views | `make views` from the final database; `make views-check` with the sign-off report passed all 112 items (abstract cover 1.000 on nwell to met4, Liberty within 3 ps of flat timing, slack within 8 ps of sign-off's); integration notes (`doc/integration.rst`) read from it |
 | Run record | `runs/2026-12-24-p-slew.rst` (runs p, q and r), layout picture `runs/2026-12-24-r-route.png` |
 
 ## Release 1.0
@@ -38,8 +41,8 @@ the run record is `runs/2026-12-24-p-slew.rst`, sections 6 and 7.
 Release 1.0 is the routed database of run 2026-12-23-m, built by `make
 signoff SIGNOFF_ARGS=--record` on a clean clone of main at commit
 400ea63. Its sign-off ended SIGNOFF OPEN (26 checks passed; open: drc,
-electrical). Run r closed both on a database that keeps run m's
-placement and routing.
+electrical). Release 1.1 (run r) closed both on a database that keeps run
+m's placement and routing.
 
 | Item | Value |
 |---|---|
@@ -124,7 +127,7 @@ with 147 pins over at ss. Since commit 7b4afb3 the slew round also
 upsizes a driver that an upsized load's added input capacitance would
 take over the limit; with it, run r (commit 444ebf2, again on run o's
 func ECO database) ended its round with no pin over at ss in three
-passes, and its sign-off passed (section "Signed-off database").
+passes, and its sign-off passed (section "Release 1.1").
 `runs/signoff.csv` holds run r's figures.
 
 ## Targets
@@ -188,8 +191,6 @@ none open; the project's own clock report has one:
   outline on met1 to met4 for that abstract. The abstract script is
   mended; run r's views check passes every item (make views-check with
   the sign-off report, slack within 8 ps of sign-off's).
-* No `signoff run --release` has passed yet: release 1.0's failed on drc
-  and electrical, which run r closed.
 
 ## Known weaknesses
 
