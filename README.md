@@ -50,7 +50,7 @@ m's placement and routing.
 | Build | `make signoff SIGNOFF_ARGS=--record` on a clean clone, eight threads, run 2026-12-23-m |
 | Sign-off | SIGNOFF OPEN: 26 checks passed; open: drc, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record |
 | Release bars | `signoff run signoff/gdr.toml --release`: SIGNOFF FAIL: 27 passed (record among them, against runs/signoff.csv); failed: drc, electrical (the open items, which the release bars fail); not applicable: lock, frozen, rebuilt, levels, faults |
-| Recorded figures | `runs/signoff.csv` at commit 400ea63, written by the run's `--record` (later re-recorded from runs o and q) |
+| Recorded figures | `runs/signoff.csv` at commit 400ea63, written by the run's `--record` (later re-recorded from runs o, q and r) |
 | Hand-off views | `make views` from the final database; read back by `make views-check` (every item passed but one: the abstract's obstructions cover 0.983 of the outline below met5, 0.99 required; the abstract script was mended after the release, section "Since release 1.0") |
 | Run record | `runs/2026-12-23-k-release.rst` (runs k, l and m) |
 
