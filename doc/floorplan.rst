@@ -307,7 +307,12 @@ within 2.30 ns and 0.363 ns of skew. clk_scan spreads over 1.345 ns at ss
 in shift. A clkbuf_16 chain stage that drives about 1 mm of met3 takes
 0.43 to 0.82 ns at ss from input to output, about 0.64 ns a millimetre,
 so the 3.5 ns target is out of reach at ss for sinks 3.2 to 3.9 mm from
-their ports (record of runs k to m, section 5).
+their ports (record of runs k to m, section 5). The database of run r
+(release 1.1, signed off), which keeps run m's trees and adds the ECO
+rounds, gave clk_core 3.321 to 4.084 ns (skew 0.763 ns) and clk_pix
+3.303 to 4.106 ns (skew 0.803 ns) at ss, and clk_scan 1.620 ns in shift;
+the func ECO split a clk_pix spine stage that was over the slew limit,
+which brought the sinks before the split earlier.
 
 7 Power grid
 ============
@@ -433,7 +438,9 @@ The final database of run h was not built, so its utilisation_pct row has
 not been seen. On the final database of run g the script gave 63.78%, the
 utilisation_pct that sign-off reported for that run. On the final database
 of run m (release 1.0), on the same outline, it gave 47.96% with a cell
-density of 14.6%, from a start of 44.94%.
+density of 14.6%, from a start of 44.94%, and on that of run r (release
+1.1) 48.22% with a cell density of 15.0%, as sign-off's utilisation_pct
+of run r.
 
 scripts/check_floorplan.tcl (make check-floorplan, run in CI) reads the
 placed database of the build folder (FLOW_DIR, as make exports it), the

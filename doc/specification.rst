@@ -363,7 +363,8 @@ Cell density outside the keep-outs     9.6%
 The sign-off command's utilisation_pct is read on the final layout, with
 scan, tree and repair cells, and comes to about 48% (47.98% on the routed
 database of run h, before fill, and 47.96% on the final database of run m,
-release 1.0, whose floorplan equals run h's). It is reported in a row of its own, and
+release 1.0, whose floorplan equals run h's; 48.22% on run r, release
+1.1, after the ECO rounds). It is reported in a row of its own, and
 the standard-cell density outside the macros and their keep-outs beside
 it, as information. That density cannot reach 45% on a 4:1 strip with two
 macro rows, since the rows and their bands fix the die height near 1 mm.
@@ -381,7 +382,8 @@ stages after their muxes. Release 1.0 (run m) reaches its latest sinks at
 4.082 ns (clk_core) and 4.106 ns (clk_pix) at ss on its extracted
 parasitics, above the 3.5 ns target, which tt and ff meet; a clkbuf_16
 chain stage costs about 0.64 ns a millimetre at ss (record of runs k to m,
-section 5).
+section 5). Release 1.1 (run r) keeps those trees and reaches 4.084 ns
+and 4.106 ns at ss.
 
 After routing, an ECO stage repairs timing and antenna rules on the
 routed database, one round a mode (func, shift, capture), each on
