@@ -359,7 +359,39 @@ began, to run r:
    capacitance   31 pins ss, 21 tt          6 drivers                 0                      0
    verdict       SIGNOFF FAIL               SIGNOFF OPEN              SIGNOFF OPEN           SIGNOFF PASS
 
-8 Not run or not checked
+8 Rebuild of run r's stages at a later commit
+=============================================
+
+To see that release 1.1 rebuilds from committed files, a fresh clone of
+main at commit 7c09472 (no change to flow, Makefile, constraints or RTL
+since 444ebf2) took run r's stages up to the func ECO (7_1_eco_func.odb
+and the stamps before it; make found their inputs unchanged by
+checksum) and ran `make final THREADS=8`: the slew round (4,684 s, the
+same counts: 138 -> 38 -> 4 -> 0 pins over at ss, 556 buffers, 196
+upsized or rebuilt, 32 diodes), the shift (880 s) and capture (939 s)
+rounds and the final stage (164 s). Every database and the netlist and
+DEF are byte for byte those of run r; the GDS differs only in the dates
+of its library and structure records
+(scripts/trials/gds_digest.py, an analysis script that leaves those
+dates out; it fails on a stream cut short):
+
+.. code-block:: text
+
+   file                  run r                             rebuild
+   7_1_eco_slew.odb      022629f7c2545f854fb503a84b617f1b   the same
+   7_2_eco_shift.odb     5e89831dd5b45c6108628d898fe58ec9   the same
+   7_3_eco_capture.odb   f3d9542de37a530f965c53665ac4380b   the same
+   8_final.odb           06830e9edc206aa8830ab49d7b64356a   the same
+   8_final.def           61676ebdf0585acc0866e7d78947f594   the same
+   8_final.v             9af371cb835edcb803f28c363b89b89f   the same
+   8_final.gds           67ed802b... / ce176be2... (md5 of the files)
+   gds_digest.py         ef6946e9fc685ca7b22ccc0ccb844fee, 9,023,043 records, 411 dated, for both
+                         (run q's GDS: 18cf6b909d3c4f592dbc1da76fb27828, 9,018,062 records)
+
+The rebuild was not signed off on its own; with the same database bytes
+its sign-off would read the same layout and netlist.
+
+9 Not run or not checked
 ========================
 
 * Runs q and r reuse run o's func ECO database and, before the ECO, run

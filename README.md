@@ -27,7 +27,7 @@ the run record is `runs/2026-12-24-p-slew.rst`, sections 6 and 7.
 | Item | Value |
 |---|---|
 | Commit | 12be098 for the sign-off (`make signoff SIGNOFF_ARGS=--record`, eight threads); the flow scripts are those of commit 444ebf2, and later commits change documents, records, the open list and CI only |
-| Stages | synthesis to routing from run m (commit 400ea63, every stage built on a clean clone), the func ECO from run o (commit b59a65b), the slew round, shift and capture rounds, final stage and views built in run r; make found each reused stage's inputs unchanged by checksum |
+| Stages | synthesis to routing from run m (commit 400ea63, every stage built on a clean clone), the func ECO from run o (commit b59a65b), the slew round, shift and capture rounds, final stage and views built in run r; make found each reused stage's inputs unchanged by checksum. A fresh clone at commit 7c09472 rebuilt the slew round to the final stage from the func ECO database byte for byte (databases, DEF, netlist; the GDS but for its record dates): record, section 8 |
 | Sign-off | SIGNOFF PASS: 28 passed (among them slack 72/72, electrical 28/28, clocks 21/21, drc 3/3, lvs 10/10, antenna, routing, ir, power, rtl, equiv, gatesim, bench, coverage, mutants); not applicable: lock, frozen, rebuilt, levels, faults, record |
 | Worst slack | setup +0.287 ns at ss (dma_ready to the output packer), +2.249 tt, +3.095 ff; hold +0.355 ss, +0.125 tt, +0.032 ff (shift, a synchronizer's first stage) |
 | Own checks | 5 passed, 1 open: chain check, flush, four-state check, hold report (197 buffers, 0.357% of cell area), starting utilization (44.94%) pass; clock report open at ss |
