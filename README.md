@@ -185,6 +185,11 @@ none open; the project's own clock report has one:
   3.5 ns (record `runs/2026-12-23-k-release.rst`, section 5). The ECO
   rounds after run m split a clk_pix spine stage over the slew limit
   without rebalancing, which took clk_pix's skew from 0.580 to 0.80 ns.
+  A timing model of the spine alone (`runs/2026-12-25-spine-trial.rst`)
+  finds that met3's resistance holds a stage to about 1.25 mm by the
+  0.5 ns slew limit, and that met5 stages of 1.5 to 2 mm with two
+  paralleled clkbuf_16 would cost 0.27 to 0.31 ns a millimetre, about
+  1 ns less to the far sinks; that fourth attempt was not built.
 * Release 1.0's views check fails one item (its abstract's obstructions
   cover 0.983 of the outline on nwell to met4, 0.99 required), and the
   integration notes tell the parent to keep its routing out of the
