@@ -12,7 +12,8 @@ worst at ff_n40C_1v95, up to run f. Run g gives them with propagated
 clocks and global-route parasitics, and its record gives the sign-off
 figures. Routing, DRC and area columns stay empty until a
 run reaches them. The choice of N_LANES from the cell counts is recorded in
-2026-12-22-lanes.rst.
+2026-12-22-lanes.rst, and a timing model of clock spine stages for a
+fourth clock attempt in 2026-12-25-spine-trial.rst (not a flow run).
 
 .. list-table::
    :header-rows: 1
