@@ -242,9 +242,10 @@ function sign-off, the unit benches and the random synchronizer runs go
 beside the flow, and the early sign-off beside the checks after
 placement. A rehearsal at commit 8d7e449 on a clean clone with an empty
 HOME passed (`ci: 13 passed, 0 failed`) in 22 minutes at low priority
-while a sign-off run shared the machine, and one at commit 027df45 in 18
-minutes beside an eight-thread flow run; placement (about 15 to 18
-minutes) sets the time. `.ci/run` installs the Debian packages it needs and calls it.
+while a sign-off run shared the machine, one at commit 027df45 in 18
+minutes beside an eight-thread flow run, and one at commit e4529bc in 20
+minutes with the machine to itself; placement (about 15 minutes) sets
+the time. `.ci/run` installs the Debian packages it needs and calls it.
 
 | Target | What it does |
 |---|---|
