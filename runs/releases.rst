@@ -1,0 +1,248 @@
+==============================================================
+ releases.rst | gdr releases and the changes between them
+==============================================================
+
+1 Releases
+==========
+
+A release is the routed database of one run, with the commit that built
+it and the hand-off views made from it. The releases are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 22 60
+
+   * - Release
+     - Run
+     - Commit
+     - Verdict
+   * - 1.0
+     - 2026-12-23-m
+     - 400ea63
+     - SIGNOFF OPEN (drc and electrical open), release bars SIGNOFF FAIL
+   * - 1.1
+     - 2026-12-24-r
+     - 12be098 for the sign-off, flow scripts of 444ebf2
+     - SIGNOFF PASS, release bars SIGNOFF PASS, own clock report open at ss
+   * - 1.2
+     - not built
+     - none yet
+     - in progress
+
+2 Release 1.0
+=============
+
+Release 1.0 is the routed database of run 2026-12-23-m, built by `make
+signoff SIGNOFF_ARGS=--record` on a clean clone of main at commit 400ea63.
+Its items are listed in the following table, and its record is
+2026-12-23-k-release.rst (runs k, l and m).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Value
+   * - Commit
+     - 400ea63 (scripts and RTL); later commits up to the release change
+       documents, records, the open list and analysis scripts only
+   * - Build
+     - `make signoff SIGNOFF_ARGS=--record` on a clean clone, eight threads
+   * - Sign-off
+     - SIGNOFF OPEN: 26 checks passed; open: drc, electrical; not
+       applicable: lock, frozen, rebuilt, levels, faults, record
+   * - Release bars
+     - `signoff run signoff/gdr.toml --release`: SIGNOFF FAIL: 27 passed
+       (record among them, against runs/signoff.csv); failed: drc,
+       electrical, the open items, which the release bars fail; not
+       applicable: lock, frozen, rebuilt, levels, faults
+   * - Recorded figures
+     - runs/signoff.csv at commit 400ea63, written by the run's --record
+       (later re-recorded from runs o, q and r)
+   * - Hand-off views
+     - `make views` from the final database, read back by `make
+       views-check`: every item passed but one, the abstract's
+       obstructions covering 0.983 of the outline below met5 where 0.99
+       is required
+   * - Run record
+     - 2026-12-23-k-release.rst, sections 4, 7 and 8
+
+The own checks (chain check, flush, four-state check, clock report, hold
+report, utilization) were to run after the sign-off in the same `make
+signoff`. That make process was ended during the sign-off by a
+process-kill command aimed at another process, so they were run
+separately on the same build with scripts/own_checks.sh (record, section
+7) and gave 4 passed, 1 open, 1 failed. The chain check passes on the
+final database, but it is counted as failed because signoff/pending still
+named it at commit 400ea63 (the row is gone since). The clock report is
+open on insertion at ss and on clk_core and clk_scan skew, and it counted
+855 drivers without parasitics in the view SPEF where the views check
+counts none. Flush, four-state check, hold report and starting
+utilization pass.
+
+The abstract's obstructions stopped at the outermost rails, 10.64 um
+inside the north and south edges. With release 1.0's abstract the parent
+must keep its routing out of those bands on met1 to met4 (integration
+notes, section 6).
+
+3 Changes from release 1.0 to release 1.1
+==========================================
+
+The following changes came after the release 1.0 database. Release 1.1
+has every one of them, the CI changes aside, which do not touch the flow.
+Each figure names the run that made it.
+
+* DRC. The final stage swaps each decap cell that abuts and2_0 or conb_1
+  for fill cells (460 on run m's database). Run m's ECO database taken
+  through the changed final stage gives a clean drc check (sign-off
+  `--only drc`), so the drc row left signoff/pending.
+* Electrical. The ECO makes a placement estimate before it reads the
+  extraction, repairs slew and capacitance to a 10% margin in its first
+  edit with scan_en and scan_mode freed from case analysis, splits each
+  net still over the slew limit with a buffer at its midpoint, and
+  upsizes drivers last. Run o (commit b59a65b) took the pins over a limit
+  at ss from 396 (run m) to 282 after the first edit and 155 after the
+  second. A first try at a 20% margin (run n) left a reroute that did not
+  converge. Record: 2026-12-24-n-closure.rst.
+* Slew round. A new stage, 7_1_eco_slew, between the func ECO and the
+  shift and capture rounds, repairs each net over the slew limit at ss on
+  its extracted wire by cause: a chain of buffers along the way the router
+  takes round a macro row, the next size for a gate that has one,
+  a21oi_2 of a22o_2 for a222oi_1 (which has one size only), and a small
+  buffer beside any other driver. In run q (commit d1a2e3a) it took the
+  pins over at ss from 138 to 2 in four passes, and run q's sign-off
+  ended SIGNOFF OPEN with electrical alone open on those 2 pins (one
+  o21ai_0 net, 0.663 ns). Since commit 7b4afb3 the round also upsizes a
+  driver that an upsized load's added input capacitance would take over
+  the limit. With it, run r (commit 444ebf2) ended its round with no pin
+  over at ss after three passes. Record: 2026-12-24-p-slew.rst, sections
+  2 to 7.
+* Views. The abstract obstructs every layer over the whole outline, less
+  each pin grown by a track pitch, where the tool's box had left the
+  bands of section 2 open. On run
+  o's final database `make views-check` passed every item, with a cover
+  of 1.000 on nwell to met4. The clock report gives open outputs their
+  view nets before it reads the view SPEF, and the 855 drivers without
+  parasitics were those outputs.
+* CI. The function sign-off, the unit benches and the random-resolution
+  bench run beside the flow, and since commit 8d7e449 the early sign-off
+  runs beside the checks after placement (section 7).
+
+4 Release 1.1
+=============
+
+Release 1.1 is the routed database of run 2026-12-24-r. Its items are
+listed in the following table, and its record is 2026-12-24-p-slew.rst
+(runs p, q and r), sections 6 to 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Value
+   * - Commit
+     - 12be098 for the sign-off (`make signoff SIGNOFF_ARGS=--record`,
+       eight threads). The flow scripts are those of commit 444ebf2, and
+       later commits change documents, records, the open list, CI and
+       analysis scripts only.
+   * - Stages
+     - Synthesis to routing from run m (commit 400ea63, every stage built
+       on a clean clone), the func ECO from run o (commit b59a65b), and
+       the slew round, shift and capture rounds, final stage and views
+       built in run r. make found each reused stage's inputs unchanged by
+       checksum.
+   * - Rebuild
+     - A fresh clone at commit 7c09472 rebuilt the slew round to the final
+       stage from the func ECO database byte for byte (databases, DEF,
+       netlist, and the GDS but for its record dates); record, section 8.
+       The rebuild was not signed off on its own.
+   * - Sign-off
+     - SIGNOFF PASS: 28 passed (among them slack 72/72, electrical 28/28,
+       clocks 21/21, drc 3/3, lvs 10/10, antenna, routing, ir, power,
+       rtl, equiv, gatesim, bench, coverage, mutants); not applicable:
+       lock, frozen, rebuilt, levels, faults, record. Lock is not
+       applicable because the build clone had no lock folder beside it;
+       `signoff run --only lock` on main passes.
+   * - Worst slack
+     - Setup +0.287 ns at ss (dma_ready to the output packer), +2.249 tt,
+       +3.095 ff; hold +0.355 ss, +0.125 tt, +0.032 ff (shift, a
+       synchronizer's first stage)
+   * - Own checks
+     - 5 passed, 1 open: chain check, flush, four-state check, hold report
+       (197 buffers, 0.357% of cell area) and starting utilization
+       (44.94%) pass; the clock report is open at ss
+   * - Release bars
+     - `signoff run signoff/gdr.toml --release` on the same database:
+       SIGNOFF PASS: 29 passed, record among them (16 of 16 figures
+       against runs/signoff.csv); not applicable: lock, frozen, rebuilt,
+       levels, faults
+   * - Recorded figures
+     - runs/signoff.csv, written by the run's --record (commit 745de44)
+   * - Hand-off views
+     - `make views` from the final database; `make views-check` with the
+       sign-off report passed all 112 items (abstract cover 1.000 on nwell
+       to met4, Liberty within 3 ps of flat timing, slack within 8 ps of
+       sign-off's). The integration notes are read from it.
+   * - Run record
+     - 2026-12-24-p-slew.rst, layout picture 2026-12-24-r-route.png
+
+5 Release 1.2
+=============
+
+Release 1.2 is in progress. It is to build the clock spines of inverters,
+for the clock insertion and skew targets at ss that release 1.1 leaves
+open. It has not been built, so it has no figures.
+
+6 RTL freeze
+============
+
+The RTL (rtl/) is frozen at commit 38138c0. One later commit (a38dfc6)
+changes only the start-spacing assertion of gdr_fit_lane, which now waits
+for the reset, since from a start with every register at one it fired
+before reset acted. Synthesis of the changed RTL gives the same 31,973
+cells, and both releases are built from the RTL with that change.
+Coverage has been part of `make ci` since the freeze. Later changes to the
+design are made as ECOs on the routed database.
+
+7 CI rehearsals
+===============
+
+The rehearsals of `make ci` are listed in the following table, with the
+conditions that were noted for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 18 12
+
+   * - Commit
+     - Conditions
+     - Result
+     - Minutes
+   * - 909c9ba
+     - clean clone, empty HOME, low priority while run n used eight cores
+     - ci: 13 passed, 0 failed
+     - 31
+   * - 1acbcb5
+     - beside run q's slew round
+     - ci: 13 passed, 0 failed
+     - 29
+   * - 8d7e449
+     - clean clone, empty HOME, low priority beside run r's sign-off
+       (placement 1,059 s, function sign-off 1,115 s)
+     - ci: 13 passed, 0 failed
+     - 22
+   * - 027df45
+     - clean clone, empty HOME, beside an eight-thread flow run
+     - passed
+     - 18
+   * - e4529bc
+     - clean clone, empty HOME, machine otherwise idle
+     - ci: 13 passed, 0 failed
+     - 20
+
+Since commit 8d7e449 the function sign-off starts first on five jobs, the
+unit benches and the random-resolution bench run in the background on
+two, and the early sign-off runs beside the checks after placement.
+Placement, about 15 minutes, sets the time.
