@@ -36,6 +36,7 @@ ROUTE_VARS     := $(KIT_VARS) $(call block_vars,Routing) $(call block_vars,Place
 ECO_VARS       := $(KIT_VARS) $(call block_vars,Engineering change) $(call block_vars,Routing) \
                   $(call block_vars,Placement) $(call block_vars,Hand-off views) SYNTH_DONT_USE
 SLEW_VARS      := $(ECO_VARS) $(call block_vars,Slew repair)
+CLOCK_VARS     := $(ECO_VARS) $(call block_vars,Clock tree)
 FINAL_VARS     := $(KIT_VARS) $(call block_vars,Final) $(call block_vars,Routing) IMAGE_WIDTH NPC_PADDED_CELLS
 VIEW_VARS      := $(KIT_VARS) $(call block_vars,Hand-off views) $(call block_vars,Final)
 
@@ -140,13 +141,21 @@ $(STAMPS)/route.md5: FORCE
 $(B)/7_route.odb: $(B)/6_3_capture.odb $(STAMPS)/route.md5
 	$(call openroad,7_route,flow/route.tcl)
 
+# Clock step on the routed design: the tree's heads balanced on
+# extracted parasitics before any repair
+$(STAMPS)/eco_clock.md5: FORCE
+	$(call stamp,$(B)/7_route.odb flow/load.tcl flow/eco.tcl flow/eco_extract.tcl flow/clock_balance.tcl flow/trunk.tcl $(wildcard constraints/*.sdc),$(CLOCK_VARS))
+
+$(B)/7_0_eco_clock.odb: $(B)/7_route.odb $(STAMPS)/eco_clock.md5
+	$(call openroad,7_0_eco_clock,flow/eco.tcl,MODE=func ECO_STEP=clock ECO_INPUT=7_route ECO_OUTPUT=7_0_eco_clock)
+
 # ECO on the routed design: timing repair on extracted parasitics,
 # one session a mode, each with its own incremental route
 $(STAMPS)/eco_func.md5: FORCE
-	$(call stamp,$(B)/7_route.odb flow/load.tcl flow/eco.tcl flow/eco_extract.tcl $(wildcard constraints/*.sdc),$(ECO_VARS))
+	$(call stamp,$(B)/7_0_eco_clock.odb flow/load.tcl flow/eco.tcl flow/eco_extract.tcl $(wildcard constraints/*.sdc),$(ECO_VARS))
 
-$(B)/7_1_eco_func.odb: $(B)/7_route.odb $(STAMPS)/eco_func.md5
-	$(call openroad,7_1_eco_func,flow/eco.tcl,MODE=func ECO_INPUT=7_route ECO_OUTPUT=7_1_eco_func)
+$(B)/7_1_eco_func.odb: $(B)/7_0_eco_clock.odb $(STAMPS)/eco_func.md5
+	$(call openroad,7_1_eco_func,flow/eco.tcl,MODE=func ECO_INPUT=7_0_eco_clock ECO_OUTPUT=7_1_eco_func)
 
 # Slew on the extracted wires of the func round, before the shift and
 # capture rounds repair hold on them

@@ -193,6 +193,42 @@ listed in the following table.
      - Own utilization check, sign-off goals
      - closed, run 2026-12-23-i (44.94%, die 6,100,233 um2)
 
+1.4 Inverter spines
+-------------------
+
+The clock plan of spines of single clkinv_16 repeaters was read against
+the requirements and the spine-stage model before it was built. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - A clkinv_16 input is five times a clkbuf_16 input, so taps made of clkinv_16 raise a 1.5 mm tap stage from 0.37 to 0.56 pF, its slew to about 0.62 ns and its delay to about 0.80 ns, and the far clk1 sinks to about 3.53 ns
+     - High
+     - Taps of clkbuf_16 (0.0075 pF) on stages with the clock's sense and clkinv_4 (0.0103 pF) on inverted stages, tap stages of at most 1.2 mm, no taps on the far chain, the tree stage failing on a spine stage over 0.45 ns of slew at ss
+     - Stage model with each stage's loads, the tree stage's spine table, sign-off electrical, own clock report at ss
+     - open
+   * - C2
+     - Whole clkbuf_16 delay stages after the hclk mux scale from ss to ff unlike a loaded spine, so hclk lands about 0.2 ns from the far clk_core sinks at tt and ff, and trees accepted at 0.55 ns each in func give clk_scan 0.73 ns
+     - Medium
+     - Each functional tree built to 0.4 ns, hclk padded with an even number of clkinv_16 stages driving wire along the north channel and trimmed by the pad's length
+     - clk_scan clock report for each tree at ss, tt and ff
+     - open
+   * - C3
+     - A wrong sense passes timing, the flush and the gate-level simulation: a read-staging register clocked on the falling edge still takes the same word, and a trunk copy of five stages against six inverts only the east muxes
+     - Medium
+     - The copy keeps the trunk's stage count, and a sense check walks the tree from each port in the tree stage and in the clock report (scripts/clock_sense.tcl)
+     - The sense check failing on two planted databases (a tap of the other sense, a copy stage of the other sense), passing on the final database
+     - open
+
 2 Notes on the status
 =====================
 

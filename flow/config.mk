@@ -174,22 +174,45 @@ GRT_ADJUSTMENT     = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 # --------------------------------------------------------------
 
 CTS_ROOT_BUFFER    = sky130_fd_sc_hd__clkbuf_16
+
+# Spine repeaters, taps by the sense of their stage, and the inverter
+# ahead of a gate or mux on an inverted stage. A clkinv_16 stage costs
+# about 0.36 ns/mm at ss on met3 against 0.60 for clkbuf_16, whose two
+# internal stages both charge the wire (spine-stage trial record).
+CTS_SPINE_CELL     = sky130_fd_sc_hd__clkinv_16
+CTS_TAP_BUFFER     = sky130_fd_sc_hd__clkbuf_16
+CTS_TAP_INVERTER   = sky130_fd_sc_hd__clkinv_4
+CTS_GATE_INVERTER  = sky130_fd_sc_hd__clkinv_4
 CTS_BUFFERS        = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
                      sky130_fd_sc_hd__clkbuf_16
 CTS_CLOCKS         = clk_core clk_pix hclk
 
-# Spines of the long domains (um): a tap buffer for each bin of sinks
-# of this width, and a spine buffer at least this often. Run g's
-# 2,000 um segments loaded their clkbuf_16 with 1.22 pF once extracted
-# (limit 1.017 pF), so segments now stay within 1 to 1.5 mm.
+# Spines of the long domains (um): a tap for each bin of sinks of this
+# width, a repeater at least every tap spacing on a stage that carries
+# taps, and at least every spine spacing on the far chain, which
+# carries none. Longer stages pass the slew limit at ss on met3.
 CTS_TAP_WIDTH      = 500
-CTS_SPINE_SPACING  = 1250
+CTS_TAP_SPACING    = 1200
+CTS_SPINE_SPACING  = 1500
+
+# Slew held on every spine stage at ss on placement estimates (ns)
+CTS_SPINE_SLEW     = 0.45
 
 # Delay stage for balancing heads, its delay at ss (ns), and the
-# number of measure-and-pad passes
+# number of measure-and-pad passes. Chains of the stage measured 0.21
+# to 0.25 ns a stage on the inverter spines' tree estimates.
 CTS_STEP_BUFFER    = sky130_fd_sc_hd__clkbuf_16
-CTS_STEP_NS        = 0.22
-CTS_BALANCE_PASSES = 2
+CTS_STEP_NS        = 0.24
+CTS_BALANCE_PASSES = 3
+
+# Delay of a clkinv_16 stage without taps on met3 at ss (ns, ns per
+# mm), from the stage model of the spine-stage trial record, for hclk's
+# pad
+CTS_PAD_STAGE      = 0.04 0.33
+
+# Clock muxes at the roots, upsized from synthesis's mux2_2, which took
+# 0.52 ns at ss to drive the root inverter
+CTS_MUX_CELL       = sky130_fd_sc_hd__mux2_8
 
 # --------------------------------------------------------------
 #  Timing repair
@@ -203,6 +226,13 @@ HOLD_MARGIN        = 0.05
 # --------------------------------------------------------------
 #  Routing
 # --------------------------------------------------------------
+
+# Nets of the spines, and of every stage that the tree stage built and
+# balanced (spines, taps, sense inverters, delay and pad stages), by
+# name. Spine nets get the spacing rule, and the ECO leaves tree nets
+# alone.
+SPINE_NETS         = ^(core|pix|scan|hclk)_clock_(spine|gates|copy|pad)_
+TREE_NETS          = ^((core|pix|scan|hclk)_clock_|(clk_core|clk_pix|clk_scan|hclk)_(tree_)?delay_)
 
 # Global-route capacity held back on each signal layer. With the
 # placement probe's values the routing of run g overflowed by 60 edges,
@@ -254,6 +284,10 @@ ECO_HOLD_MARGIN    = 0.03
 # Antenna repairs on the wires of one round, each with its detailed
 # route
 ECO_ANTENNA_ROUNDS = 2
+
+# Passes of the clock step, each balancing the tree's heads on the
+# extraction of the pass before
+ECO_CLOCK_PASSES   = 3
 
 # Further passes of the func round, each on the extraction of the one
 # before: electrical repair, then setup and hold, with their reroute.

@@ -76,6 +76,13 @@ proc mux_output_net {mux_name} {
     [[$inst findITerm X] getNet] getName
 }
 
+# Clock muxes, upsized where they stand, and legalized with the tree
+foreach mux_name {u_clk_core_mux.u_mux u_clk_pix_mux.u_mux u_hclk_mux.u_mux} {
+    set inst [$block findInst $mux_name]
+    $inst swapMaster [[ord::get_db] findMaster $::env(CTS_MUX_CELL)]
+    $inst setPlacementStatus PLACED
+}
+
 # ==============================================================
 #  Spines of clk_core and clk_pix
 # ==============================================================
@@ -128,7 +135,7 @@ set root [$block findInst scan_clock_spine_root]
 set trunk_length [expr {abs([lindex [$west_mux getLocation] 0] - [lindex [$root getLocation] 0])}]
 lassign [corridors -24] -> copy_y
 set copy_nets [trunk_copy scan_clock_spine_root_net [expr {[llength $scan_spines] - 1}] $trunk_length \
-    scan_clock $copy_y $east_muxes]
+    scan_clock_copy $copy_y $east_muxes]
 set spine_nets [concat $spine_nets $scan_spines $copy_nets]
 
 clock_tree_synthesis -clk_nets [join $local_nets " "] -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
@@ -143,27 +150,25 @@ estimate_parasitics -placement
 
 set ::head_inputs {A CLK}
 foreach clock {clk_core clk_pix} prefix {core_clock pix_clock} {
-    set heads [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[string match "${prefix}_tap_*" $name] || ([string match "*dlclkp*" [[$inst getMaster] getName]] \
-                && [regexp {^lane} $name] && $prefix eq "core_clock")} {
-            dict set heads $name 1
-        }
-    }
+    set heads [tree_heads $prefix]
+    set target ""
     for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
-        set added [balance_heads $clock $heads ss $::env(CTS_STEP_BUFFER)]
-        flow_note [format "%-34s %12d" "delay stages on $clock, pass $pass" $added]
+        lassign [balance_heads $clock $heads ss $::env(CTS_STEP_BUFFER) $target] changed target
+        flow_note [format "%-34s %12d" "delay stages changed on $clock, pass $pass" $changed]
         estimate_parasitics -placement
     }
 }
 
 # Balance between the trees
 # In shift and capture clk_scan clocks all three trees, each behind its
-# mux. The earlier trees get whole delay stages after their mux, so
-# that their latest sinks meet the latest tree's. hclk's tree is short
-# and needs most of them.
+# mux. The earlier of clk_core and clk_pix gets whole delay stages after
+# its mux, so that its latest sink meets the later tree's. hclk's tree
+# is short by about 2 ns. It is padded with an even number of clkinv_16
+# stages driving wire out and back along the north channel, which scale
+# from ss to ff as the spines do, where whole clkbuf_16 stages would not,
+# and the pad's length is trimmed on two measurements.
 proc latest_arrival {clock} {
+    sta::worst_slack_cmd max
     set latest ""
     foreach pin [clock_sinks] {
         set time [clock_arrival $pin $clock ss]
@@ -176,21 +181,50 @@ proc latest_arrival {clock} {
     }
     return $latest
 }
-sta::worst_slack_cmd max
 set tree_latest [dict create]
 foreach clock {clk_core clk_pix hclk} {
     dict set tree_latest $clock [latest_arrival $clock]
 }
 set target [tcl::mathfunc::max {*}[dict values $tree_latest]]
-foreach clock {clk_core clk_pix hclk} mux_name {u_clk_core_mux.u_mux u_clk_pix_mux.u_mux u_hclk_mux.u_mux} {
-    set count [expr {int(floor(($target - [dict get $tree_latest $clock]) / $::env(CTS_STEP_NS) / 1e-9 + 0.1))}]
+foreach clock {clk_core clk_pix} mux_name {u_clk_core_mux.u_mux u_clk_pix_mux.u_mux} {
+    set count [expr {int(round(($target - [dict get $tree_latest $clock]) / $::env(CTS_STEP_NS) / 1e-9))}]
     if {$count > 0} {
         delay_after [$block findInst $mux_name] $count $::env(CTS_STEP_BUFFER) ${clock}_tree_delay
     }
     flow_note [format "%-34s %12.3f ns, %d delay stages" "latest sink of $clock" \
         [expr {[dict get $tree_latest $clock] * 1e9}] $count]
 }
+
+# hclk's pad
+lassign $::env(CTS_PAD_STAGE) pad_intercept pad_slope
+set shortfall [expr {($target - [dict get $tree_latest hclk]) * 1e9}]
+set pad_stages [expr {2 * int(ceil($shortfall / (2 * ($pad_intercept + $pad_slope * $::env(CTS_TAP_SPACING) / 1000.0))))}]
+set pad_nets {}
+if {$pad_stages > 0} {
+    set hclk_net [[[$block findInst u_hclk_mux.u_mux] findITerm X] getNet]
+    set hclk_loads {}
+    foreach iterm [$hclk_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend hclk_loads $iterm
+        }
+    }
+    lassign [corridors -12] -> -> pad_y
+    set pad_length [expr {$pad_stages * ($shortfall / $pad_stages - $pad_intercept) / $pad_slope * 1000.0 * $dbu}]
+    dict set ::net_parity [$hclk_net getName] 0
+    set pad_nets [trunk_copy [$hclk_net getName] $pad_stages $pad_length hclk_clock_pad $pad_y $hclk_loads]
+    set pad_cells [lmap name $pad_nets {[[$block findNet $name] getFirstOutput] getInst}]
+    for {set trim 1} {$trim <= 2} {incr trim} {
+        estimate_parasitics -placement
+        set hclk_latest [latest_arrival hclk]
+        set pad_length [expr {$pad_length + ($target - $hclk_latest) * 1e9 / $pad_slope * 1000.0 * $dbu}]
+        out_and_back $pad_cells $hclk_net $pad_length $pad_y
+        flow_note [format "%-34s %12.3f ns, %d stages over %.0f um" "latest sink of hclk, trim $trim" \
+            [expr {$hclk_latest * 1e9}] $pad_stages [expr {$pad_length / $dbu}]]
+    }
+    set spine_nets [concat $spine_nets $pad_nets]
+}
 estimate_parasitics -placement
+flow_note [format "%-34s %12.3f ns, target %.3f ns" "latest sink of hclk" [expr {[latest_arrival hclk] * 1e9}] [expr {$target * 1e9}]]
 
 # Port budgets follow the tree
 # The SDC refers port delays to the tree's mean arrival once a tree
@@ -231,6 +265,54 @@ set_placement_padding -masters $::env(NPC_PADDED_CELLS) -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# ==============================================================
+#  Spine slew
+# ==============================================================
+
+# Every spine, copy and pad stage is held at ss to a slew below the
+# specification's limit, with room for the change from estimate to
+# extraction. A stage over it is fixed here, since the ECO leaves tree
+# nets alone.
+set spine_lines {}
+set slow_spines {}
+foreach name [lsort -dictionary $spine_nets] {
+    set net [$block findNet $name]
+    set worst 0.0
+    set loads 0
+    set x0 [set x1 [lindex [[[$net getFirstOutput] getInst] getLocation] 0]]
+    set y0 [set y1 [lindex [[[$net getFirstOutput] getInst] getLocation] 1]]
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set x0 [expr {min($x0, $x)}]
+        set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        incr loads
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set extent [expr {(($x1 - $x0) + ($y1 - $y0)) / double($dbu)}]
+    lappend spine_lines [format "%-34s %8d %8.0f %10.3f" $name $loads $extent $worst]
+    if {$worst > $::env(CTS_SPINE_SLEW)} {
+        lappend slow_spines "$name [format %.3f $worst]"
+    }
+}
+
+# ==============================================================
+#  Clock sense
+# ==============================================================
+
+# A spine inverts at every repeater, and a tap, gate or mux on an
+# inverted stage that lost its own inverter would clock its sinks on
+# the falling edge, which neither timing nor simulation shows.
+source scripts/clock_sense.tcl
+lassign [clock_sense_check {clk_core clk_pix hclk clk_scan}] sense_failures sense_summary
+flow_note [format "%-34s %s" "clock sense" $sense_summary]
+foreach failure [lrange $sense_failures 0 4] {
+    flow_note [clock_sense_text $failure]
+}
 
 write_db $flow_dir/6_cts.odb
 
@@ -346,7 +428,7 @@ foreach clock $::env(CTS_CLOCKS) {
                     set drives 1
                 }
             }
-            if {$drives && ![dict exists $cells_before $name] && [string match "*clkbuf*" $master]} {
+            if {$drives && ![dict exists $cells_before $name] && [regexp {clkbuf|clkinv} $master]} {
                 incr tree_buffers($clock)
             }
         }
@@ -404,6 +486,11 @@ foreach clock $::env(CTS_CLOCKS) {
     }
 }
 puts $summary ""
+puts $summary [format "%-34s %8s %8s %10s" "spine net" loads "wire um" "slew (ns)"]
+foreach line $spine_lines {
+    puts $summary $line
+}
+puts $summary ""
 puts $summary [format "%-14s %12s %12s" "path group" "setup ss" "hold ff"]
 set groups {}
 foreach clock [all_clocks] {
@@ -438,6 +525,12 @@ foreach line [split [string trimright [read $file]] \n] {
 }
 close $file
 
+if {[llength $sense_failures]} {
+    error "[llength $sense_failures] clock pins reached with the wrong sense: $sense_summary"
+}
+if {[llength $slow_spines]} {
+    error "spine stages over $::env(CTS_SPINE_SLEW) ns of slew at ss: [join $slow_spines {, }]"
+}
 if {$macro_sinks == 0} {
     error "no macro clock pin found among the clock sinks"
 }

@@ -10,6 +10,7 @@ set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set mode  $::env(MODE)
+set step  [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 
 # ==============================================================
 #  Extracted parasitics
@@ -96,6 +97,12 @@ proc signal_nets {block} {
     return $nets
 }
 
+# The global router keeps the report's path as the string it was
+# given, and a temporary string was freed before later incremental
+# routes wrote to it (report files under garbled names). A variable
+# that lives for the session holds it.
+set ::congestion_file $report_dir/$::env(ECO_OUTPUT)_congestion.rpt
+
 proc begin_edit {} {
     global block masters_before signature_before
     set masters_before [dict create]
@@ -166,7 +173,7 @@ proc end_edit {route_options} {
             incr rerouted
         }
     }
-    global_route -end_incremental -congestion_report_file $report_dir/$::env(ECO_OUTPUT)_congestion.rpt
+    global_route -end_incremental -congestion_report_file $::congestion_file
     route_changed $route_options
     list $added $resized $rerouted
 }
@@ -200,7 +207,7 @@ proc route_changed {options} {
             flow_note "net of $pin routed again (attempt $attempt)"
         }
         global_route -start_incremental
-        global_route -end_incremental -congestion_report_file $::report_dir/$::env(ECO_OUTPUT)_congestion.rpt
+        global_route -end_incremental -congestion_report_file $::congestion_file
     }
     error "detailed routing did not complete in 4 attempts"
 }
@@ -369,9 +376,10 @@ proc upsize_slew_drivers {rounds} {
 # enough. Each such net gets a buffer halfway between its driver and
 # the loads over the limit, which it then drives, so that each half of
 # the wire carries about a quarter of the wire's delay. A clock net
-# gets a clock buffer: in run m a clk_pix spine stage drove 1.05 mm to
-# its delay stages with 0.55 ns of slew at ss. The later passes repair
-# the timing that the moved clock arrivals change.
+# below the tree's stages gets a clock buffer. The tree's own stages are
+# left as built: release 1.1's split of a clk_pix spine stage took the
+# sinks before it 0.2 ns earlier and the domain's skew from 0.580 to
+# 0.803 ns.
 # The database keeps the escapes of a bracketed name that the timer's
 # names drop, so each spelling is tried.
 proc pin_location {block pin} {
@@ -409,6 +417,10 @@ proc split_slow_nets {buffer_cell clock_buffer_cell} {
         set net [get_nets $net_name]
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1} {
+            continue
+        }
+        if {[regexp $::env(TREE_NETS) $net_name]} {
+            flow_note "tree net $net_name over the limit, left to the tree stage"
             continue
         }
         set cell $buffer_cell
@@ -460,81 +472,85 @@ proc repair_setup {} {
 # resizer's estimate does not follow, and any resizer command after them
 # stopped on EST-0104, so they come last in the edit.
 set antenna_before [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna_before.rpt]
-begin_edit
 set split 0
-if {$mode eq "func"} {
-    repair_electrical $::env(ECO_MARGIN)
-    incr split [split_slow_nets $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_CLOCK_BUFFER)]
-    repair_setup
-}
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set upsized 0
-if {$mode eq "func"} {
-    incr upsized [upsize_slew_drivers $::env(ECO_UPSIZE_ROUNDS)]
-}
-set diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna_before.rpt]
-lassign [end_edit $route_options] added resized rerouted
-
-set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
-set rounds 0
-while {$antenna_nets > 0 && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-    incr rounds
-    begin_edit
-    incr diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
-    lassign [end_edit $route_options] more_added more_resized more_rerouted
-    incr added $more_added
-    incr rerouted $more_rerouted
-    set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
-}
-# Further passes in func on the new wires
-# The electrical repair and the diodes of the first pass reroute
-# hundreds of nets, and in run j setup at ss fell from +0.215 to -0.150
-# ns on them. The electrical repair also buffered nets on placement
-# estimates that the router then routed longer: run j's sign-off found
-# 484 pins over the slew limit at ss (worst 3.868 ns) and 4 drivers over
-# their capacitance limit, all on such nets. Each pass extracts the
-# result of the one before and repairs slew and capacitance, then setup
-# and hold, on those wires, until nothing is left or ECO_FUNC_PASSES
-# further passes have run.
-proc electrical_count {} {
-    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
-}
-proc timing_met {} {
-    foreach corner {ss tt ff} {
-        set scene [sta::find_scene $corner]
-        if {[sta::worst_slack_scene $scene min] < 0} {
-            return 0
-        }
-    }
-    expr {[sta::worst_slack_scene [sta::find_scene ss] max] >= 0}
-}
 set func_passes 0
-if {$mode eq "func"} {
-    while {$func_passes < $::env(ECO_FUNC_PASSES)} {
-        incr func_passes
-        write_db $flow_dir/$::env(ECO_OUTPUT)_pass$func_passes.odb
-        extract_corners $::env(ECO_OUTPUT)_pass$func_passes $eco_dir/$::env(ECO_OUTPUT)_pass$func_passes
-        set electrical [electrical_count]
-        flow_note [slack_line "pass [expr {$func_passes + 1}] ($mode)"]
-        flow_note [format "%-34s %12d" "pins over slew or capacitance" $electrical]
-        if {$electrical == 0 && [timing_met]} {
-            break
-        }
-        begin_edit
-        if {$electrical > 0} {
-            repair_electrical 0
-            incr split [split_slow_nets $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_CLOCK_BUFFER)]
-        }
+if {$step eq "clock"} {
+    source flow/clock_balance.tcl
+} else {
+    begin_edit
+    if {$mode eq "func"} {
+        repair_electrical $::env(ECO_MARGIN)
+        incr split [split_slow_nets $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_CLOCK_BUFFER)]
         repair_setup
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-        if {$electrical > 0} {
-            incr upsized [upsize_slew_drivers $::env(ECO_UPSIZE_ROUNDS)]
-        }
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    if {$mode eq "func"} {
+        incr upsized [upsize_slew_drivers $::env(ECO_UPSIZE_ROUNDS)]
+    }
+    set diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna_before.rpt]
+    lassign [end_edit $route_options] added resized rerouted
+
+    set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
+    set rounds 0
+    while {$antenna_nets > 0 && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+        incr rounds
+        begin_edit
+        incr diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
         lassign [end_edit $route_options] more_added more_resized more_rerouted
         incr added $more_added
-        incr resized $more_resized
         incr rerouted $more_rerouted
         set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
+    }
+    # Further passes in func on the new wires
+    # The electrical repair and the diodes of the first pass reroute
+    # hundreds of nets, and in run j setup at ss fell from +0.215 to -0.150
+    # ns on them. The electrical repair also buffered nets on placement
+    # estimates that the router then routed longer: run j's sign-off found
+    # 484 pins over the slew limit at ss (worst 3.868 ns) and 4 drivers over
+    # their capacitance limit, all on such nets. Each pass extracts the
+    # result of the one before and repairs slew and capacitance, then setup
+    # and hold, on those wires, until nothing is left or ECO_FUNC_PASSES
+    # further passes have run.
+    proc electrical_count {} {
+        expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+    }
+    proc timing_met {} {
+        foreach corner {ss tt ff} {
+            set scene [sta::find_scene $corner]
+            if {[sta::worst_slack_scene $scene min] < 0} {
+                return 0
+            }
+        }
+        expr {[sta::worst_slack_scene [sta::find_scene ss] max] >= 0}
+    }
+    if {$mode eq "func"} {
+        while {$func_passes < $::env(ECO_FUNC_PASSES)} {
+            incr func_passes
+            write_db $flow_dir/$::env(ECO_OUTPUT)_pass$func_passes.odb
+            extract_corners $::env(ECO_OUTPUT)_pass$func_passes $eco_dir/$::env(ECO_OUTPUT)_pass$func_passes
+            set electrical [electrical_count]
+            flow_note [slack_line "pass [expr {$func_passes + 1}] ($mode)"]
+            flow_note [format "%-34s %12d" "pins over slew or capacitance" $electrical]
+            if {$electrical == 0 && [timing_met]} {
+                break
+            }
+            begin_edit
+            if {$electrical > 0} {
+                repair_electrical 0
+                incr split [split_slow_nets $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_CLOCK_BUFFER)]
+            }
+            repair_setup
+            repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+            if {$electrical > 0} {
+                incr upsized [upsize_slew_drivers $::env(ECO_UPSIZE_ROUNDS)]
+            }
+            lassign [end_edit $route_options] more_added more_resized more_rerouted
+            incr added $more_added
+            incr resized $more_resized
+            incr rerouted $more_rerouted
+            set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
+        }
     }
 }
 set drc_count [drt::detailed_route_num_drvs]

@@ -45,9 +45,10 @@ if {$mode eq "shift"} {
     foreach name {u_clk_core_mux.u_mux u_clk_pix_mux.u_mux u_hclk_mux.u_mux} {
         dict set heads $name 1
     }
+    set target ""
     for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
-        set added [balance_heads clk_scan $heads ss $::env(CTS_STEP_BUFFER)]
-        flow_note [format "%-34s %12d" "delay stages on clk_scan, pass $pass" $added]
+        lassign [balance_heads clk_scan $heads ss $::env(CTS_STEP_BUFFER) $target] changed target
+        flow_note [format "%-34s %12d" "delay stages changed on clk_scan, pass $pass" $changed]
         estimate_parasitics -placement
     }
 }

@@ -90,6 +90,25 @@ foreach net [$block getNets] {
     }
 }
 
+# Spine stages run at twice the spacing on met3, which the stage model
+# of the spine-stage trial record takes as 0.19 pF/mm against 0.22 at
+# the default spacing. Each spine runs in the middle of its corridor,
+# away from the macro edges where the router has no room and drops
+# rules, and a dropped rule fails the stage.
+set rule_spacing {}
+foreach layer {met1 met2 met3 met4 met5} {
+    lappend rule_spacing $layer [expr {$layer eq "met3" ? "*2" : "*1"}]
+}
+create_ndr -name spine_spacing -spacing $rule_spacing
+set spine_rule [$block findNonDefaultRule spine_spacing]
+set spine_nets 0
+foreach net [$block getNets] {
+    if {[regexp $::env(SPINE_NETS) [$net getName]]} {
+        $net setNonDefaultRule $spine_rule
+        incr spine_nets
+    }
+}
+
 # Overflow stops the stage before detailed routing, with the
 # congestion report written for the GUI's DRC viewer. Timing-driven
 # routing is off: it re-timed the design inside every maze-routing
@@ -108,6 +127,10 @@ foreach line [regexp -all -inline -line {^met[1-5]\s+\d.*$} $route_log] {
 if {$overflowed} {
     error "global routing failed, no detailed route: $route_error"
 }
+set dropped_rules [regexp -all -inline -line {^.*GRT-0273.*$} $route_log]
+if {[llength $dropped_rules]} {
+    error "global routing dropped [llength $dropped_rules] non-default rules: [join $dropped_rules {; }]"
+}
 
 estimate_parasitics -global_routing
 set wns_route  [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -117,6 +140,10 @@ set hold_route [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # ==============================================================
 #  Antenna repair
 # ==============================================================
+
+# The router keeps the congestion report's path as given, so it lives
+# in a variable for the session.
+set ::diode_congestion_file $report_dir/7_route_congestion_diodes.rpt
 
 # Antenna repair with each diode beside its gate
 # repair_antennas legalizes its diodes at once, and pushes a diode that
@@ -209,7 +236,7 @@ proc repair_antennas_by_gates {block iterations} {
     }
     # The report file is named again here, because the incremental
     # route otherwise wrote its report under a garbled file name.
-    global_route -end_incremental -congestion_report_file $::report_dir/7_route_congestion_diodes.rpt
+    global_route -end_incremental -congestion_report_file $::diode_congestion_file
     check_placement -verbose
     return [dict keys $added]
 }
@@ -304,6 +331,7 @@ set summary [open $report_dir/7_route.rpt w]
 puts $summary [format "%-34s %12d" "SDC warnings" $sdc_warnings]
 puts $summary [format "%-34s %12d" "macro inputs given a gate area" $db_inputs]
 puts $summary [format "%-34s %12d" "nets with the tree's non-default rule" $ndr_nets]
+puts $summary [format "%-34s %12d" "spine nets at twice met3 spacing" $spine_nets]
 puts $summary [format "%-34s %12.3f ns" "setup WNS at global route (ss)" $wns_route]
 puts $summary [format "%-34s %12.3f ns" "setup TNS at global route (ss)" $tns_route]
 puts $summary [format "%-34s %12.3f ns" "hold WNS at global route (ff)" $hold_route]

@@ -240,6 +240,77 @@ measure arrival
 unset_timing_derate
 measure nominal
 
+# ==============================================================
+#  Clock sense
+# ==============================================================
+
+# Transitions on which the rising edge of any clock arrives at a pin,
+# or undecided for a pin without a timing vertex, a clock tag that
+# does not parse, or a tag whose transition is not its iterator's
+proc rising_edge_transitions {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex eq ""} {
+        return undecided
+    }
+    set found {}
+    foreach transition {rise fall} symbol {^ v} {
+        foreach side {min max} {
+            set paths [$vertex path_iterator $transition $side]
+            while {[$paths has_next]} {
+                set tag [[$paths next] tag]
+                if {![string match "*(clock *" $tag]} {
+                    continue
+                }
+                if {![regexp {^\S+ \S+ ([\^v])(?:min|max) \S+ ([\^v]) \(clock } $tag -> arrival_edge clock_edge]
+                    || $arrival_edge ne $symbol} {
+                    lappend found undecided
+                } elseif {$clock_edge eq "^"} {
+                    lappend found $transition
+                }
+            }
+            $paths finish
+        }
+    }
+    if {"undecided" in $found} {
+        return undecided
+    }
+    lsort -unique $found
+}
+
+# Every clock mux input (a mux2 input that carries a clock) and every
+# sink is judged, muxes first, since they stand ahead of the sinks.
+# Pins that no rising edge reaches are left to the unclocked_sinks item.
+sta::worst_slack_cmd max
+set sense_pins [dict create]
+foreach pin [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ sky130_fd_sc_hd__mux2_*" *] \
+        -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {A0 A1}} {
+        dict set sense_pins [get_full_name $pin] [list mux $pin]
+    }
+}
+dict for {name pin} $sinks {
+    dict set sense_pins $name [list [dict get $kinds $name] $pin]
+}
+set sense_judged [dict create flop 0 gate 0 macro 0 mux 0]
+set sense_inverted {}
+set sense_undecided {}
+dict for {name entry} $sense_pins {
+    lassign $entry kind pin
+    set transitions [rising_edge_transitions $pin]
+    if {$transitions eq "undecided"} {
+        lappend sense_undecided $name
+    } elseif {"fall" in $transitions} {
+        lappend sense_inverted $name
+        dict incr sense_judged $kind
+    } elseif {"rise" in $transitions} {
+        dict incr sense_judged $kind
+    }
+}
+
+# The same from the database alone, from every clock port
+source scripts/clock_sense.tcl
+lassign [clock_sense_check {clk_core clk_pix hclk clk_scan}] structure_failures structure_summary
+
 proc ns {seconds} {
     format %.3f [sta::time_sta_ui $seconds]
 }
@@ -308,6 +379,34 @@ if {[info exists arrival(unclocked)]} {
     verdict FAIL unclocked_sinks "[llength $arrival(unclocked)] sinks reached by no clock, first: [lrange $arrival(unclocked) 0 4]"
 } else {
     verdict PASS unclocked_sinks "all [dict size $sinks] sinks are clocked"
+}
+
+set sense_count [tcl::mathop::+ {*}[dict values $sense_judged]]
+set sense_detail [format "%d flop, %d gate and %d macro clock pins, %d mux inputs" \
+    [dict get $sense_judged flop] [dict get $sense_judged gate] [dict get $sense_judged macro] [dict get $sense_judged mux]]
+set sense_problems {}
+if {[llength $sense_inverted]} {
+    lappend sense_problems "[llength $sense_inverted] of $sense_count pins see the rising edge fall, first: [join [lrange $sense_inverted 0 2] ", "]"
+}
+if {[llength $sense_undecided]} {
+    lappend sense_problems "[llength $sense_undecided] pins undecided, first: [join [lrange $sense_undecided 0 2] ", "]"
+}
+if {[dict get $sense_judged mux] == 0 || $sense_count == [dict get $sense_judged mux]} {
+    lappend sense_problems "no sink or no clock mux input reached by a rising edge ($sense_detail)"
+}
+if {[llength $sense_problems]} {
+    verdict FAIL clock_sense [join $sense_problems "; "]
+} else {
+    verdict PASS clock_sense "rising edge arrives rising at $sense_detail"
+}
+
+if {[llength $structure_failures]} {
+    verdict FAIL clock_sense_structure "[llength $structure_failures] failures in the walk from the clock ports, first:"
+    foreach failure [lrange $structure_failures 0 2] {
+        line "      [clock_sense_text $failure]"
+    }
+} else {
+    verdict PASS clock_sense_structure "even parity at $structure_summary"
 }
 
 # Each macro's clk0 belongs to clk_pix and clk1 to clk_core in func
