@@ -2,7 +2,7 @@
 #  clock_report.tcl | insertion delay and skew of each clock
 # ==============================================================
 
-# ODB=db MODE=func|shift CORNER=ss_100C_1v60 REPORT=file [SPEF=file]
+# ODB=db MODE=func|shift|capture CORNER=ss_100C_1v60 REPORT=file [SPEF=file]
 #     openroad -exit -no_init scripts/clock_report.tcl
 
 set report_file $::env(REPORT)
@@ -48,9 +48,10 @@ set corner $::env(CORNER)
 set odb    $::env(ODB)
 switch $mode {
     func    {set clocks {clk_core clk_pix hclk}}
-    shift   {set clocks {clk_scan}}
+    shift   -
+    capture {set clocks {clk_scan}}
     default {
-        verdict FAIL input "MODE is $mode, not func or shift"
+        verdict FAIL input "MODE is $mode, not func, shift or capture"
         finish
     }
 }
@@ -176,6 +177,68 @@ dict for {name pin} $sinks {
     }
 }
 
+# ==============================================================
+#  Trees below the clock muxes
+# ==============================================================
+
+# In shift and capture clk_scan reaches every sink through one of the
+# three clock muxes. A sink belongs to the tree of each mux whose output
+# it is reached from through buffers, inverters, clock gates and muxes.
+source scripts/clock_sense.tcl
+set trees [dict create clk_core u_clk_core_mux.u_mux clk_pix u_clk_pix_mux.u_mux hclk u_hclk_mux.u_mux]
+set tree_problems {}
+set sink_tree [dict create]
+if {$clocks eq "clk_scan"} {
+    set block [ord::get_db_block]
+    set reached [dict create]
+    dict for {tree mux_name} $trees {
+        set mux [$block findInst $mux_name]
+        if {$mux eq "NULL" || [$mux findITerm X] eq "NULL" || [[$mux findITerm X] getNet] eq "NULL"} {
+            lappend tree_problems "$mux_name or its output net is missing"
+            continue
+        }
+        set queue [list [[$mux findITerm X] getNet]]
+        set seen [dict create [[lindex $queue 0] getId] 1]
+        for {set index 0} {$index < [llength $queue]} {incr index} {
+            foreach iterm [[lindex $queue $index] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                dict lappend reached [$iterm getId] $tree
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                switch [clock_sense_kind [$inst getMaster]] {
+                    buffer -
+                    inverter {set through [expr {$pin eq "A"}]}
+                    gate     {set through [expr {$pin eq "CLK"}]}
+                    mux      {set through [expr {$pin in {A0 A1}}]}
+                    default  {set through 0}
+                }
+                if {!$through} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    set net [$output getNet]
+                    if {[$output isOutputSignal] && $net ne "NULL" && ![dict exists $seen [$net getId]]} {
+                        dict set seen [$net getId] 1
+                        lappend queue $net
+                    }
+                }
+            }
+        }
+    }
+    dict for {name pin} $sinks {
+        set id [[sta::sta_to_db_pin $pin] getId]
+        if {![dict exists $reached $id]} {
+            dict set sink_tree $name none
+        } elseif {[llength [lsort -unique [dict get $reached $id]]] > 1} {
+            dict set sink_tree $name several
+        } else {
+            dict set sink_tree $name [lindex [dict get $reached $id] 0]
+        }
+    }
+}
+
 # Arrival of the source's rising edge at one pin, {clock seconds} for
 # each clock that reaches it, earliest or latest over its tags
 proc sink_arrivals {pin side} {
@@ -199,11 +262,11 @@ proc sink_arrivals {pin side} {
     return $found
 }
 
-# Earliest and latest arrival of every clock over its sinks, in total
-# and by kind of sink, into the array named by result
+# Earliest and latest arrival of every clock over its sinks, in total,
+# by kind of sink and by tree, into the array named by result
 proc measure {result} {
     upvar $result extreme
-    global sinks kinds
+    global sinks kinds sink_tree
     array unset extreme
     sta::worst_slack_cmd max
     dict for {name pin} $sinks {
@@ -214,8 +277,15 @@ proc measure {result} {
             lappend extreme(unclocked) $name
             continue
         }
+        set groups [list "" ,$kind]
+        if {$kind ne "gate"} {
+            lappend groups ,sink
+            if {[dict exists $sink_tree $name]} {
+                lappend groups ,tree,[dict get $sink_tree $name]
+            }
+        }
         dict for {clock time} $early {
-            foreach group [concat $clock $clock,$kind [expr {$kind eq "gate" ? {} : "$clock,sink"}]] {
+            foreach group [lmap suffix $groups {string cat $clock $suffix}] {
                 incr extreme($group,count)
                 if {![info exists extreme($group,min)] || $time < $extreme($group,min)} {
                     set extreme($group,min) $time
@@ -224,7 +294,7 @@ proc measure {result} {
             }
         }
         dict for {clock time} $late {
-            foreach group [concat $clock $clock,$kind [expr {$kind eq "gate" ? {} : "$clock,sink"}]] {
+            foreach group [lmap suffix $groups {string cat $clock $suffix}] {
                 if {![info exists extreme($group,max)] || $time > $extreme($group,max)} {
                     set extreme($group,max) $time
                     set extreme($group,max_pin) $name
@@ -308,7 +378,6 @@ dict for {name entry} $sense_pins {
 }
 
 # The same from the database alone, from every clock port
-source scripts/clock_sense.tcl
 lassign [clock_sense_check {clk_core clk_pix hclk clk_scan}] structure_failures structure_summary
 
 proc ns {seconds} {
@@ -349,6 +418,37 @@ foreach clock $clocks {
     }
 }
 line ""
+
+# clk_scan by tree
+if {$clocks eq "clk_scan"} {
+    line "clk_scan's sinks by the clock mux they hang below, on the nominal arrivals at flops,"
+    line "latches and macro clock pins. Spread is the range of the trees' latest sinks."
+    line ""
+    line [format "%-9s %-22s %6s %9s %9s %9s" tree mux count "min (ns)" "max (ns)" "skew (ns)"]
+    set latest [dict create]
+    foreach tree [concat [dict keys $trees] none several] {
+        set mux [expr {[dict exists $trees $tree] ? [dict get $trees $tree] : "-"}]
+        set group clk_scan,tree,$tree
+        if {![info exists nominal($group,count)]} {
+            if {$mux ne "-"} {
+                line [format "%-9s %-22s %6d" $tree $mux 0]
+            }
+            continue
+        }
+        set low  [ns $nominal($group,min)]
+        set high [ns $nominal($group,max)]
+        if {$mux ne "-"} {
+            dict set latest $tree $high
+        }
+        line [format "%-9s %-22s %6d %9s %9s %9.3f" $tree $mux $nominal($group,count) $low $high [expr {$high - $low}]]
+    }
+    if {[dict size $latest] > 1} {
+        set order [lsort -real -stride 2 -index 1 $latest]
+        line [format "%-9s %-22s %6s %9s %9s %9.3f" spread "[lindex $order 0] to [lindex $order end-1]" "" \
+            [lindex $order 1] [lindex $order end] [expr {[lindex $order end] - [lindex $order 1]}]]
+    }
+    line ""
+}
 
 # ==============================================================
 #  Items
@@ -418,6 +518,39 @@ foreach clock $clocks {
     set expected [dict get $expected_macro $clock]
     verdict [expr {$macro_pins == 16 && $count == $expected ? "PASS" : "FAIL"}] ${clock}_macro_pins \
         "$count of $macro_pins macro clock pins, expected $expected of 16"
+}
+
+# Sinks by tree, for information only, since the skew item covers
+# clk_scan over every sink. A tree without a sink, or a sink that no
+# mux or more than one reaches, leaves the split undecided.
+if {$clocks eq "clk_scan"} {
+    foreach problem $tree_problems {
+        verdict FAIL clk_scan_trees $problem
+    }
+    foreach tree [dict keys $trees] {
+        set group clk_scan,tree,$tree
+        if {![info exists nominal($group,count)]} {
+            verdict FAIL clk_scan_tree_$tree "no clocked sink below [dict get $trees $tree]"
+            continue
+        }
+        verdict INFO clk_scan_tree_$tree [format "%d sinks, %s to %s ns, skew %.3f ns" $nominal($group,count) \
+            [ns $nominal($group,min)] [ns $nominal($group,max)] [expr {[ns $nominal($group,max)] - [ns $nominal($group,min)]}]]
+    }
+    foreach tree {none several} text {"below no clock mux" "below more than one clock mux"} {
+        set names {}
+        dict for {name place} $sink_tree {
+            if {$place eq $tree} {
+                lappend names $name
+            }
+        }
+        if {[llength $names]} {
+            verdict FAIL clk_scan_trees "[llength $names] sinks $text, first: [join [lrange [lsort $names] 0 2] {, }]"
+        }
+    }
+    if {[dict size $latest] == [dict size $trees]} {
+        verdict INFO clk_scan_tree_spread [format "%.3f ns between the latest sinks of %s and %s" \
+            [expr {[lindex $order end] - [lindex $order 1]}] [lindex $order 0] [lindex $order end-1]]
+    }
 }
 
 # Skew and insertion are judged on the nominal arrivals at the sinks

@@ -54,7 +54,7 @@ openroad_check() {
 # Clock trees of every mode at every corner, one corner a session
 clock_tree() {
     local status=0
-    for mode in func shift; do
+    for mode in func shift capture; do
         for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
             ODB=$B/8_final.odb MODE=$mode CORNER=$corner SPEF=${SPEF_DIR:-$B/views}/gdr_${corner%%_*}.spef \
                 REPORT=$OUT/clock_${mode}_$corner.rpt openroad_check scripts/clock_report.tcl || status=1

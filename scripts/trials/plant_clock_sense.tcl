@@ -5,9 +5,10 @@
 # ODB=in.odb PLANT=tap|copy OUT=out.odb [NAME=instance]
 #     openroad -exit -no_init -threads 2 scripts/trials/plant_clock_sense.tcl
 #
-# tap gives a spine tap (*_clock_tap_<n>) the other sense, a tap without
-# its inverter, and copy does so to a stage of the clk_scan trunk copy
-# (scan_clock_copy_<n>).
+# tap turns an inverting spine tap (*_clock_tap_<n>, clkinv_N on an
+# inverted stage) into clkbuf_N, a tap without its inverter, and copy
+# turns one clkinv_16 stage of the clk_scan trunk copy
+# (scan_clock_copy_<n>) into clkbuf_16, a copy of the other parity.
 
 foreach name {ODB PLANT OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -25,34 +26,40 @@ switch $::env(PLANT) {
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# Stage to swap
+# Inverter to swap
 set candidates {}
+set others {}
 foreach inst [$block getInsts] {
     if {[regexp $pattern [$inst getName]]} {
-        lappend candidates [$inst getName]
+        if {[regexp {__clkinv_\d+$} [[$inst getMaster] getName]]} {
+            lappend candidates [$inst getName]
+        } else {
+            lappend others [$inst getName]
+        }
     }
 }
 if {[llength $candidates] == 0} {
-    error "no instance matches $pattern"
+    error "no instance matching $pattern is a clkinv ([llength $others] are other cells)"
 }
 if {[info exists ::env(NAME)] && $::env(NAME) ne ""} {
     set target $::env(NAME)
 } else {
     set target [lindex [lsort -dictionary $candidates] 0]
 }
+if {$target in $others} {
+    error "$target is a [[[$block findInst $target] getMaster] getName], not an inverting $::env(PLANT) stage"
+}
 if {$target ni $candidates} {
     error "$target is not a $::env(PLANT) stage"
 }
 set inst [$block findInst $target]
 
-# Cell of the other sense and the same drive
+# Buffer of the same drive
 set old_master [[$inst getMaster] getName]
-if {![regexp {^(sky130_fd_sc_hd__)(clkbuf|clkinv)(_\d+)$} $old_master -> kit cell drive]} {
-    error "$target is a $old_master, neither a clkbuf nor a clkinv"
-}
-set new_master [[ord::get_db] findMaster $kit[expr {$cell eq "clkbuf" ? "clkinv" : "clkbuf"}]$drive]
+regexp {^(sky130_fd_sc_hd__)clkinv(_\d+)$} $old_master -> kit drive
+set new_master [[ord::get_db] findMaster ${kit}clkbuf$drive]
 if {$new_master eq "NULL"} {
-    error "no cell of the other sense for $old_master"
+    error "no clkbuf of the drive of $old_master"
 }
 
 # Replacement cell under the same name
