@@ -149,13 +149,20 @@ $(STAMPS)/eco_clock.md5: FORCE
 $(B)/7_0_eco_clock.odb: $(B)/7_route.odb $(STAMPS)/eco_clock.md5
 	$(call openroad,7_0_eco_clock,flow/eco.tcl,MODE=func ECO_STEP=clock ECO_INPUT=7_route ECO_OUTPUT=7_0_eco_clock)
 
+# The same in shift, for the muxes' clk_scan inputs
+$(STAMPS)/eco_scan.md5: FORCE
+	$(call stamp,$(B)/7_0_eco_clock.odb flow/load.tcl flow/eco.tcl flow/eco_extract.tcl flow/clock_balance.tcl flow/trunk.tcl $(wildcard constraints/*.sdc),$(CLOCK_VARS))
+
+$(B)/7_0_eco_scan.odb: $(B)/7_0_eco_clock.odb $(STAMPS)/eco_scan.md5
+	$(call openroad,7_0_eco_scan,flow/eco.tcl,MODE=shift ECO_STEP=clock ECO_INPUT=7_0_eco_clock ECO_OUTPUT=7_0_eco_scan)
+
 # ECO on the routed design: timing repair on extracted parasitics,
 # one session a mode, each with its own incremental route
 $(STAMPS)/eco_func.md5: FORCE
-	$(call stamp,$(B)/7_0_eco_clock.odb flow/load.tcl flow/eco.tcl flow/eco_extract.tcl $(wildcard constraints/*.sdc),$(ECO_VARS))
+	$(call stamp,$(B)/7_0_eco_scan.odb flow/load.tcl flow/eco.tcl flow/eco_extract.tcl $(wildcard constraints/*.sdc),$(ECO_VARS))
 
-$(B)/7_1_eco_func.odb: $(B)/7_0_eco_clock.odb $(STAMPS)/eco_func.md5
-	$(call openroad,7_1_eco_func,flow/eco.tcl,MODE=func ECO_INPUT=7_0_eco_clock ECO_OUTPUT=7_1_eco_func)
+$(B)/7_1_eco_func.odb: $(B)/7_0_eco_scan.odb $(STAMPS)/eco_func.md5
+	$(call openroad,7_1_eco_func,flow/eco.tcl,MODE=func ECO_INPUT=7_0_eco_scan ECO_OUTPUT=7_1_eco_func)
 
 # Slew on the extracted wires of the func round, before the shift and
 # capture rounds repair hold on them

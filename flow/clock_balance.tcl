@@ -3,14 +3,25 @@
 # ==============================================================
 
 # Sourced by eco.tcl as its clock step, on the routed design with each
-# corner extracted. The tree stage balanced its heads on placement
-# estimates, and routing moves each head's arrival by up to a stage.
+# corner extracted, once in func and once in shift. The tree stage
+# balanced its heads on placement estimates, and routing moves each
+# head's arrival by up to a stage.
 # Each pass measures the latest sink below every head at ss, brings the
 # heads to the first pass's latest head with whole delay stages, and
 # routes the changed nets, which the next pass extracts again.
 
 source flow/trunk.tcl
-set ::head_inputs {A CLK}
+
+# In func the heads are each domain's taps and lane gates. In shift
+# clk_scan reaches the three trees through their muxes, and the heads
+# are the muxes' clk_scan inputs.
+if {$mode eq "shift"} {
+    set ::head_inputs {A A1}
+    set domains [list clk_scan [dict create u_clk_core_mux.u_mux 1 u_clk_pix_mux.u_mux 1 u_hclk_mux.u_mux 1]]
+} else {
+    set ::head_inputs {A CLK}
+    set domains [list clk_core [tree_heads core_clock] clk_pix [tree_heads pix_clock]]
+}
 
 set added 0
 set resized 0
@@ -26,8 +37,7 @@ for {set pass 1} {$pass <= $::env(ECO_CLOCK_PASSES)} {incr pass} {
     }
     begin_edit
     set changed 0
-    foreach clock {clk_core clk_pix} prefix {core_clock pix_clock} {
-        set heads [tree_heads $prefix]
+    foreach {clock heads} $domains {
         set latest [dict values [head_latest $clock $heads ss]]
         set low [tcl::mathfunc::min {*}$latest]
         set high [tcl::mathfunc::max {*}$latest]
