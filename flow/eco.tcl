@@ -471,6 +471,19 @@ proc repair_setup {} {
 # The diodes and the upsized drivers are database edits that the
 # resizer's estimate does not follow, and any resizer command after them
 # stopped on EST-0104, so they come last in the edit.
+proc electrical_count {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+proc timing_met {} {
+    foreach corner {ss tt ff} {
+        set scene [sta::find_scene $corner]
+        if {[sta::worst_slack_scene $scene min] < 0} {
+            return 0
+        }
+    }
+    expr {[sta::worst_slack_scene [sta::find_scene ss] max] >= 0}
+}
+
 set antenna_before [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna_before.rpt]
 set split 0
 set upsized 0
@@ -512,18 +525,6 @@ if {$step eq "clock"} {
     # result of the one before and repairs slew and capacitance, then setup
     # and hold, on those wires, until nothing is left or ECO_FUNC_PASSES
     # further passes have run.
-    proc electrical_count {} {
-        expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
-    }
-    proc timing_met {} {
-        foreach corner {ss tt ff} {
-            set scene [sta::find_scene $corner]
-            if {[sta::worst_slack_scene $scene min] < 0} {
-                return 0
-            }
-        }
-        expr {[sta::worst_slack_scene [sta::find_scene ss] max] >= 0}
-    }
     if {$mode eq "func"} {
         while {$func_passes < $::env(ECO_FUNC_PASSES)} {
             incr func_passes
