@@ -182,3 +182,30 @@ Not run: taps of clkinv_4 inputs (0.0103 pF), other tap counts or
 positions, the path of the opposite port edge, the tt and ff corners,
 and any flow run or extraction of such a spine. The 0.19 pF/mm wire
 rests on an assumption only.
+
+3 Measured spine capacitance
+============================
+
+Run s (record 2026-12-25-s-spines) routed its spine nets at twice the
+met3 spacing, and its clock step extracted them at ss with the kit's
+rules. The 34 spine nets longer than 900 um measured 0.105 to 0.167 pF
+a millimetre of routed wire, 0.128 on average, against the 0.219 of run
+h's calibration and the 0.19 assumed above. The wire's resistance was
+not measured and keeps the calibrated value. The script, run again with
+that mean as a third wire case, gives the following rows for clkinv_16.
+
+.. code-block:: text
+
+   repeater   wire                 taps         L (um) load (pF) stage (ns)  ns/mm slew (ns)
+   clkinv_16  met3, 0.128 pF/mm    none           1000     0.169      0.254  0.254     0.199
+   clkinv_16  met3, 0.128 pF/mm    none           1200     0.194      0.291  0.242     0.231
+   clkinv_16  met3, 0.128 pF/mm    none           1500     0.233      0.349  0.233     0.287
+   clkinv_16  met3, 0.128 pF/mm    8 clkbuf_16    1000     0.232      0.329  0.329     0.264
+   clkinv_16  met3, 0.128 pF/mm    8 clkbuf_16    1200     0.258      0.367  0.306     0.292
+   clkinv_16  met3, 0.128 pF/mm    8 clkbuf_16    1500     0.296      0.430  0.287     0.346
+
+A spine stage then costs about 0.24 ns a millimetre at ss, and every
+case without clkinv_16 taps stays under 0.35 ns of slew. The tree stage
+estimates its wire at the calibrated 0.219 pF/mm, so it overstates the
+spines' delay and slew, which the clock step corrects on extraction.
+

@@ -15,8 +15,9 @@
 #   python3 scripts/trials/spine_stage_delay.py [OUT_DIR]
 #
 # Wire cases (R in kohm/um, C in pF/um): met3 at run h's calibrated ss
-# clock values, and met3 at 0.19 pF/mm, assumed for a twice-spacing rule
-# and not measured on this design.
+# clock values, met3 at 0.19 pF/mm, first assumed for a twice-spacing
+# rule, and met3 at 0.128 pF/mm, the mean that extraction of run s gave
+# for its spine nets of over 900 um at twice the spacing.
 import concurrent.futures
 import os
 import shutil
@@ -36,6 +37,7 @@ REPEATERS = ["clkbuf_16", "clkinv_16"]
 WIRES = [
     ("met3, calibrated ss", 3.12e-4, 2.19e-4),
     ("met3, 0.19 pF/mm", 3.12e-4, 1.90e-4),
+    ("met3, 0.128 pF/mm", 3.12e-4, 1.28e-4),
 ]
 TAPS = [
     ("none", None, 0),
