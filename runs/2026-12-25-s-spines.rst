@@ -1,0 +1,151 @@
+==============================================================
+ 2026-12-25-s-spines.rst | clock trees on inverter spines
+==============================================================
+
+Run s is the fourth attempt at the clock targets at ss (insertion within
+3.5 ns on clk_core and clk_pix, skew within 0.6 ns in every domain). The
+trees of runs g to r ran on spines of clkbuf_16, whose stage costs about
+0.60 ns a millimetre of met3 at ss, so the sinks 3.2 to 3.9 mm from their
+ports reached about 4.1 ns. A single clkinv_16 costs 0.36 ns a
+millimetre on the same wire (spine-stage trial record, section 2). Run s
+rebuilds the tree stage on spines of clkinv_16 and runs the flow from
+there on the placement of run m, whose stages up to placement were
+reused by checksum in a trial clone. It is not a release: release 1.2
+must be built from synthesis at one commit.
+
+1 Tree stage trials
+===================
+
+The tree stage was run eight times on run m's placed database (8
+threads, estimates on the calibrated wire of run h), each after a fix
+for what the one before showed. The causes and fixes are listed in the
+following table.
+
+=====  ==============================================================  ==============================================================
+Trial  Found                                                           Fix
+=====  ==============================================================  ==============================================================
+1      Taps of macro bins in the outer zones stood on the outer        Each load joins the corridor nearest to it
+       corridor and drove 470 um to the band-side clk1 pins (0.53 ns
+       of slew, core_clock_tap_10 and tap_13)
+2, 3   The lane clock gates, off the band's corridor, loaded the near  The gates between the port and the macro block hang on stages
+       chain's second stage (7 loads, 0.468 pF, 0.50 ns of slew), and  of their own from the root, one a corridor; the clock muxes are
+       their latest sinks set clk_core at 3.9 ns: mux2_2 0.517 ns,     upsized to mux2_8
+       root 0.305, two stages 0.818, a sense inverter 0.300, gate
+       0.298, local tree 1.33
+4      Balancing crept: a delay stage first on a loaded spine costs    Later passes keep the first pass's target and take stages off
+       about 0.247 ns, not 0.22, so tap_14 with nine stages reached    a head that overshoots it; heads round to the nearest stage of
+       3.687 ns against a target of 3.340, and the second pass        0.24 ns; three passes
+       raised every head to it
+5      clk_core's heads within 3.25 to 3.45 ns after the third pass    (none)
+6, 7   hclk's pad of inverter stages lost its sinks (the mux output    Loads taken by direction; arrivals updated before each
+       was taken as one of its own loads; arrivals read before the     measurement
+       timer was updated)
+8      Final, figures below                                            (none)
+=====  ==============================================================  ==============================================================
+
+The eighth trial's tree stage report is set against run r's in the
+following table (ss and ff, arrivals with derates, placement estimates).
+
+==========  ======  ====================  ====================
+Clock       Corner  Run r (ns)            Run s (ns)
+==========  ======  ====================  ====================
+clk_core    ss      3.824 to 4.476        2.929 to 3.563
+clk_core    ff      1.399 to 1.660        1.096 to 1.366
+clk_pix     ss      3.926 to 4.600        2.840 to 3.404
+clk_pix     ff      1.434 to 1.706        1.088 to 1.317
+hclk        ss      3.667 to 4.081        3.104 to 3.458
+hclk        ff      1.371 to 1.528        1.188 to 1.325
+==========  ======  ====================  ====================
+
+The slowest spine stage is pix_clock_spine_2_1_net at 0.433 ns of slew
+at ss, under the stage's limit of 0.45 ns. hclk's pad took six stages;
+its first layout (5,746 um) put hclk's latest sink at 3.868 ns, and two
+trims of its length brought it to 4,452 um and 3.452 ns against the
+target of 3.452 ns. The sense check found every pin of the four ports
+with the clock's sense:
+
+.. code-block:: text
+
+   [flow] clock sense   6700 register, 16 macro and 4 gate clock pins, 6 mux inputs
+                        from 4 ports, through 923 cells (67 inverting), 0 loads that drive nothing
+
+In the shift repair, clk_scan's balance put one delay stage ahead of the
+hclk mux and left the muxes' latest sinks at 6.119 (clk_core), 6.015
+(clk_pix) and 6.213 ns (hclk) at ss.
+
+2 Sense check on planted databases
+==================================
+
+The sense check (scripts/clock_sense.tcl, and the clock report's timing
+item) was run at ss on the tree stage of commit a342303, unplanted and
+with one defect planted by scripts/trials/plant_clock_sense.tcl. The tap
+case turns the inverting tap core_clock_tap_5 (clkinv_4) into a clkbuf_4,
+a tap on an inverted stage without its inverter. The copy case turns
+scan_clock_copy_0 (clkinv_16) into a clkbuf_16, a trunk copy of the other
+parity. The results are listed in the following table.
+
+==========  =====  ==================  =======================
+Database    Mode   clock_sense         clock_sense_structure
+==========  =====  ==================  =======================
+unplanted   func   PASS                PASS
+unplanted   shift  PASS                PASS
+tap         func   FAIL, 89 pins       FAIL, 89 pins
+copy        shift  FAIL, 6016 pins     FAIL, 6016 pins
+==========  =====  ==================  =======================
+
+.. code-block:: text
+
+   FAIL  clock_sense_structure  89 failures in the walk from the clock ports, first:
+         u_lb_read.staged[1][89]_reg/CLK: reached inverted, via u_clk_core_mux.u_mux
+         > core_clock_spine_root (clkinv_16) > core_clock_spine_1_near_0 (clkinv_16)
+         > core_clock_spine_1_near_1 (clkinv_16) > clk_core_delay_50 > clk_core_delay_49
+         > clk_core_delay_48 > core_clock_tap_5 > clkbuf_0_core_clock_tap_5_net > ...
+   FAIL  clock_sense_structure  6016 failures in the walk from the clock ports, first:
+         u_clk_core_mux.u_mux/A1: reached inverted, via input368 > scan_clock_spine_root (clkinv_16)
+         > scan_clock_copy_0 > scan_clock_copy_1 (clkinv_16) > scan_clock_copy_2 (clkinv_16)
+         > scan_clock_copy_3 (clkinv_16) > scan_clock_copy_sense_26566 (clkinv_4)
+
+3 Routing and the clock step
+============================
+
+Global routing ended without overflow (12.33% of capacity) and without a
+dropped rule on the 47 spine nets at twice the met3 spacing, and
+detailed routing without a violation (3,106 s at 8 threads). 22 nets
+broke the antenna rule, left to the ECO. The clock report on the routed
+database, with the clock step's extraction at ss and before any of its
+changes, gave the figures in the following table (nominal arrivals at
+flops, latches and macro clock pins).
+
+==========  =====  ======================  ==========  ===============
+Clock       Mode   Insertion at ss (ns)    Skew (ns)   Target
+==========  =====  ======================  ==========  ===============
+clk_core    func   2.677 to 3.171          0.494       met
+clk_pix     func   2.435 to 3.043          0.608       skew missed
+hclk        func   not judged              0.024       met
+clk_scan    shift  not judged              0.714       skew missed
+==========  =====  ======================  ==========  ===============
+
+In shift the trees split as follows: clk_core 4.489 to 4.983 ns, clk_pix
+4.269 to 4.878 ns and hclk 4.652 to 4.675 ns, 0.308 ns between the
+trees' latest sinks. The extracted wire put the heads further apart than
+the tree stage's estimate: the latest sink below each clk_pix head
+ranged from 2.565 to 3.196 ns, and below each clk_core head from 2.828
+to 3.330 ns. The clock step's passes brought them together as listed in
+the following table (latest sink below each head at ss, with derates).
+
+=====  ==========  ======================  ==========  ================
+Pass   Clock       Heads (ns)              Spread      Stages changed
+=====  ==========  ======================  ==========  ================
+1      clk_core    2.828 to 3.330          0.501       49 (both clocks)
+1      clk_pix     2.565 to 3.196          0.631
+2      clk_core    3.225 to 3.452          0.227       5
+2      clk_pix     3.011 to 3.284          0.273
+3      clk_core    3.205 to 3.413          0.208       1
+3      clk_pix     3.081 to 3.284          0.203
+=====  ==========  ======================  ==========  ================
+
+The step's first run stopped in its report on a procedure that only the
+repair rounds defined (electrical_count), after writing its database,
+which make then deleted. The procedure was moved out of the branch
+(f69afee) and the step was run again, from the routed database, at 14
+threads.
