@@ -58,16 +58,7 @@ for {set pass 1} {$pass <= $::env(ECO_CLOCK_PASSES)} {incr pass} {
     }
 }
 
-set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
-while {$antenna_nets > 0 && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-    incr rounds
-    begin_edit
-    incr diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
-    lassign [end_edit $route_options] more_added more_resized more_rerouted
-    incr added $more_added
-    incr rerouted $more_rerouted
-    set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
-}
+antenna_rounds
 
 # ==============================================================
 #  Spine wires

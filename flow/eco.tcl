@@ -471,6 +471,22 @@ proc repair_setup {} {
 # The diodes and the upsized drivers are database edits that the
 # resizer's estimate does not follow, and any resizer command after them
 # stopped on EST-0104, so they come last in the edit.
+# Diodes at the gates that still break the antenna rule, each round
+# with its reroute
+proc antenna_rounds {} {
+    global report_dir route_options added rerouted diodes rounds antenna_nets
+    set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
+    while {$antenna_nets > 0 && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+        incr rounds
+        begin_edit
+        incr diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
+        lassign [end_edit $route_options] more_added more_resized more_rerouted
+        incr added $more_added
+        incr rerouted $more_rerouted
+        set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
+    }
+}
+
 proc electrical_count {} {
     expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
@@ -504,17 +520,8 @@ if {$step eq "clock"} {
     set diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna_before.rpt]
     lassign [end_edit $route_options] added resized rerouted
 
-    set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
     set rounds 0
-    while {$antenna_nets > 0 && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-        incr rounds
-        begin_edit
-        incr diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
-        lassign [end_edit $route_options] more_added more_resized more_rerouted
-        incr added $more_added
-        incr rerouted $more_rerouted
-        set antenna_nets [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna.rpt]
-    }
+    antenna_rounds
     # Further passes in func on the new wires
     # The electrical repair and the diodes of the first pass reroute
     # hundreds of nets, and in run j setup at ss fell from +0.215 to -0.150
