@@ -149,3 +149,24 @@ repair rounds defined (electrical_count), after writing its database,
 which make then deleted. The procedure was moved out of the branch
 (f69afee) and the step was run again, from the routed database, at 14
 threads.
+
+After the clock step (82 cells added, 119 nets routed again, 28 diodes,
+no router violation), the clock report on its database with its final
+extraction gave the figures in the following table. Every clock target
+is met at every corner on this extraction, which is the flow's own; the
+hand-off figures are those of the final database's view SPEF.
+
+==========  =====  ======================  ======  ======================  ======  ======================  ======
+Clock       Mode   ss insertion (ns)       Skew    tt insertion (ns)       Skew    ff insertion (ns)       Skew
+==========  =====  ======================  ======  ======================  ======  ======================  ======
+clk_core    func   2.954 to 3.287          0.333   1.674 to 1.876          0.202   1.134 to 1.284          0.150
+clk_pix     func   2.905 to 3.127          0.222   1.657 to 1.803          0.146   1.139 to 1.235          0.096
+hclk        func   not judged              0.024   not judged              0.016   not judged              0.012
+clk_scan    shift  not judged              0.443   not judged              0.205   not judged              0.150
+==========  =====  ======================  ======  ======================  ======  ======================  ======
+
+In shift at ss the trees' latest sinks were 5.098 ns (clk_core), 4.963 ns
+(clk_pix) and 4.679 ns (hclk), 0.419 ns apart, against the budget of
+0.2 ns between the trees; the clock step in shift follows. Setup at ss
+was unchanged (+0.194 ns) and hold at ss fell from -0.022 to -0.236 ns,
+which the func round repairs.
