@@ -33,8 +33,8 @@ another run. Its record is `runs/2026-12-24-p-slew.rst`, sections 6 and 7.
 | Hold in func | no violation | +0.355 ns ss, +0.125 tt, +0.035 ff | sign-off slack, r, 12be098 |
 | Port budgets and port skew | the specification's budgets | met in every mode and corner; least margins DMA input setup 0.281 ns, DMA output hold 0.102 ns, AHB input hold 0.035 ns; port skew at ss clk_core 0.186 ns, clk_pix 0.250, hclk 0.012 | sign-off slack and clocks, views check, r, 12be098 |
 | Clock slew, uncertainty | 150 ps; setup 3% of the period, hold 50 ps | 124 ps (clocks 21 of 21 items); sdc 32 of 32 items | sign-off, r, 12be098 |
-| Skew | 0.6 ns in each domain | clk_core 0.763 ns ss, 0.379 tt, 0.258 ff; clk_pix 0.803, 0.436, 0.300; hclk 0.024; clk_scan in shift 1.620 ss, 0.881 tt, 0.578 ff; open at ss (and tt for clk_scan) | own clock report on the view SPEF, r, 12be098 |
-| Insertion delay | 3.5 ns on clk_core and clk_pix | at ss clk_core 3.321 to 4.084 ns, clk_pix 3.303 to 4.106 ns; tt within 2.30 ns, ff within 1.55 ns; open at ss | own clock report on the view SPEF, r, 12be098 |
+| Skew | 0.6 ns in each domain | release 1.1: clk_core 0.763 ns ss, 0.379 tt, 0.258 ff; clk_pix 0.803, 0.436, 0.300; hclk 0.024; clk_scan in shift 1.620 ss, 0.881 tt, 0.578 ff; open at ss (and tt for clk_scan). Run s (trial, inverter spines, not signed off): clk_core 0.333 ns ss, 0.202 tt, 0.150 ff; clk_pix 0.222, 0.146, 0.096; hclk 0.024; clk_scan in shift 0.443, 0.205, 0.150, on the flow's extraction after the clock step | own clock report on the view SPEF, r, 12be098; own clock report on the clock step's extraction, s, 5fa2564 |
+| Insertion delay | 3.5 ns on clk_core and clk_pix | release 1.1: at ss clk_core 3.321 to 4.084 ns, clk_pix 3.303 to 4.106 ns; tt within 2.30 ns, ff within 1.55 ns; open at ss. Run s: at ss clk_core 2.954 to 3.287 ns, clk_pix 2.905 to 3.127 ns; tt within 1.88 ns, ff within 1.29 ns | as for skew |
 | Hold buffers | under 8% of cell area | 197 buffers, 1,933.1 um2, 0.357% | own hold report, r, 12be098 |
 | Starting utilization | 45% (44 to 46%) | 44.94% | own utilization check, r, 12be098 (run m's floorplan) |
 | Die area | 5,950,000 to 6,250,000 um2 | 6,100,233 um2 (4,939.94 x 1,234.88 um) | sign-off goals, r, 12be098 |
@@ -68,9 +68,20 @@ m split a clk_pix spine stage over the slew limit, which took clk_pix's
 skew to 0.80 ns. Insertion is limited by the spines. A clkbuf_16
 chain stage on met3 costs about 0.64 ns a millimetre at ss, so the spines
 alone take the far sinks, 3.2 to 3.9 mm from their ports, to about 3.5 ns
-(`runs/2026-12-23-k-release.rst`, section 5). A fourth attempt with
-inverter spines is in progress as release 1.2 and has not been built. A
-timing model of its spine stages is in `runs/2026-12-25-spine-trial.rst`.
+(`runs/2026-12-23-k-release.rst`, section 5).
+
+A fourth attempt, run s (`runs/2026-12-25-s-spines.rst`), rebuilds the
+trees on spines of single clkinv_16 repeaters (about 0.36 ns a
+millimetre of met3 at ss on the calibrated estimate, 0.24 on the
+extracted wire at twice the spacing), with the lane clock gates on
+stages of their own, hclk padded with inverter stages, a sense check in
+the tree stage and the clock report, and a clock step that balances the
+heads on the routed extraction before the repair rounds. On run m's
+placement, after routing and the clock step, every clock target is met
+at ss, tt and ff on the flow's own extraction. Run s is a trial: its
+repair rounds, final stage, views and sign-off were still to run when
+these figures were written, and it reuses run m's stages up to
+placement, so it is not a release.
 
 Known limits of the design as built are described in the description of
 the reference model, section 7 (range error beyond the specified sigma),
@@ -87,7 +98,7 @@ changes between them and the RTL freeze are described in
 |---|---|---|---|
 | 1.0, run m | 400ea63 | SIGNOFF OPEN (26 passed, drc and electrical open), release bars fail | first release, every stage built on a clean clone |
 | 1.1, run r | 12be098 (sign-off), flow scripts of 444ebf2 | SIGNOFF PASS (28 passed), release bars pass (29), own clock report open at ss | fill beside and2_0 and conb_1, electrical repair in the ECO, the slew round, an abstract over the whole outline; run m's placement, trees and routing kept |
-| 1.2 | not built | in progress | inverter clock spines for the clock targets at ss |
+| 1.2 | not built | in progress | inverter clock spines and the clock step for the clock targets at ss (trial run s) |
 
 Release 1.1 is rebuilt by `make signoff SIGNOFF_ARGS=--record` at commit
 12be098, whose flow, Makefile, constraints and RTL are those of 444ebf2
@@ -122,7 +133,7 @@ only when its inputs change, and `build/` is never committed.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `repair`, `route`, `eco`, `final` | one flow stage each, a checkpoint in `build/flow/`; `eco` holds the rounds on extracted parasitics with the slew round, `final` the fill, netlist, DEF and GDS |
+| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `repair`, `route`, `eco`, `final` | one flow stage each, a checkpoint in `build/flow/`; `eco` holds the clock steps in func and shift and the repair rounds on extracted parasitics with the slew round, `final` the fill, netlist, DEF and GDS |
 | `make views`, `views-check` | hand-off views in `build/flow/views/` (LEF, Liberty and SPEF per corner, SDC per mode, netlists), read back and compared |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/gdr.toml` and `scripts/own_checks.sh` (`SIGNOFF_ARGS=--record` for a closing run) |
 | `make own-checks` | chain check, flush, four-state check, clock report, hold report, utilization |
