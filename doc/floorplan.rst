@@ -231,20 +231,32 @@ strip and each clock port drove 2 mm of wire (0.63 ns at ss).
 6 Clock trees
 =============
 
-Every clock enters through its clock mux beside its port (section 5), and
-the long trees run on spines of clkbuf_16 along corridors kept for clocks:
-the middle of the south outer channel, of the center band and of the
-north outer channel, each clock at its own offset in them. The sinks of
-a domain are binned by 500 um of x, by zone (south channel and macro row,
-center band, north row and channel) and by kind (register or macro clock
-pin), and each bin gets a tap buffer on the spine of its zone. The lane
-clock gates hang on the spine directly, one stage ahead of the taps,
-since a gate is itself a stage. The tree builder then makes only the
-local tree below each tap and each gate.
+Every clock enters through its clock mux beside its port (section 5). The
+tree stage upsizes the three muxes from synthesis's mux2_2 to mux2_8,
+which drives the root in about half the time. The long trees run on
+spines of single clkinv_16 repeaters along corridors kept for clocks: the
+middle of the south outer channel, of the center band and of the north
+outer channel, each clock at its own offset in them. A clkinv_16 stage
+costs about 0.36 ns a millimetre of met3 at ss, against 0.60 for a
+clkbuf_16, whose two internal stages both charge the wire (spine-stage
+trial record, section 2). The sinks of a domain are binned by 500 um of
+x, by the corridor nearest to them and by kind (register or macro clock
+pin), and each bin gets a tap on the spine of its corridor. A macro's
+clock pin on the band side of its macro thus hangs on the band's spine.
 
-Each clock has a chain of spine buffers in every corridor that holds some
-of its sinks, and its longest chains run in the corridors of its farthest
-sinks. The clock plan is listed in the following table.
+Each zone of a domain whose loads reach past one tap stage has two
+chains from a root inverter at the mux. The far chain runs in stages of
+up to 1.5 mm without taps to its last stage, which carries the far bins,
+and the near chain carries every other bin in tap stages of at most
+1.2 mm. A clkinv_16 input (0.038 pF) would load a tap stage five times as
+much as a clkbuf_16 input, so a tap is a clkbuf_16 on a stage with the
+clock's sense and a clkinv_4 (0.010 pF) on an inverted stage. The lane
+clock gates, which stand between the port and the macro block, hang on
+stages of their own from the root, one for each corridor, and a gate or
+mux on an inverted stage is fed through a clkinv_4 of its own. The tree
+builder then makes only the local tree below each tap and each gate.
+
+The clock plan is listed in the following table.
 
 ==========  ======  ======================================  =====================================
 Clock       Port    Farthest sinks                          Long run
@@ -256,29 +268,38 @@ clk_pix     west    clk0 pins and write staging of the      east along both oute
 clk_scan    east    clk_pix mux at the west edge            trunk west along the center band,
                                                             and a copy of it out and back to
                                                             the two east muxes
-hclk        east    registers in the east zone              none, a stock tree below its mux
+hclk        east    registers in the east zone              a stock tree below its mux, after
+                                                            a pad along the north channel
 ==========  ======  ======================================  =====================================
 
-A spine has a buffer at least every 1,250 um (CTS_SPINE_SPACING). Run g's
-segments of up to 2,000 um loaded their clkbuf_16 with up to 1.22 pF once
-extracted, against the 1.017 pF that the library allows. clk_scan's trunk
-reaches the clk_pix mux at the west edge, so the clk_scan inputs of the
-clk_core and hclk muxes at the east edge are fed through a copy of it. The
-copy has as many clkbuf_16 stages as the trunk and the same length of
-wire, run out along the center band for half its length and back, so the
-three muxes see clk_scan at one time at every corner, which delay cells
-would not do.
+The tree stage fails on any spine, copy or pad stage over 0.45 ns of
+slew at ss on its estimate, and on any clock pin that a port's rising
+edge would reach as a falling transition (scripts/clock_sense.tcl walks
+every tree from its port). Spine nets are routed at twice the met3
+spacing, and a rule that the global router drops fails the routing
+stage. clk_scan's trunk reaches the clk_pix mux at the west edge, so the
+clk_scan inputs of the clk_core and hclk muxes at the east edge are fed
+through a copy of it, with as many clkinv_16 stages as the trunk and the
+same length of wire, run out along the center band for half its length
+and back. The three muxes then see clk_scan at one time and with one
+sense at every corner.
 
 Balancing is measured, not estimated. Within each domain the latest
 register or macro clock pin below each tap or gate is found at ss, and
-delay stages (clkbuf_16, about 0.22 ns each) are put ahead of each head
-until its latest sink is within a stage of the domain's latest head. A
-stage is added only where it overshoots by less than a tenth of a stage,
-so padding never raises the insertion delay, and two passes are made. The
-trees are then balanced against each other for the scan modes, where
-clk_scan clocks all three. Each earlier tree gets whole delay stages after
-its mux until its latest sink meets the latest tree's, and hclk's short
-tree takes most of them.
+each head is brought to the domain's latest head with delay stages
+(clkbuf_16, about 0.24 ns each) ahead of it, rounded to the nearest
+stage. Later passes keep the first pass's target and take a stage off a
+head that overshoots it, since a stage first on a loaded spine costs
+more than its nominal delay. The trees are then balanced against each
+other for the scan modes, where clk_scan clocks all three. The earlier of
+clk_core and clk_pix gets whole delay stages after its mux. hclk's tree
+is about 2 ns short, and it is padded with six clkinv_16 stages driving
+wire out and back along the north channel, whose length the tree stage
+trims on two measurements, since such stages scale from ss to ff as the
+spines do and whole clkbuf_16 stages would not. After routing, the clock
+step of the ECO measures every head again on the extracted wires and
+adjusts its delay stages before any repair, and the ECO's repairs leave
+every stage of the tree as built.
 
 The figures of run g, on the previous outline with 2,000 um segments and
 a clk_scan spine from its port to the three muxes, are listed in the

@@ -376,18 +376,24 @@ and runs along both outer channels, where its far sinks (clk0 pins and
 write staging) stand.
 clk_scan runs from the east edge along the center band to the west clock
 mux, and an out-and-back copy of that trunk feeds the two east muxes, so
-all three see clk_scan at one time at every corner. Spine segments are at
-most 1.25 mm. The trees are balanced against each other by whole delay
-stages after their muxes. Release 1.0 (run m) reaches its latest sinks at
-4.082 ns (clk_core) and 4.106 ns (clk_pix) at ss on its extracted
-parasitics, above the 3.5 ns target, which tt and ff meet; a clkbuf_16
-chain stage costs about 0.64 ns a millimetre at ss (record of runs k to m,
-section 5). Release 1.1 (run r) keeps those trees and reaches 4.084 ns
-and 4.106 ns at ss.
+all three see clk_scan at one time at every corner. Releases 1.0 and 1.1
+(runs m and r) build the spines of clkbuf_16 in segments of at most
+1.25 mm, a stage costing about 0.64 ns a millimetre at ss (record of runs
+k to m, section 5), and reach their latest sinks at 4.082 and 4.106 ns
+(run m) and 4.084 and 4.106 ns (run r) at ss on extracted parasitics,
+above the 3.5 ns target, which tt and ff meet. The flow now builds them
+of single clkinv_16 repeaters, far stages of up to 1.5 mm without taps
+and tap stages of up to 1.2 mm, each tap and gate fed with the clock's
+sense (floorplan description, section 6). The trees are balanced
+against each other for the scan modes, clk_core and clk_pix by whole
+delay stages after their muxes and hclk by a pad of inverter stages.
 
-After routing, an ECO stage repairs timing and antenna rules on the
-routed database, one round a mode (func, shift, capture), each on
-parasitics extracted per corner in a session of its own; only the nets
+After routing, a clock step measures every tree's heads on the
+extracted wires and adjusts their delay stages, in func for the domains
+and in shift for the muxes' clk_scan inputs. Then an ECO stage repairs
+timing and antenna rules on the routed database, one round a mode
+(func, shift, capture), each on parasitics extracted per corner in a
+session of its own, and leaves the tree's stages as built. Only the nets
 that it changed are routed again.
 
 The power grid has met1 rails, met4 vertical and met5 horizontal straps.
