@@ -179,3 +179,47 @@ clk_core 4.765 to 5.099 ns (skew 0.334), clk_pix 4.941 to 5.166 ns
 latest sinks, and clk_scan 0.401 ns over all 6,715 sinks. Each tree is
 within the 0.4 ns that its budget allows and the trees within 0.2 ns of
 each other. Hold in shift rose from +0.302 to +0.488 ns at ss.
+
+4 Func ECO round
+================
+
+The func round (14 threads) left the tree as built: no tree net was over
+a limit that the round would have split, and no note of a tree net was
+written. It added 471 cells, resized 979, split 122 slow nets and routed
+3,960 nets again over two further passes, and ended with setup +0.078 ns
+and hold +0.374 ns at ss, +0.030 ns at ff, 113 pins over the slew limit
+(the slew round follows) and no router violation. The worst setup path
+at ss is the DMA input budget of run r's worst path, from dma_ready to
+u_out_pack.dma_data[5]_reg, whose capture clock arrives at 2.930 ns
+against the tree's mean of 3.295 ns to which the SDC refers the port
+delay; run r had +0.295 ns on it after its func round.
+
+The clock report on the round's database with its final extraction gave
+the figures in the following table. Every clock target is met at every
+corner. The only failed item of each report is the parasitics item
+(2,301 drivers without parasitics), since the flow's extraction leaves
+netless open outputs out, which the view SPEF gives.
+
+==========  =====  ======================  ======  ======================  ======  ======================  ======
+Clock       Mode   ss insertion (ns)       Skew    tt insertion (ns)       Skew    ff insertion (ns)       Skew
+==========  =====  ======================  ======  ======================  ======  ======================  ======
+clk_core    func   2.957 to 3.291          0.334   1.676 to 1.879          0.203   1.136 to 1.286          0.150
+clk_pix     func   2.913 to 3.136          0.223   1.661 to 1.797          0.136   1.141 to 1.230          0.089
+hclk        func   not judged              0.025   not judged              0.016   not judged              0.012
+clk_scan    shift  not judged              0.393   not judged              0.257   not judged              0.190
+==========  =====  ======================  ======  ======================  ======  ======================  ======
+
+In shift the trees' own skews are at most 0.335 ns (clk_core at ss),
+and their latest sinks lie within 0.085 ns (ss), 0.054 ns (tt) and
+0.041 ns (ff) of each other, within the budgets of 0.4 ns in a tree and
+0.2 ns between trees. The sense items pass at every corner.
+
+5 Not run
+=========
+
+The slew round, the shift and capture rounds, the final stage, the
+views and the clock report on the final view SPEF were still to run
+when this record was written; so were sign-off and the release bars.
+Run s reuses run m's stages up to placement (by checksum) and ran at 8
+threads up to routing and at 14 from the clock step, so it is a trial
+and not release 1.2.
