@@ -215,19 +215,19 @@ findings are listed in the following table.
      - High
      - Taps of clkbuf_16 (0.0075 pF) on stages with the clock's sense and clkinv_4 (0.0103 pF) on inverted stages, tap stages of at most 1.2 mm, no taps on the far chain, the tree stage failing on a spine stage over 0.45 ns of slew at ss
      - Stage model with each stage's loads, the tree stage's spine table, sign-off electrical, own clock report at ss
-     - open: run s's tree stage holds every spine stage under 0.45 ns on its estimate (worst 0.433 ns), and its clock step's extraction gives 2.954 to 3.287 ns on clk_core at ss; sign-off electrical and the final view SPEF not yet run
+     - open: run s's tree stage holds every spine stage under 0.45 ns on its estimate (worst 0.433 ns), and after its func ECO round the flow's extraction gives 2.957 to 3.291 ns on clk_core at ss; sign-off electrical and the final view SPEF not yet run
    * - C2
      - Whole clkbuf_16 delay stages after the hclk mux scale from ss to ff unlike a loaded spine, so hclk lands about 0.2 ns from the far clk_core sinks at tt and ff, and trees accepted at 0.55 ns each in func give clk_scan 0.73 ns
      - Medium
      - Each functional tree built to 0.4 ns, hclk padded with an even number of clkinv_16 stages driving wire along the north channel and trimmed by the pad's length
      - clk_scan clock report for each tree at ss, tt and ff
-     - open: run s after its clock step in shift gives at ss clk_core 0.334, clk_pix 0.225 and hclk 0.027 ns within the trees and 0.076 ns between them (flow extraction); tt, ff and the final view SPEF not yet run
+     - open: run s after its func ECO round gives in shift clk_core 0.335, clk_pix 0.223 and hclk 0.024 ns within the trees and 0.085 ns between them at ss (0.054 tt, 0.041 ff) on the flow's extraction; the final view SPEF not yet run
    * - C3
      - A wrong sense passes timing, the flush and the gate-level simulation: a read-staging register clocked on the falling edge still takes the same word, and a trunk copy of five stages against six inverts only the east muxes
      - Medium
      - The copy keeps the trunk's stage count, and a sense check walks the tree from each port in the tree stage and in the clock report (scripts/clock_sense.tcl)
      - The sense check failing on two planted databases (a tap of the other sense, a copy stage of the other sense), passing on the final database
-     - open: both planted databases fail both sense items and the unplanted tree stage passes (run s record, section 2); the final database not yet run
+     - open: both planted databases fail both sense items and the unplanted tree stage passes (run s record, section 2), and both pass after run s's func ECO round at ss, tt and ff; the final database not yet run
 
 2 Notes on the status
 =====================

@@ -21,27 +21,31 @@ threads, estimates on the calibrated wire of run h), each after a fix
 for what the one before showed. The causes and fixes are listed in the
 following table.
 
-=====  ==============================================================  ==============================================================
-Trial  Found                                                           Fix
-=====  ==============================================================  ==============================================================
-1      Taps of macro bins in the outer zones stood on the outer        Each load joins the corridor nearest to it
-       corridor and drove 470 um to the band-side clk1 pins (0.53 ns
-       of slew, core_clock_tap_10 and tap_13)
-2, 3   The lane clock gates, off the band's corridor, loaded the near  The gates between the port and the macro block hang on stages
-       chain's second stage (7 loads, 0.468 pF, 0.50 ns of slew), and  of their own from the root, one a corridor; the clock muxes are
-       their latest sinks set clk_core at 3.9 ns: mux2_2 0.517 ns,     upsized to mux2_8
-       root 0.305, two stages 0.818, a sense inverter 0.300, gate
-       0.298, local tree 1.33
-4      Balancing crept: a delay stage first on a loaded spine costs    Later passes keep the first pass's target and take stages off
-       about 0.247 ns, not 0.22, so tap_14 with nine stages reached    a head that overshoots it; heads round to the nearest stage of
-       3.687 ns against a target of 3.340, and the second pass        0.24 ns; three passes
-       raised every head to it
-5      clk_core's heads within 3.25 to 3.45 ns after the third pass    (none)
-6, 7   hclk's pad of inverter stages lost its sinks (the mux output    Loads taken by direction; arrivals updated before each
-       was taken as one of its own loads; arrivals read before the     measurement
-       timer was updated)
-8      Final, figures below                                            (none)
-=====  ==============================================================  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - Trial
+     - Found
+     - Fix
+   * - 1
+     - Taps of macro bins in the outer zones stood on the outer corridor and drove 470 um to the band-side clk1 pins (0.53 ns of slew, core_clock_tap_10 and tap_13)
+     - Each load joins the corridor nearest to it
+   * - 2, 3
+     - The lane clock gates, off the band's corridor, loaded the near chain's second stage (7 loads, 0.468 pF, 0.50 ns of slew), and their latest sinks set clk_core at 3.9 ns: mux2_2 0.517 ns, root 0.305, two stages 0.818, a sense inverter 0.300, gate 0.298, local tree 1.33
+     - The gates between the port and the macro block hang on stages of their own from the root, one a corridor, and the clock muxes are upsized to mux2_8
+   * - 4
+     - Balancing crept: a delay stage first on a loaded spine costs about 0.247 ns, not 0.22, so tap_14 with nine stages reached 3.687 ns against a target of 3.340, and the second pass raised every head to it
+     - Later passes keep the first pass's target and take stages off a head that overshoots it; heads round to the nearest stage of 0.24 ns; three passes
+   * - 5
+     - clk_core's heads within 3.25 to 3.45 ns after the third pass
+     - none
+   * - 6, 7
+     - hclk's pad of inverter stages lost its sinks (the mux output was taken as one of its own loads, and arrivals were read before the timer was updated)
+     - Loads taken by direction, arrivals updated before each measurement
+   * - 8
+     - Final, figures below
+     - none
 
 The eighth trial's tree stage report is set against run r's in the
 following table (ss and ff, arrivals with derates, placement estimates).

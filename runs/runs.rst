@@ -190,3 +190,12 @@ fourth clock attempt in 2026-12-25-spine-trial.rst (not a flow run).
      - 0 (run m's routing)
      - 0 (router and sign-off drc)
      - 2026-12-24-p-slew.rst
+   * - 2026-12-25-s
+     - inverter spines and clock steps on run m's placement (trial): tree stage, repair, route, clock steps in func and shift, func ECO round
+     - 31,973 synthesized; 82 cells in the clock step, 471 added and 979 resized in the func round
+     - +0.078 at ss after the func round (own extraction)
+     - 0 (own extraction)
+     - +0.030 at ff after the func round (own extraction)
+     - 0 (12.33% of capacity)
+     - router 0
+     - 2026-12-25-s-spines.rst

@@ -33,8 +33,8 @@ another run. Its record is `runs/2026-12-24-p-slew.rst`, sections 6 and 7.
 | Hold in func | no violation | +0.355 ns ss, +0.125 tt, +0.035 ff | sign-off slack, r, 12be098 |
 | Port budgets and port skew | the specification's budgets | met in every mode and corner; least margins DMA input setup 0.281 ns, DMA output hold 0.102 ns, AHB input hold 0.035 ns; port skew at ss clk_core 0.186 ns, clk_pix 0.250, hclk 0.012 | sign-off slack and clocks, views check, r, 12be098 |
 | Clock slew, uncertainty | 150 ps; setup 3% of the period, hold 50 ps | 124 ps (clocks 21 of 21 items); sdc 32 of 32 items | sign-off, r, 12be098 |
-| Skew | 0.6 ns in each domain | release 1.1: clk_core 0.763 ns ss, 0.379 tt, 0.258 ff; clk_pix 0.803, 0.436, 0.300; hclk 0.024; clk_scan in shift 1.620 ss, 0.881 tt, 0.578 ff; open at ss (and tt for clk_scan). Run s (trial, inverter spines, not signed off): clk_core 0.333 ns ss, 0.202 tt, 0.150 ff; clk_pix 0.222, 0.146, 0.096; hclk 0.024; clk_scan in shift 0.443, 0.205, 0.150, on the flow's extraction after the clock step | own clock report on the view SPEF, r, 12be098; own clock report on the clock step's extraction, s, 5fa2564 |
-| Insertion delay | 3.5 ns on clk_core and clk_pix | release 1.1: at ss clk_core 3.321 to 4.084 ns, clk_pix 3.303 to 4.106 ns; tt within 2.30 ns, ff within 1.55 ns; open at ss. Run s: at ss clk_core 2.954 to 3.287 ns, clk_pix 2.905 to 3.127 ns; tt within 1.88 ns, ff within 1.29 ns | as for skew |
+| Skew | 0.6 ns in each domain | release 1.1: clk_core 0.763 ns ss, 0.379 tt, 0.258 ff; clk_pix 0.803, 0.436, 0.300; hclk 0.024; clk_scan in shift 1.620 ss, 0.881 tt, 0.578 ff; open at ss (and tt for clk_scan). Run s (trial, inverter spines, not signed off), after its func ECO round: clk_core 0.334 ns ss, 0.203 tt, 0.150 ff; clk_pix 0.223, 0.136, 0.089; hclk 0.025; clk_scan in shift 0.393, 0.257, 0.190, on the flow's extraction | own clock report on the view SPEF, r, 12be098; own clock report on the func round's extraction, s, d9292a7 |
+| Insertion delay | 3.5 ns on clk_core and clk_pix | release 1.1: at ss clk_core 3.321 to 4.084 ns, clk_pix 3.303 to 4.106 ns; tt within 2.30 ns, ff within 1.55 ns; open at ss. Run s: at ss clk_core 2.957 to 3.291 ns, clk_pix 2.913 to 3.136 ns; tt within 1.88 ns, ff within 1.29 ns | as for skew |
 | Hold buffers | under 8% of cell area | 197 buffers, 1,933.1 um2, 0.357% | own hold report, r, 12be098 |
 | Starting utilization | 45% (44 to 46%) | 44.94% | own utilization check, r, 12be098 (run m's floorplan) |
 | Die area | 5,950,000 to 6,250,000 um2 | 6,100,233 um2 (4,939.94 x 1,234.88 um) | sign-off goals, r, 12be098 |
@@ -77,11 +77,12 @@ extracted wire at twice the spacing), with the lane clock gates on
 stages of their own, hclk padded with inverter stages, a sense check in
 the tree stage and the clock report, and a clock step that balances the
 heads on the routed extraction before the repair rounds. On run m's
-placement, after routing and the clock step, every clock target is met
-at ss, tt and ff on the flow's own extraction. Run s is a trial: its
-repair rounds, final stage, views and sign-off were still to run when
-these figures were written, and it reuses run m's stages up to
-placement, so it is not a release.
+placement, after routing, the clock steps and the func ECO round, every
+clock target is met at ss, tt and ff on the flow's own extraction, with
+setup +0.078 ns at ss. Run s is a trial: its slew, shift and capture
+rounds, final stage, views and sign-off were still to run when these
+figures were written, and it reuses run m's stages up to placement, so
+it is not a release.
 
 Known limits of the design as built are described in the description of
 the reference model, section 7 (range error beyond the specified sigma),
