@@ -184,6 +184,17 @@ latest sinks, and clk_scan 0.401 ns over all 6,715 sinks. Each tree is
 within the 0.4 ns that its budget allows and the trees within 0.2 ns of
 each other. Hold in shift rose from +0.302 to +0.488 ns at ss.
 
+The trees of run s on the func round's database are drawn below
+(scripts/trials/tree_picture.tcl and tree_picture.py, flight lines from
+each spine, copy, pad, gate and tap stage to its loads): clk_pix in red
+from the west edge along both outer channels, clk_core in blue from the
+east edge along the center band with the lane gates' own stages,
+clk_scan in green with its copy out and back along the band, and hclk's
+pad in orange along the north channel.
+
+.. image:: 2026-12-25-s-tree.png
+   :width: 100%
+
 4 Func ECO round
 ================
 
