@@ -127,7 +127,7 @@ the flow through placement, `signoff run --early` on the placed database,
 the floorplan, chain, flush and four-state checks and `make sync-random`.
 `.ci/run` installs the Debian packages that the checks use (make, python3,
 python3-numpy, git, coreutils) where they are missing, and calls `make ci`.
-The last CI rehearsal, at commit e4529bc on a clean clone with an empty HOME and an otherwise idle machine, passed (`ci: 13 passed, 0 failed`) in 20 minutes.
+The last CI rehearsal, at commit 7e538cb on a clean clone with an empty HOME, at low priority beside a 14-thread flow run, passed (`ci: 13 passed, 0 failed`) in 38 minutes; the one at a342303 took 18 minutes beside an 8-thread run.
 
 The main make targets are listed in the following table. A stage reruns
 only when its inputs change, and `build/` is never committed.
