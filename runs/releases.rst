@@ -241,6 +241,14 @@ conditions that were noted for each.
      - clean clone, empty HOME, machine otherwise idle
      - ci: 13 passed, 0 failed
      - 20
+   * - a342303
+     - clean clone, empty HOME, low priority beside run s's eight-thread repair and routing
+     - ci: 13 passed, 0 failed
+     - 18
+   * - 7e538cb
+     - clean clone, empty HOME, lowest priority beside run s's fourteen-thread ECO rounds (placement 1,301 s)
+     - ci: 13 passed, 0 failed
+     - 38
 
 Since commit 8d7e449 the function sign-off starts first on five jobs, the
 unit benches and the random-resolution bench run in the background on
