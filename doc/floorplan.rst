@@ -335,6 +335,15 @@ rounds, gave clk_core 3.321 to 4.084 ns (skew 0.763 ns) and clk_pix
 the func ECO split a clk_pix spine stage that was over the slew limit,
 which brought the sinks before the split earlier.
 
+The inverter spines of run s, on run m's placement, measured on the
+flow's extraction after the clock steps and the func ECO round, gave
+clk_core 2.957 to 3.291 ns (skew 0.334 ns) and clk_pix 2.913 to 3.136 ns
+(skew 0.223 ns) at ss, and clk_scan 0.393 ns in shift, with the three
+trees' latest sinks within 0.085 ns of each other (record of run s,
+section 4). Its spine nets, routed at twice the met3 spacing, extracted
+at 0.105 to 0.167 pF a millimetre. These figures are not yet those of a
+final database's view SPEF.
+
 7 Power grid
 ============
 
