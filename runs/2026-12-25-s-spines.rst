@@ -232,9 +232,12 @@ and their latest sinks lie within 0.085 ns (ss), 0.054 ns (tt) and
 5 Not run
 =========
 
-The slew round, the shift and capture rounds, the final stage, the
-views and the clock report on the final view SPEF were still to run
-when this record was written; so were sign-off and the release bars.
+The slew round's first pass took the pins over the slew limit at ss
+from 113 to 37, with setup +0.079 ns at ss and hold +0.024 ns at ff on
+its extraction, and its second pass was running when this record was
+written. The shift and capture rounds, the final stage, the views, the
+clock report on the final view SPEF, sign-off and the release bars were
+not run.
 Run s reuses run m's stages up to placement (by checksum) and ran at 8
 threads up to routing and at 14 from the clock step, so it is a trial
 and not release 1.2.
