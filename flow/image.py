@@ -2,7 +2,7 @@
 #  image.py | layout picture of placed cells by unit
 # ==============================================================
 
-# klayout -zz -r flow/image.py -rd boxes=FILE.csv -rd image=FILE.png -rd width=PIXELS
+# klayout -zz -r flow/image.py -rd boxes=FILE.csv -rd image=FILE.png -rd width=PIXELS [-rd palette=tree]
 
 import csv
 import pya
@@ -24,6 +24,19 @@ colours = {
     "u_regs":       0xbcbd22,
     "other":        0x7f7f7f,
 }
+
+# Clock trees by clock over grey cells (scripts/trials/tree_picture.tcl)
+if globals().get("palette", "units") == "tree":
+    colours = {
+        "die":   0x000000,
+        "macro": 0xc8c8c8,
+        "cell":  0xe8e8e8,
+        "core":  0x1f77b4,
+        "pix":   0xd62728,
+        "scan":  0x2ca02c,
+        "hclk":  0xff7f0e,
+        "other": 0x7f7f7f,
+    }
 
 layout = pya.Layout()
 layout.dbu = 0.001

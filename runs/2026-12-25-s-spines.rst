@@ -185,7 +185,7 @@ within the 0.4 ns that its budget allows and the trees within 0.2 ns of
 each other. Hold in shift rose from +0.302 to +0.488 ns at ss.
 
 The trees of run s on the func round's database are drawn below
-(scripts/trials/tree_picture.tcl and tree_picture.py, flight lines from
+(scripts/trials/tree_picture.tcl, drawn by flow/image.py with its tree palette; flight lines from
 each spine, copy, pad, gate and tap stage to its loads): clk_pix in red
 from the west edge along both outer channels, clk_core in blue from the
 east edge along the center band with the lane gates' own stages,

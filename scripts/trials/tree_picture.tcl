@@ -3,6 +3,7 @@
 # ==============================================================
 
 # ODB=db BOXES=file.csv openroad -exit -no_init scripts/trials/tree_picture.tcl
+# Drawn by flow/image.py with -rd palette=tree.
 # Writes the die, the macros, every cell in grey, and for each spine,
 # copy, pad, gate and tap net of a clock an L-shaped flight line from
 # its driver to each load, with a marker at each stage cell.
