@@ -26,13 +26,28 @@ file mkdir $eco_dir
 # models (EST-0027), which see no wire, and run m's last pass left
 # clkbuf_1 wire buffers driving over 200 fF with 3.8 ns of slew at ss.
 proc extract_corners {input prefix} {
-    set log [exec env EXTRACT_INPUT=$input EXTRACT_PREFIX=$prefix \
-        openroad -exit -no_init -threads $::env(THREADS) flow/eco_extract.tcl 2>@1]
+    # One session a corner, the three side by side: the extractor works
+    # on one thread, and in run s three corners in one session took
+    # 107 s an extraction, about twenty times a run.
+    set sessions {}
+    foreach corner {ss tt ff} {
+        file delete -force ${prefix}_$corner.spef
+        lappend sessions $corner [open "|env EXTRACT_INPUT=$input EXTRACT_PREFIX=$prefix EXTRACT_CORNER=$corner \
+            openroad -exit -no_init -threads 1 flow/eco_extract.tcl >& ${prefix}_$corner.log" w]
+    }
+    set failed {}
+    foreach {corner session} $sessions {
+        if {[catch {close $session} message]} {
+            lappend failed "$corner: $message"
+        }
+    }
     estimate_parasitics -placement
     foreach corner {ss tt ff} {
-        if {![file exists ${prefix}_$corner.spef]} {
-            puts $log
-            error "extraction wrote no ${prefix}_$corner.spef"
+        if {[llength $failed] > 0 || ![file exists ${prefix}_$corner.spef]} {
+            set file [open ${prefix}_$corner.log]
+            puts [read $file]
+            close $file
+            error "extraction of $input failed ([join $failed {; }]) or wrote no ${prefix}_$corner.spef"
         }
         read_spef -corner $corner ${prefix}_$corner.spef
     }

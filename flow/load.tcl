@@ -24,10 +24,12 @@ regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text {} text
 define_corners ss tt ff
 foreach corner {ss tt ff} lib [list $::env(LIB_SLOW) $::env(LIB_TYPICAL) $::env(LIB_FAST)] {
     set macro_lib $flow_dir/lib/$::env(MACRO)_$corner.lib
-    set copy [open $macro_lib.tmp w]
+    # Written under a name of this session's own and renamed, since
+    # the ECO's extraction sessions start side by side
+    set copy [open $macro_lib.[pid].tmp w]
     puts -nonewline $copy [regsub {library\s*\(\s*(\w+)\s*\)} $text "library (\\1_$corner)"]
     close $copy
-    file rename -force $macro_lib.tmp $macro_lib
+    file rename -force $macro_lib.[pid].tmp $macro_lib
     read_liberty -corner $corner $lib
     read_liberty -corner $corner $macro_lib
 }
