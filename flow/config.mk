@@ -223,6 +223,13 @@ CTS_MUX_CELL       = sky130_fd_sc_hd__mux2_8
 SETUP_MARGIN       = 0.10
 HOLD_MARGIN        = 0.05
 
+# Slew and capacitance margin of the electrical repair before routing
+# (percent). Release builds keep 0; a margin is under trial, since
+# run s's routed design held 3,820 pins over 0.45 ns at ss, most of
+# them left by this repair at 0.45 to 0.5 ns on the estimate, and the
+# func ECO round's first edit resized or buffered them on routed wires.
+REPAIR_ELECTRICAL_MARGIN = 0
+
 # --------------------------------------------------------------
 #  Routing
 # --------------------------------------------------------------

@@ -58,7 +58,7 @@ if {$mode eq "shift"} {
 # ==============================================================
 
 if {$mode eq "func"} {
-    repair_design
+    repair_design -slew_margin $::env(REPAIR_ELECTRICAL_MARGIN) -cap_margin $::env(REPAIR_ELECTRICAL_MARGIN)
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
