@@ -26,8 +26,8 @@ following table.
      - 12be098 for the sign-off, flow scripts of 444ebf2
      - SIGNOFF PASS, release bars SIGNOFF PASS, own clock report open at ss
    * - 1.2
-     - not built
-     - none yet
+     - 2026-12-25-t (being built)
+     - 8c3db8b
      - in progress
 
 2 Release 1.0
@@ -191,9 +191,13 @@ listed in the following table, and its record is 2026-12-24-p-slew.rst
 5 Release 1.2
 =============
 
-Release 1.2 is in progress. It is to build the clock spines of inverters,
-for the clock insertion and skew targets at ss that release 1.1 leaves
-open. It has not been built, so it has no figures.
+Release 1.2 is in progress. It builds the clock spines of inverters and
+the clock steps after routing, for the clock insertion and skew targets
+at ss that release 1.1 leaves open. Run t builds it by `make signoff
+SIGNOFF_ARGS=--record THREADS=14` on a clean clone of commit 8c3db8b
+beside the locked limits (record 2026-12-25-t-release.rst). Its stages
+so far are byte for byte those of the trial run s, whose figures are
+the flow's own extraction; release 1.2 has no signed-off figures yet.
 
 6 RTL freeze
 ============
@@ -249,6 +253,10 @@ conditions that were noted for each.
      - clean clone, empty HOME, lowest priority beside run s's fourteen-thread ECO rounds (placement 1,301 s)
      - ci: 13 passed, 0 failed
      - 38
+   * - 8c3db8b
+     - clean clone, empty HOME, lowest priority beside run t's fourteen-thread placement and routing (placement 1,023 s)
+     - ci: 13 passed, 0 failed
+     - 21
 
 Since commit 8d7e449 the function sign-off starts first on five jobs, the
 unit benches and the random-resolution bench run in the background on

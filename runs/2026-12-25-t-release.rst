@@ -1,0 +1,112 @@
+==============================================================
+ 2026-12-25-t-release.rst | run t, the build of release 1.2
+==============================================================
+
+Run t builds release 1.2: the inverter clock spines and clock steps of
+run s (2026-12-25-s-spines.rst), from synthesis to sign-off by one `make
+signoff SIGNOFF_ARGS=--record THREADS=14` on a clean clone of main at
+commit 8c3db8b. The clone sits where the locked limits are found, so
+that sign-off's lock check compares them, and its build folder is a link
+to an empty folder under /var/cache. No stage was taken from another
+run.
+
+1 What the commit holds
+=======================
+
+The flow is that of run s (flow code of f69afee and the tree and clock
+step of the commits before it), with two changes that leave every
+database the same:
+
+* each ECO extraction runs its three corners as three sessions side by
+  side, since the extractor works on one thread (in run s one session
+  took 107 s for the three corners; the three sessions and the reading
+  of their files take 85 s, and the SPEF files are those of one session
+  but for their date line, compared on run s's last slew-round
+  database);
+* the run-time Liberty copies of the macro are written under a
+  temporary name of each session's own before they are renamed, since
+  the extraction sessions start together.
+
+2 Stages up to routing
+======================
+
+Synthesis gave the netlist of run m in a new file (its header differs),
+and placement, the tree stage and the repair rounds gave databases byte
+for byte those of run s, which had reused run m's placement:
+
+.. code-block:: text
+
+   file               run t                             run s
+   5_place.odb        1e086581c402449d78e3f735ec797f77  the same (run m's)
+   6_cts.odb          5a4217ac2d07e9c70478d7fda0332ef2  the same
+   6_3_capture.odb    73e369ba1bf02b9ca33f8796aca1efc9  the same
+
+The tree stage's figures are therefore those of run s's record, section
+1 (clk_core 2.929 to 3.563 ns and clk_pix 2.840 to 3.404 ns at ss on
+estimates). Global routing ended with no overflow (12.33% of capacity)
+and the 47 spine nets at twice the met3 spacing, no rule dropped;
+detailed routing at 14 threads ended with no violation (3,318 s, beside
+a trial at 4 threads), 22 nets breaking the antenna rule left to the ECO,
+setup +0.039 ns at ss and hold -0.045 ns at ff on the global-route
+estimate.
+
+3 Clock steps
+=============
+
+The clock step in func (1,727 s, run s 2,396 s) and the clock step in
+shift (1,238 s, run s 1,586 s) wrote databases byte for byte those of
+run s (7_0_eco_clock.odb ffbb539df330c1ca672bb78be55efad9,
+7_0_eco_scan.odb ca3f3dfa45b84e0b60126f585646dc61; the routed database
+7_route.odb 55d6f4782b51bcc3d4c436f035a21a22 for both, run s's at 8
+threads). Their figures are run s's (record, section 3): 49, 5 and 1
+delay stages changed in func, the heads at ss within 0.208 ns (clk_core)
+and 0.203 ns (clk_pix) before the third pass, and clk_scan 0.401 ns over
+its 6,715 sinks in shift at ss on the step's extraction. The time saved
+is the side-by-side extraction's.
+
+4 Trial: electrical margin before routing
+=========================================
+
+Most of the func ECO round's time is detailed routing after its first
+edit (in run s about 40 of the pass's 67 minutes, the router starting
+from 12,459 violations), and most of that edit is electrical repair:
+1,198 slew violations at the round's 10% margin, 945 cells resized and
+254 buffers in 471 nets. scripts/trials/preroute_slew.tcl compared run
+s's routed design (the func round's input, its ss extraction) with the
+repair stage's placement estimate: of the 3,820 pins over 0.45 ns at ss
+on the extraction, 548 are not in the repaired database (430 routing
+diodes, 116 macro data inputs whose pins the script did not find, 2 ECO
+diodes), and of the other 3,272 the estimate put 2,390 at 0.45 to
+0.5 ns, 169 at 0.5 ns or more and 713 under 0.45 ns (a tenth of them
+more than 1.85 times as slow routed). The repair before routing brings
+pins to just under 0.5 ns on its estimate, which routes to the same
+slew, and the ECO then repairs them again to its margin on routed
+wires.
+
+The repair stage takes the margin as a setting, REPAIR_ELECTRICAL_MARGIN
+(commit 816f5ae; 0, the value of every release build). With 10 on run
+t's tree-stage database, it found 2,094 slew violations, resized 1,769
+cells and added 438 buffers in 771 nets (without a margin: 667, 505 and
+131 buffers in 608 nets). Setup at ss on the estimate was +0.01 ns on
+clk_core (+0.03 without), +4.71 on clk_pix (the same) and +3.93 on hclk
+(+4.29), and hold the same within 0.02 ns. Its routing was stopped after two router iterations to give
+the cores to run s's last rounds (section 5), so its effect on the ECO
+is not measured, and the setting stays at 0.
+
+5 Run s's last rounds
+=====================
+
+Since run t's stages so far equal run s's byte for byte, run s's clone
+was taken on from its func round (`make views THREADS=8` at its own
+commit f69afee, whose flow differs from 8c3db8b only in the extraction
+sessions and in the layout of its code) while run t runs its func round,
+so that its slew, shift and capture rounds, final stage and views are
+read ahead of run t's. Its figures are a trial's and are not release
+1.2's.
+
+6 Not run yet
+=============
+
+At the time of writing run t was in its func ECO round. Its slew, shift
+and capture rounds, final stage, views, sign-off, own checks and the
+release bars had not run.

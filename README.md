@@ -99,7 +99,7 @@ changes between them and the RTL freeze are described in
 |---|---|---|---|
 | 1.0, run m | 400ea63 | SIGNOFF OPEN (26 passed, drc and electrical open), release bars fail | first release, every stage built on a clean clone |
 | 1.1, run r | 12be098 (sign-off), flow scripts of 444ebf2 | SIGNOFF PASS (28 passed), release bars pass (29), own clock report open at ss | fill beside and2_0 and conb_1, electrical repair in the ECO, the slew round, an abstract over the whole outline; run m's placement, trees and routing kept |
-| 1.2 | not built | in progress | inverter clock spines and the clock step for the clock targets at ss (trial run s) |
+| 1.2, run t | 8c3db8b | being built, no verdict yet | inverter clock spines and the clock steps for the clock targets at ss (trial run s) |
 
 Release 1.1 is rebuilt by `make signoff SIGNOFF_ARGS=--record` at commit
 12be098, whose flow, Makefile, constraints and RTL are those of 444ebf2
@@ -127,7 +127,9 @@ the flow through placement, `signoff run --early` on the placed database,
 the floorplan, chain, flush and four-state checks and `make sync-random`.
 `.ci/run` installs the Debian packages that the checks use (make, python3,
 python3-numpy, git, coreutils) where they are missing, and calls `make ci`.
-The last CI rehearsal, at commit 7e538cb on a clean clone with an empty HOME, at low priority beside a 14-thread flow run, passed (`ci: 13 passed, 0 failed`) in 38 minutes; the one at a342303 took 18 minutes beside an 8-thread run.
+The last CI rehearsal, at commit 8c3db8b on a clean clone with an empty
+HOME, at low priority beside a 14-thread flow run, passed (`ci: 13
+passed, 0 failed`) in 21 minutes.
 
 The main make targets are listed in the following table. A stage reruns
 only when its inputs change, and `build/` is never committed.
