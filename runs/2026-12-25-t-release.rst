@@ -93,20 +93,52 @@ clk_core (+0.03 without), +4.71 on clk_pix (the same) and +3.93 on hclk
 the cores to run s's last rounds (section 5), so its effect on the ECO
 is not measured, and the setting stays at 0.
 
-5 Run s's last rounds
-=====================
+5 Func round, and run s's slew round
+====================================
 
-Since run t's stages so far equal run s's byte for byte, run s's clone
-was taken on from its func round (`make views THREADS=8` at its own
+Run t's func ECO round (5,655 s; run s 7,405 s) wrote run s's database
+byte for byte (7_1_eco_func.odb c598506a119e8958e74f3684e9bbc5de), so
+its figures are run s's (record, section 4): setup +0.078 ns at ss,
+hold +0.374 ns at ss and +0.030 ns at ff, 113 pins over the slew limit
+at ss, no router violation.
+
+Since run t's stages equal run s's, run s's clone was taken on from its
+func round while run t ran its own (`make views THREADS=8` at run s's
 commit f69afee, whose flow differs from 8c3db8b only in the extraction
-sessions and in the layout of its code) while run t runs its func round,
-so that its slew, shift and capture rounds, final stage and views are
-read ahead of run t's. Its figures are a trial's and are not release
-1.2's.
+sessions and the layout of its code). Its slew round repaired the pins
+over the slew limit at ss in four passes, as listed below (the round's
+own extraction):
 
-6 Not run yet
-=============
+.. code-block:: text
 
-At the time of writing run t was in its func ECO round. Its slew, shift
-and capture rounds, final stage, views, sign-off, own checks and the
-release bars had not run.
+   pins over at ss   before 113   pass 1  37   pass 2   5   pass 3   6   pass 4   0
+   worst slack (ns)          setup ss  setup tt  setup ff   hold ss   hold tt   hold ff
+   before (func)                0.078     2.173     3.042     0.374     0.148     0.030
+   after (func)                 0.088     2.191     3.049     0.388     0.150     0.033
+   buffers added 635, drivers upsized 308, diodes 46, nets routed again 1,957
+   router DRC violations 1,467
+
+The stage then failed on its router violations (`1467 router DRC
+violations after the slew round`), and make deleted its database. The
+first pass's detailed route went from 4,821 violations to 1,467 in its
+first iteration and stopped in its second on DRT-1231 (pin
+u_lb_read.queue_frame_start[1]_reg/RESET_B without an access point). The
+flow's retry destroyed that pin's net's wire and routed again: the
+second route started from 29,406 violations, reached 1,473 in its 13th
+iteration and stayed there to its 64th. Each later pass ended at 1,470 to
+1,467. The last pass's report holds 1,070 shorts, 394 metal spacing and
+3 cut spacing violations, 1,259 of them on met1, over the whole die
+with 557 in the output packer's rows, where the first pass rebuilt 42
+a222oi_1 gates in two cells; the shorts lie between wires of nets that
+the round did not change, beside its new cells.
+
+Run t's slew round followed run s's log line for line, DRT-1231 and the
+29,406 violations included, and was stopped 40 minutes in by its own
+process group, so that its cores served the analysis of that failure.
+Release 1.2 is not built.
+
+6 Not run
+=========
+
+Run t's slew, shift and capture rounds, final stage, views, sign-off,
+own checks and release bars did not run, and neither did run s's.

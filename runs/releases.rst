@@ -26,9 +26,9 @@ following table.
      - 12be098 for the sign-off, flow scripts of 444ebf2
      - SIGNOFF PASS, release bars SIGNOFF PASS, own clock report open at ss
    * - 1.2
-     - 2026-12-25-t (being built)
+     - 2026-12-25-t (stopped in the slew round)
      - 8c3db8b
-     - in progress
+     - not built
 
 2 Release 1.0
 =============
@@ -196,8 +196,10 @@ the clock steps after routing, for the clock insertion and skew targets
 at ss that release 1.1 leaves open. Run t builds it by `make signoff
 SIGNOFF_ARGS=--record THREADS=14` on a clean clone of commit 8c3db8b
 beside the locked limits (record 2026-12-25-t-release.rst). Its stages
-so far are byte for byte those of the trial run s, whose figures are
-the flow's own extraction; release 1.2 has no signed-off figures yet.
+up to the func ECO round are byte for byte those of the trial run s.
+Run s's slew round on the same input failed on 1,467 router violations
+left after a retry on DRT-1231, and run t's, which followed it line for
+line, was stopped. Release 1.2 has no signed-off figures.
 
 6 RTL freeze
 ============

@@ -199,3 +199,12 @@ fourth clock attempt in 2026-12-25-spine-trial.rst (not a flow run).
      - 0 (12.33% of capacity)
      - router 0
      - 2026-12-25-s-spines.rst
+   * - 2026-12-25-t
+     - release 1.2 build on a clean clone at 8c3db8b from synthesis: stages to the func ECO round byte for byte run s's; stopped in the slew round (run s's slew round on the same input failed on 1,467 router violations)
+     - 31,973 synthesized
+     - +0.078 at ss after the func round (own extraction, run s's figures)
+     - 0 (own extraction)
+     - +0.030 at ff after the func round (own extraction)
+     - 0 (12.33% of capacity)
+     - router 0 after the func round; 1,467 after run s's slew round
+     - 2026-12-25-t-release.rst

@@ -84,6 +84,17 @@ rounds, final stage, views and sign-off were still to run when these
 figures were written, and it reuses run m's stages up to placement, so
 it is not a release.
 
+Release 1.2 is not built. Run t (`runs/2026-12-25-t-release.rst`) ran
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 8c3db8b
+beside the locked limits, and its databases from placement to the func
+ECO round are byte for byte those of run s. Run s's slew round, taken
+on ahead of it, brought the pins over the slew limit at ss to none in
+four passes, but its detailed routing stopped once on a pin without an
+access point (DRT-1231), and after the flow's retry 1,467 violations
+stayed, so the stage failed. Run t's slew round followed it line for
+line and was stopped. The open work is a slew round that routes clean,
+then release 1.2.
+
 Known limits of the design as built are described in the description of
 the reference model, section 7 (range error beyond the specified sigma),
 the specification, section 4.4 (edge peaks), and the interface
@@ -99,7 +110,7 @@ changes between them and the RTL freeze are described in
 |---|---|---|---|
 | 1.0, run m | 400ea63 | SIGNOFF OPEN (26 passed, drc and electrical open), release bars fail | first release, every stage built on a clean clone |
 | 1.1, run r | 12be098 (sign-off), flow scripts of 444ebf2 | SIGNOFF PASS (28 passed), release bars pass (29), own clock report open at ss | fill beside and2_0 and conb_1, electrical repair in the ECO, the slew round, an abstract over the whole outline; run m's placement, trees and routing kept |
-| 1.2, run t | 8c3db8b | being built, no verdict yet | inverter clock spines and the clock steps for the clock targets at ss (trial run s) |
+| 1.2, run t | 8c3db8b | not built: stopped in the slew round, which fails on 1,467 router violations | inverter clock spines and the clock steps for the clock targets at ss (trial run s) |
 
 Release 1.1 is rebuilt by `make signoff SIGNOFF_ARGS=--record` at commit
 12be098, whose flow, Makefile, constraints and RTL are those of 444ebf2
