@@ -292,6 +292,10 @@ ECO_HOLD_MARGIN    = 0.03
 # route
 ECO_ANTENNA_ROUNDS = 2
 
+# Routes again of the nets in the router's violations, when an edit's
+# detailed route ends with some
+ECO_CLEAN_ROUNDS   = 2
+
 # Passes of the clock step, each balancing the tree's heads on the
 # extraction of the pass before
 ECO_CLOCK_PASSES   = 3
