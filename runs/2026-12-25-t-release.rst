@@ -137,7 +137,29 @@ Run t's slew round followed run s's log line for line, DRT-1231 and the
 process group, so that its cores served the analysis of that failure.
 Release 1.2 is not built.
 
-6 Not run
+6 Routing again what the router leaves, and run u
+=================================================
+
+The router's report of run s's last slew pass names 786 signal nets
+(and the supply nets). With their wires destroyed and the nets routed
+again by the incremental global route and the detailed router
+(scripts/trials/clean_routes_test.tcl, 14 threads), the router went
+from 3,718 violations to 988, 652, 119, 29, 1 and none in seven
+iterations, in 469 s. The flow does this now after every ECO edit whose
+detailed route ends with violations, up to two rounds (clean_routes in
+flow/eco.tcl, ECO_CLEAN_ROUNDS, commit d2946bb). The test script shows
+the procedure failing without the route's report option and on a
+missing report, and then the clean result above.
+
+Every ECO route of runs s and t before the slew round ended with no
+violation, so the cleanup leaves those stages as they were. Run u, the
+next build of release 1.2, was started by the same command on a clean
+clone of d2946bb beside the locked limits. Run s's clone was taken to
+d2946bb as well and its slew round started again from its func round's
+database (make told to leave the earlier databases as built), to read
+the new slew round ahead of run u.
+
+7 Not run
 =========
 
 Run t's slew, shift and capture rounds, final stage, views, sign-off,

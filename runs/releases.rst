@@ -26,8 +26,8 @@ following table.
      - 12be098 for the sign-off, flow scripts of 444ebf2
      - SIGNOFF PASS, release bars SIGNOFF PASS, own clock report open at ss
    * - 1.2
-     - 2026-12-25-t (stopped in the slew round)
-     - 8c3db8b
+     - 2026-12-25-t (stopped in the slew round), 2026-12-25-u (being built)
+     - 8c3db8b (t), d2946bb (u)
      - not built
 
 2 Release 1.0
@@ -199,7 +199,10 @@ beside the locked limits (record 2026-12-25-t-release.rst). Its stages
 up to the func ECO round are byte for byte those of the trial run s.
 Run s's slew round on the same input failed on 1,467 router violations
 left after a retry on DRT-1231, and run t's, which followed it line for
-line, was stopped. Release 1.2 has no signed-off figures.
+line, was stopped. The ECO now routes again from scratch the nets that
+the router's report names when a route leaves violations (commit
+d2946bb), and run u builds release 1.2 at that commit by the same
+command. Release 1.2 has no signed-off figures.
 
 6 RTL freeze
 ============

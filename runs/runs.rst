@@ -208,3 +208,12 @@ fourth clock attempt in 2026-12-25-spine-trial.rst (not a flow run).
      - 0 (12.33% of capacity)
      - router 0 after the func round; 1,467 after run s's slew round
      - 2026-12-25-t-release.rst
+   * - 2026-12-25-u
+     - release 1.2 build on a clean clone at d2946bb from synthesis (the ECO routes again the nets of violations that its routes leave); started, not finished
+     - 31,973 synthesized
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-25-t-release.rst
