@@ -79,10 +79,9 @@ the tree stage and the clock report, and a clock step that balances the
 heads on the routed extraction before the repair rounds. On run m's
 placement, after routing, the clock steps and the func ECO round, every
 clock target is met at ss, tt and ff on the flow's own extraction, with
-setup +0.078 ns at ss. Run s is a trial: its slew, shift and capture
-rounds, final stage, views and sign-off were still to run when these
-figures were written, and it reuses run m's stages up to placement, so
-it is not a release.
+setup +0.078 ns at ss. Run s is a trial that reuses run m's stages up
+to placement, so it is not a release; its slew round is described
+below, and its later stages and sign-off did not run.
 
 Release 1.2 is not built. Run t (`runs/2026-12-25-t-release.rst`) ran
 `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 8c3db8b
