@@ -262,6 +262,10 @@ conditions that were noted for each.
      - clean clone, empty HOME, lowest priority beside run t's fourteen-thread placement and routing (placement 1,023 s)
      - ci: 13 passed, 0 failed
      - 21
+   * - 4289a4e
+     - clean clone, empty HOME, lowest priority beside run u's fourteen-thread placement and run s's eight-thread slew round
+     - ci: 13 passed, 0 failed
+     - 36
 
 Since commit 8d7e449 the function sign-off starts first on five jobs, the
 unit benches and the random-resolution bench run in the background on
