@@ -265,7 +265,7 @@ conditions that were noted for each.
    * - 4289a4e
      - clean clone, empty HOME, lowest priority beside run u's fourteen-thread placement and run s's eight-thread slew round
      - ci: 13 passed, 0 failed
-     - 36
+     - 24
 
 Since commit 8d7e449 the function sign-off starts first on five jobs, the
 unit benches and the random-resolution bench run in the background on

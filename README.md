@@ -143,7 +143,7 @@ the floorplan, chain, flush and four-state checks and `make sync-random`.
 python3-numpy, git, coreutils) where they are missing, and calls `make ci`.
 The last CI rehearsal, at commit 4289a4e on a clean clone with an empty
 HOME, at low priority beside a 14-thread and an 8-thread flow run,
-passed (`ci: 13 passed, 0 failed`) in 36 minutes. Later commits change
+passed (`ci: 13 passed, 0 failed`) in 24 minutes. Later commits change
 only documents.
 
 The main make targets are listed in the following table. A stage reruns
