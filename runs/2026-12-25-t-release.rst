@@ -157,10 +157,15 @@ next build of release 1.2, was started by the same command on a clean
 clone of d2946bb beside the locked limits. Run s's clone was taken to
 d2946bb as well and its slew round started again from its func round's
 database (make told to leave the earlier databases as built), to read
-the new slew round ahead of run u.
+the new slew round ahead of run u. It met DRT-1231 on the same pin and
+retried as before, and was stopped 45 minutes in, five iterations into
+the retried route, since at 8 threads beside run u it would not have
+reached the cleanup before the working session ended. The cleanup has
+therefore run only in the trial script, not yet inside a flow stage.
 
 7 Not run
 =========
 
 Run t's slew, shift and capture rounds, final stage, views, sign-off,
-own checks and release bars did not run, and neither did run s's.
+own checks and release bars did not run, and neither did run s's. Run u
+had finished its repair rounds and was routing when this was written.
