@@ -167,5 +167,9 @@ therefore run only in the trial script, not yet inside a flow stage.
 =========
 
 Run t's slew, shift and capture rounds, final stage, views, sign-off,
-own checks and release bars did not run, and neither did run s's. Run u
-had finished its repair rounds and was routing when this was written.
+own checks and release bars did not run, and neither did run s's. Run u's
+routed database and its clock step in func are byte for byte those of
+runs s and t (7_route.odb 55d6f4782b51bcc3d4c436f035a21a22,
+7_0_eco_clock.odb ffbb539df330c1ca672bb78be55efad9), since no route of
+the step left a violation for the cleanup; run u was in its clock step
+in shift when this was written.
