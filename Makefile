@@ -170,7 +170,7 @@ $(STAMPS)/eco_slew.md5: FORCE
 	$(call stamp,$(B)/7_1_eco_func.odb flow/load.tcl flow/eco.tcl flow/eco_slew.tcl flow/eco_extract.tcl $(wildcard constraints/*.sdc),$(SLEW_VARS))
 
 $(B)/7_1_eco_slew.odb: $(B)/7_1_eco_func.odb $(STAMPS)/eco_slew.md5
-	$(call openroad,7_1_eco_slew,flow/eco_slew.tcl,MODE=func ECO_INPUT=7_1_eco_func ECO_OUTPUT=7_1_eco_slew)
+	$(call openroad_restart,7_1_eco_slew,flow/eco_slew.tcl,MODE=func ECO_INPUT=7_1_eco_func ECO_OUTPUT=7_1_eco_slew)
 
 $(STAMPS)/eco_shift.md5: FORCE
 	$(call stamp,$(B)/7_1_eco_slew.odb flow/load.tcl flow/eco.tcl flow/eco_extract.tcl $(wildcard constraints/*.sdc),$(ECO_VARS))
@@ -236,6 +236,22 @@ define openroad
 	@mkdir -p $(LOGS)
 	$(3) $(TIME) -o $(LOGS)/$(1).time $(OPENROAD) -exit -no_init -threads $(THREADS) $(2) > $(LOGS)/$(1).log 2>&1 \
 	    || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@grep -h "^\[flow\]" $(LOGS)/$(1).log || true
+	@cat $(LOGS)/$(1).time
+endef
+
+# The same for a stage that may end with status 75 after writing its
+# state, to be continued in a new session (ECO_RESUME set): the log and
+# the time file hold every session's lines.
+define openroad_restart
+	@mkdir -p $(LOGS)
+	$(3) $(TIME) -o $(LOGS)/$(1).time $(OPENROAD) -exit -no_init -threads $(THREADS) $(2) > $(LOGS)/$(1).log 2>&1; \
+	    status=$$?; \
+	    while [ $$status -eq 75 ]; do \
+	        $(3) ECO_RESUME=1 $(TIME) -a -o $(LOGS)/$(1).time $(OPENROAD) -exit -no_init -threads $(THREADS) $(2) >> $(LOGS)/$(1).log 2>&1; \
+	        status=$$?; \
+	    done; \
+	    [ $$status -eq 0 ] || { tail -30 $(LOGS)/$(1).log; exit 1; }
 	@grep -h "^\[flow\]" $(LOGS)/$(1).log || true
 	@cat $(LOGS)/$(1).time
 endef

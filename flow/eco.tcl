@@ -136,6 +136,14 @@ proc begin_edit {} {
 # are routed again. Returns the counts of added and resized cells and
 # of nets routed again.
 proc end_edit {route_options} {
+    set counts [place_edit]
+    route_changed $route_options
+    return $counts
+}
+
+# The part of end_edit before the detailed route: legalization, wires
+# lost by changed nets, incremental global route.
+proc place_edit {} {
     global block masters_before signature_before report_dir
     foreach region [$block getRegions] {
         set group [lindex [$region getGroups] 0]
@@ -189,43 +197,60 @@ proc end_edit {route_options} {
         }
     }
     global_route -end_incremental -congestion_report_file $::congestion_file
-    route_changed $route_options
     list $added $resized $rerouted
 }
 
-# The router can stop on an untouched pin whose access point the new
-# cells took (DRT-1231). That pin's net loses its wire as well, and the
-# router starts again.
+# The router can stop on an untouched pin whose access points all lie
+# outside the box of the worker that routes its net (DRT-1231). The
+# nets of such pins lose their wires and are routed again. A stage that
+# defines route_in_new_session (the slew round) writes its database
+# and state there and continues in a new session, since the router
+# keeps the stopped route's wires: in runs s, t and u a route started
+# again in the same session began from 29,406 violations where the
+# stopped one had begun from 4,821, and kept the 1,467 that the stopped
+# one held after its first iteration through 64 iterations and two
+# rounds of clean_routes. Other stages start again in the same session.
 proc route_changed {options} {
     global route_log
-    set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         if {![catch {tee -variable route_log [list detailed_route {*}$options]} message]} {
             clean_routes $options
             return
         }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-        if {[llength $pins] == 0} {
-            error $message
+        lose_wires_without_access $message $attempt
+        if {[info procs route_in_new_session] ne ""} {
+            route_in_new_session
         }
-        foreach {match pin} $pins {
-            set iterm [$block findITerm $pin]
-            if {$iterm eq "NULL"} {
-                set iterm [$block findITerm [string map {\\ {}} $pin]]
-            }
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "pin $pin without access point has no net: $message"
-            }
-            set wire [[$iterm getNet] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            flow_note "net of $pin routed again (attempt $attempt)"
-        }
-        global_route -start_incremental
-        global_route -end_incremental -congestion_report_file $::congestion_file
     }
     error "detailed routing did not complete in 4 attempts"
+}
+
+# The nets of the pins that the router's log names without an access
+# point lose their wires and are routed again by the global router;
+# any other router error is raised again.
+proc lose_wires_without_access {message attempt} {
+    global route_log
+    set block [ord::get_db_block]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {[llength $pins] == 0} {
+        error $message
+    }
+    global_route -start_incremental
+    foreach {match pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $pin]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "pin $pin without access point has no net: $message"
+        }
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        flow_note "net of $pin routed again (attempt $attempt)"
+    }
+    global_route -end_incremental -congestion_report_file $::congestion_file
 }
 
 # Violations that the router leaves are routed again from scratch: the
@@ -279,7 +304,13 @@ proc clean_routes {options} {
         }
         flow_note "router left $count violations: $destroyed nets routed again (round $round)"
         global_route -end_incremental -congestion_report_file $::congestion_file
-        tee -variable ::route_log [list detailed_route {*}$options]
+        if {[catch {tee -variable ::route_log [list detailed_route {*}$options]} message]} {
+            lose_wires_without_access $message "clean round $round"
+            if {[info procs route_in_new_session] eq ""} {
+                error $message
+            }
+            route_in_new_session
+        }
     }
 }
 

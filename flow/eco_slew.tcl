@@ -28,6 +28,11 @@
 # The flow's loading, extraction, constraints and edit procedures are
 # the func round's own: flow/eco.tcl up to its repair section is run as
 # it stands (MODE, ECO_INPUT and ECO_OUTPUT come from the make target).
+# A session started again after a router error (ECO_RESUME set by the
+# make target) loads the database that the stopped session wrote.
+if {[info exists ::env(ECO_RESUME)]} {
+    set ::env(ECO_INPUT) $::env(ECO_OUTPUT)_resume
+}
 set file [open flow/eco.tcl]
 set text [read $file]
 close $file
@@ -526,13 +531,55 @@ proc repair_slow_nets {limit} {
 }
 
 # ==============================================================
+#  A new session after a router error
+# ==============================================================
+
+# When the detailed router stops on a pin without an access point
+# (DRT-1231), route_changed calls this after the pin's net has lost its
+# wire. The database, whose wires are those before the stopped route,
+# and the round's state are written, and the session ends with status
+# 75, on which the make target starts a new one with ECO_RESUME set: it
+# loads them and routes the pass's changed nets again with a router of
+# its own. In run u's first pass a route in a new session from the same
+# database stopped on the same pin at the same iteration, and with that
+# pin's net unrouted stopped on another reset pin of the read path, so
+# each stop costs its net's wire and a new session, up to
+# SLEW_ECO_ROUTE_RESTARTS.
+set resume_variables {passes added resized rerouted buffered upsized diodes
+    antenna_nets antenna_before over over_before database edits slack_before
+    more_added more_resized more_rerouted ::route_restarts ::diode_count
+    ::rebuild_count ::split_count}
+set ::route_restarts 0
+
+proc route_in_new_session {} {
+    global flow_dir resume_variables
+    incr ::route_restarts
+    if {$::route_restarts > $::env(SLEW_ECO_ROUTE_RESTARTS)} {
+        error "the detailed router stopped on pins without an access point in $::env(SLEW_ECO_ROUTE_RESTARTS) new sessions"
+    }
+    write_db $flow_dir/$::env(ECO_OUTPUT)_resume.odb
+    set file [open $flow_dir/$::env(ECO_OUTPUT)_resume.tcl w]
+    foreach name $resume_variables {
+        upvar #0 [string trimleft $name :] value
+        puts $file [list set [string trimleft $name :] $value]
+    }
+    close $file
+    flow_note "route continues in a new session ($::route_restarts of $::env(SLEW_ECO_ROUTE_RESTARTS))"
+    exit 75
+}
+
+# ==============================================================
 #  Passes
 # ==============================================================
 
 set edits {}
 set over_before [over_limit]
 flow_note [format "%-34s %12d" "pins over slew at ss, before" $over_before]
-set antenna_before [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna_before.rpt]
+# (a new session keeps the first session's report and count)
+set antenna_before 0
+if {![info exists ::env(ECO_RESUME)]} {
+    set antenna_before [check_antennas -report_file $report_dir/$::env(ECO_OUTPUT)_antenna_before.rpt]
+}
 set passes 0
 set added 0
 set resized 0
@@ -543,19 +590,33 @@ set diodes 0
 set antenna_nets $antenna_before
 set over $over_before
 set database $::env(ECO_INPUT)
-while {$passes < $::env(SLEW_ECO_PASSES) && ($over > 0 || $antenna_nets > 0)} {
-    incr passes
-    begin_edit
-    # Hold first, on the wires as extracted: the resizer's commands stop
-    # after a cell is replaced (EST-0104), so the upsizing comes later
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    lassign [repair_slow_nets $limit] more_buffered more_upsized skipped
-    incr buffered $more_buffered
-    incr upsized $more_upsized
-    if {$antenna_nets > 0} {
-        incr diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna[expr {$passes == 1 ? "_before" : ""}].rpt]
+set resumed [info exists ::env(ECO_RESUME)]
+if {$resumed} {
+    set file $flow_dir/$::env(ECO_OUTPUT)_resume.tcl
+    if {![file exists $file]} {
+        error "ECO_RESUME is set and $file is missing"
     }
-    lassign [end_edit $route_options] more_added more_resized more_rerouted
+    source $file
+    flow_note "pass $passes continues in a new session after $::route_restarts router stops"
+}
+while {$resumed || ($passes < $::env(SLEW_ECO_PASSES) && ($over > 0 || $antenna_nets > 0))} {
+    if {!$resumed} {
+        incr passes
+        begin_edit
+        # Hold first, on the wires as extracted: the resizer's commands
+        # stop after a cell is replaced (EST-0104), so the upsizing
+        # comes later
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+        lassign [repair_slow_nets $limit] more_buffered more_upsized skipped
+        incr buffered $more_buffered
+        incr upsized $more_upsized
+        if {$antenna_nets > 0} {
+            incr diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna[expr {$passes == 1 ? "_before" : ""}].rpt]
+        }
+        lassign [place_edit] more_added more_resized more_rerouted
+    }
+    set resumed 0
+    route_changed $route_options
     incr added $more_added
     incr resized $more_resized
     incr rerouted $more_rerouted
