@@ -201,54 +201,67 @@ proc place_edit {} {
 }
 
 # The router can stop on an untouched pin whose access points all lie
-# outside the box of the worker that routes its net (DRT-1231). The
-# nets of such pins lose their wires and are routed again. A stage that
-# defines route_in_new_session (the slew round) writes its database
-# and state there and continues in a new session, since the router
-# keeps the stopped route's wires: in runs s, t and u a route started
-# again in the same session began from 29,406 violations where the
-# stopped one had begun from 4,821, and kept the 1,467 that the stopped
-# one held after its first iteration through 64 iterations and two
-# rounds of clean_routes. Other stages start again in the same session.
+# outside the box of the worker that routes its net (DRT-1231). A
+# stopped route leaves the database without any signal wire (the router
+# takes them all at its start and writes them back at its end), so a
+# retry in the same session routes the whole design again from its
+# guides: in runs s, t and u such a retry began from 29,406 violations
+# where the stopped route had begun from 4,821, and ended at 1,467
+# through 64 iterations and two rounds of clean_routes. A stage that
+# defines route_in_new_session (the slew round) saves the database
+# before each route (save_before_route) and, on a stop, continues in a
+# new session from it, the stopped pins' nets without wires. Other
+# stages retry in the same session, with those nets without wires.
 proc route_changed {options} {
     global route_log
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        if {[info procs save_before_route] ne ""} {
+            save_before_route
+        }
         if {![catch {tee -variable route_log [list detailed_route {*}$options]} message]} {
             clean_routes $options
             return
         }
-        lose_wires_without_access $message $attempt
+        set pins [pins_without_access $message]
         if {[info procs route_in_new_session] ne ""} {
-            route_in_new_session
+            route_in_new_session $pins
         }
+        lose_wires $pins "attempt $attempt"
     }
     error "detailed routing did not complete in 4 attempts"
 }
 
-# The nets of the pins that the router's log names without an access
-# point lose their wires and are routed again by the global router;
-# any other router error is raised again.
-proc lose_wires_without_access {message attempt} {
-    global route_log
-    set block [ord::get_db_block]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+# The pins that the router's log names without an access point; any
+# other router error is raised again.
+proc pins_without_access {message} {
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $::route_log] {
+        lappend pins $pin
+    }
     if {[llength $pins] == 0} {
         error $message
     }
+    return $pins
+}
+
+# The nets of the given pins (as the router prints them) lose their
+# wires and are given a global route again.
+proc lose_wires {pins note} {
+    set block [ord::get_db_block]
     global_route -start_incremental
-    foreach {match pin} $pins {
+    foreach pin $pins {
         set iterm [$block findITerm $pin]
         if {$iterm eq "NULL"} {
             set iterm [$block findITerm [string map {\\ {}} $pin]]
         }
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "pin $pin without access point has no net: $message"
+            error "pin $pin without access point has no net"
         }
         set wire [[$iterm getNet] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        flow_note "net of $pin routed again (attempt $attempt)"
+        flow_note "net of $pin routed again ($note)"
     }
     global_route -end_incremental -congestion_report_file $::congestion_file
 }
@@ -304,12 +317,14 @@ proc clean_routes {options} {
         }
         flow_note "router left $count violations: $destroyed nets routed again (round $round)"
         global_route -end_incremental -congestion_report_file $::congestion_file
+        if {[info procs save_before_route] ne ""} {
+            save_before_route
+        }
         if {[catch {tee -variable ::route_log [list detailed_route {*}$options]} message]} {
-            lose_wires_without_access $message "clean round $round"
             if {[info procs route_in_new_session] eq ""} {
                 error $message
             }
-            route_in_new_session
+            route_in_new_session [pins_without_access $message]
         }
     }
 }

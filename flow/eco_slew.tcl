@@ -535,36 +535,44 @@ proc repair_slow_nets {limit} {
 # ==============================================================
 
 # When the detailed router stops on a pin without an access point
-# (DRT-1231), route_changed calls this after the pin's net has lost its
-# wire. The database, whose wires are those before the stopped route,
-# and the round's state are written, and the session ends with status
-# 75, on which the make target starts a new one with ECO_RESUME set: it
-# loads them and routes the pass's changed nets again with a router of
-# its own. In run u's first pass a route in a new session from the same
-# database stopped on the same pin at the same iteration, and with that
-# pin's net unrouted stopped on another reset pin of the read path, so
-# each stop costs its net's wire and a new session, up to
-# SLEW_ECO_ROUTE_RESTARTS.
+# (DRT-1231), the database has lost its signal wires (route_changed in
+# flow/eco.tcl). So the database is written before each route of the
+# round (save_before_route), and on a stop route_in_new_session writes
+# the round's state with the stopped pins and ends the session with
+# status 75, on which the make target starts a new session with
+# ECO_RESUME set: it loads that database and the state, lets the
+# stopped pins' nets lose their wires, and routes the pass's nets again
+# with a router of its own. In run u's first pass a route in a new
+# session from the same database stopped on the same pin at the same
+# iteration, and with that pin's net unrouted on another reset pin of
+# the read path, so each stop costs its net's wire and a new session,
+# up to SLEW_ECO_ROUTE_RESTARTS.
 set resume_variables {passes added resized rerouted buffered upsized diodes
     antenna_nets antenna_before over over_before database edits slack_before
-    more_added more_resized more_rerouted ::route_restarts ::diode_count
-    ::rebuild_count ::split_count}
+    more_added more_resized more_rerouted ::route_restarts ::stopped_pins
+    ::diode_count ::rebuild_count ::split_count}
 set ::route_restarts 0
+set ::stopped_pins {}
 
-proc route_in_new_session {} {
+proc save_before_route {} {
+    global flow_dir
+    write_db $flow_dir/$::env(ECO_OUTPUT)_resume.odb
+}
+
+proc route_in_new_session {pins} {
     global flow_dir resume_variables
     incr ::route_restarts
     if {$::route_restarts > $::env(SLEW_ECO_ROUTE_RESTARTS)} {
-        error "the detailed router stopped on pins without an access point in $::env(SLEW_ECO_ROUTE_RESTARTS) new sessions"
+        error "the detailed router stopped on pins without an access point in $::env(SLEW_ECO_ROUTE_RESTARTS) new sessions ([join $pins])"
     }
-    write_db $flow_dir/$::env(ECO_OUTPUT)_resume.odb
+    set ::stopped_pins $pins
     set file [open $flow_dir/$::env(ECO_OUTPUT)_resume.tcl w]
     foreach name $resume_variables {
         upvar #0 [string trimleft $name :] value
         puts $file [list set [string trimleft $name :] $value]
     }
     close $file
-    flow_note "route continues in a new session ($::route_restarts of $::env(SLEW_ECO_ROUTE_RESTARTS))"
+    flow_note "route stopped on [join $pins]; it continues in a new session ($::route_restarts of $::env(SLEW_ECO_ROUTE_RESTARTS))"
     exit 75
 }
 
@@ -598,6 +606,7 @@ if {$resumed} {
     }
     source $file
     flow_note "pass $passes continues in a new session after $::route_restarts router stops"
+    lose_wires $::stopped_pins "new session $::route_restarts"
 }
 while {$resumed || ($passes < $::env(SLEW_ECO_PASSES) && ($over > 0 || $antenna_nets > 0))} {
     if {!$resumed} {
