@@ -163,13 +163,89 @@ the retried route, since at 8 threads beside run u it would not have
 reached the cleanup before the working session ended. The cleanup has
 therefore run only in the trial script, not yet inside a flow stage.
 
-7 Not run
-=========
+7 Run u
+=======
 
-Run t's slew, shift and capture rounds, final stage, views, sign-off,
-own checks and release bars did not run, and neither did run s's. Run u's
-routed database and its clock step in func are byte for byte those of
-runs s and t (7_route.odb 55d6f4782b51bcc3d4c436f035a21a22,
-7_0_eco_clock.odb ffbb539df330c1ca672bb78be55efad9), since no route of
-the step left a violation for the cleanup; run u was in its clock step
-in shift when this was written.
+Run u's routed database and clock steps are byte for byte those of runs
+s and t (7_route.odb 55d6f4782b51bcc3d4c436f035a21a22, 7_0_eco_clock.odb
+ffbb539df330c1ca672bb78be55efad9, 7_0_eco_scan.odb
+ca3f3dfa45b84e0b60126f585646dc61), since no route of those stages left
+a violation for the cleanup. Run u was stopped by the end of a working
+session in its func ECO round and resumed by the same command in the
+same clone, which built that round again from its input (no stage from
+another run). The round took 4,812 s at 14 threads and wrote run s's
+database byte for byte (7_1_eco_func.odb
+c598506a119e8958e74f3684e9bbc5de). Its slew round then repeated run s's: the first route
+stopped on DRT-1231 at the same pin and iteration, the retry in the same
+session started from 29,406 violations and held 1,467, and the new
+cleanup of commit d2946bb routed the 786 nets of the router's report
+again in two rounds, each of which ended at 1,467 again. Run s's clone,
+taken on ahead of run u at d2946bb (make told to leave its databases up
+to the func round as built), showed this first, and run u was stopped by
+its own process group in its retried route. Release 1.2 is not built.
+
+8 Why the router stops, and what it keeps
+=========================================
+
+The slew round's first pass was run again up to its first detailed
+route, and the database that the route starts from written out
+(scripts/trials/router_stop.tcl, step save; the trials below ran with
+earlier forms of that script, each in a session of its own at 7
+threads):
+
+.. code-block:: text
+
+   trial  start                                      route
+   e1     that database                              4,821 -> 1,467, stops in iteration 2 on
+                                                     u_lb_read.queue_frame_start[1]_reg/RESET_B (514 s)
+   e2     net3705 (that pin's net) without wires     4,843 -> 1,483, stops in iteration 2 on
+                                                     u_lb_read.macro_read[4]_reg/RESET_B (net3704)
+   e3     as e1, -min_access_points 6                4,859 -> 1,638, stops in iteration 2 on the
+                                                     pin of e1 (1,057 s)
+   e4     as e1, -droute_end_iter 2                  stops in iteration 2 on the pin of e1
+   e5     as e1, -droute_end_iter 1, then            1,467 after iteration 1; the cleanup's
+          clean_routes in the same session           route 5,612 -> 2,540, stops in its
+                                                     iteration 2 on the pin of e1
+
+The stop is therefore the router's own on this database, not a state
+of the session: a new session stops at the same pin and iteration. The
+router raises DRT-1231 when none of a pin's access points lies inside
+the box of the worker that is routing its net (FlexDRWorker, when it
+builds the net's pins); both pins are reset inputs of the read path's
+registers on nets that wire buffers of the repair stage drive, and
+more access points a pin (e3) do not move the stop.
+
+A stopped route also leaves the database without any signal wire: the
+router takes every wire at its start and writes them back at its end.
+In a database written after the stop (by the first form of the fix
+below) none of the 41,588 signal nets had a wire, where the database
+before the route had wires on 38,978 and none on the 2,610 that the
+edit had changed. So the flow's retry in the same session routed the
+whole design again from its guides: it began from 29,406 violations and
+ended at 1,467, through 64 iterations and both rounds of the cleanup,
+while a new session that loaded run s's last slew database and routed
+the nets of its report again ended with none (section 6).
+
+9 Routing in a new session, and run v
+=====================================
+
+Commit b21635a made the slew round leave a session whose router had
+stopped, writing its database there; a trial of it on run s's func
+database (the slew stage alone, in a clone of its own) stopped as
+before, and the new session failed on its first step, the extraction,
+since that database had no signal wire. Commit 4f98cc3 writes the
+database before each route of the round instead. On a stop the round
+writes its state with the stopped pins and ends with status 75, and the
+make target starts a new session that loads the saved database and
+the state, lets the stopped pins' nets lose their wires, and routes the
+pass's nets again (flow/eco_slew.tcl, route_in_new_session, at most
+SLEW_ECO_ROUTE_RESTARTS=4 new sessions). The other ECO stages keep
+their retry in the same session; none of their routes stopped in runs
+s, t and u, so their databases are unchanged.
+
+10 Not run
+==========
+
+The slew, shift and capture rounds, final stage, views, sign-off, own
+checks and release bars of runs t and u did not run to an end, and
+neither did run s's.

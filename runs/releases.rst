@@ -26,8 +26,8 @@ following table.
      - 12be098 for the sign-off, flow scripts of 444ebf2
      - SIGNOFF PASS, release bars SIGNOFF PASS, own clock report open at ss
    * - 1.2
-     - 2026-12-25-t (stopped in the slew round), 2026-12-25-u (being built)
-     - 8c3db8b (t), d2946bb (u)
+     - 2026-12-25-t and 2026-12-25-u (both stopped in the slew round), 2026-12-26-v (being built)
+     - 8c3db8b (t), d2946bb (u), 4f98cc3 (v)
      - not built
 
 2 Release 1.0
@@ -201,8 +201,16 @@ Run s's slew round on the same input failed on 1,467 router violations
 left after a retry on DRT-1231, and run t's, which followed it line for
 line, was stopped. The ECO now routes again from scratch the nets that
 the router's report names when a route leaves violations (commit
-d2946bb), and run u builds release 1.2 at that commit by the same
-command. Release 1.2 has no signed-off figures.
+d2946bb). Run u built release 1.2 at that commit by the same command,
+and its slew round failed as run s's had: the cleanup's routes ended at
+the same 1,467 violations. The cause (record, section 8): a route that
+stops on DRT-1231 leaves the database without any signal wire, so the
+retry in the same session routed the whole design again from its
+guides. The slew round now saves its database before each route and,
+on a stop, continues in a new session from it with the stopped pin's
+net unrouted (commit 4f98cc3), and run v builds release 1.2 at that
+commit by the same command at 8 threads. Release 1.2 has no
+signed-off figures.
 
 6 RTL freeze
 ============

@@ -209,7 +209,16 @@ fourth clock attempt in 2026-12-25-spine-trial.rst (not a flow run).
      - router 0 after the func round; 1,467 after run s's slew round
      - 2026-12-25-t-release.rst
    * - 2026-12-25-u
-     - release 1.2 build on a clean clone at d2946bb from synthesis (the ECO routes again the nets of violations that its routes leave); started, not finished
+     - release 1.2 build on a clean clone at d2946bb from synthesis (the ECO routes again the nets of violations that its routes leave): stages to the func ECO round byte for byte run s's; slew round failed as run s's (DRT-1231, then 1,467 violations through both cleanup rounds), stopped
+     - 31,973 synthesized
+     - +0.078 at ss after the func round (own extraction, run s's figures)
+     - 0 (own extraction)
+     - +0.030 at ff after the func round (own extraction)
+     - 0 (12.33% of capacity)
+     - router 0 after the func round; 1,467 in the slew round
+     - 2026-12-25-t-release.rst
+   * - 2026-12-26-v
+     - release 1.2 build on a clean clone at 4f98cc3 from synthesis (a slew-round route that stops continues in a new session); started, not finished
      - 31,973 synthesized
      -
      -

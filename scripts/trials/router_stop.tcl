@@ -44,19 +44,7 @@ foreach name {clean_routes pins_without_access lose_wires} {
     eval $procdef
 }
 if {[info exists ::env(TRIAL_DESTROY)] && $::env(TRIAL_DESTROY) ne ""} {
-    global_route -start_incremental
-    foreach pin [split $::env(TRIAL_DESTROY) " "] {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            error "no pin $pin"
-        }
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "TRIAL: destroyed the wire of [[$iterm getNet] getName]"
-    }
-    global_route -end_incremental -congestion_report_file $::congestion_file
+    lose_wires [split $::env(TRIAL_DESTROY) " "] "trial"
 }
 set extra [expr {[info exists ::env(TRIAL_OPTIONS)] ? $::env(TRIAL_OPTIONS) : "-droute_end_iter 64"}]
 set options [list -output_drc $flow_dir/reports/trial_drc.rpt -verbose 1 {*}$extra]

@@ -83,20 +83,19 @@ setup +0.078 ns at ss. Run s is a trial that reuses run m's stages up
 to placement, so it is not a release; its slew round is described
 below, and its later stages and sign-off did not run.
 
-Release 1.2 is not built. Run t (`runs/2026-12-25-t-release.rst`) ran
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 8c3db8b
-beside the locked limits, and its databases from placement to the func
-ECO round are byte for byte those of run s. Run s's slew round, taken
-on ahead of it, brought the pins over the slew limit at ss to none in
-four passes, but its detailed routing stopped once on a pin without an
-access point (DRT-1231), and after the flow's retry 1,467 violations
-stayed, so the stage failed. Run t's slew round followed it line for
-line and was stopped. Routed again from scratch, the 786 nets of the
-router's report came out clean in 469 s, and every ECO edit now does
-that when its route leaves violations (commit d2946bb). Run u builds
-release 1.2 at that commit by the same command; it was in its first
-stages when this was written, and a build takes about seven and a half
-hours with sign-off, more than one working session.
+Release 1.2 is not built. Runs t (`runs/2026-12-25-t-release.rst`,
+commit 8c3db8b) and u (d2946bb) ran `make signoff
+SIGNOFF_ARGS=--record` on clean clones beside the locked limits, and
+their databases up to the func ECO round are byte for byte those of run
+s. Both failed in the slew round: its first detailed route stops on a
+pin without an access point (DRT-1231, the same pin and iteration in a
+new session), and such a stopped route leaves the database without any
+signal wire, so the flow's retry in the same session routed the whole
+design again and ended with 1,467 violations. The slew round now saves
+its database before each route and continues in a new session from it,
+with the stopped pin's net unrouted (commit 4f98cc3). Run v builds
+release 1.2 at that commit by the same command; a build takes about
+seven and a half hours with sign-off, more than one working session.
 
 Known limits of the design as built are described in the description of
 the reference model, section 7 (range error beyond the specified sigma),
@@ -113,7 +112,7 @@ changes between them and the RTL freeze are described in
 |---|---|---|---|
 | 1.0, run m | 400ea63 | SIGNOFF OPEN (26 passed, drc and electrical open), release bars fail | first release, every stage built on a clean clone |
 | 1.1, run r | 12be098 (sign-off), flow scripts of 444ebf2 | SIGNOFF PASS (28 passed), release bars pass (29), own clock report open at ss | fill beside and2_0 and conb_1, electrical repair in the ECO, the slew round, an abstract over the whole outline; run m's placement, trees and routing kept |
-| 1.2 | runs t (8c3db8b) and u (d2946bb) | not built: run t stopped in the slew round, which failed on 1,467 router violations; run u being built | inverter clock spines and the clock steps for the clock targets at ss (trial run s) |
+| 1.2 | runs t (8c3db8b), u (d2946bb), v (4f98cc3) | not built: runs t and u failed in the slew round on a stopped route; run v being built | inverter clock spines and the clock steps for the clock targets at ss (trial run s) |
 
 Release 1.1 is rebuilt by `make signoff SIGNOFF_ARGS=--record` at commit
 12be098, whose flow, Makefile, constraints and RTL are those of 444ebf2
