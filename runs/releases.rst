@@ -274,6 +274,10 @@ conditions that were noted for each.
      - clean clone, empty HOME, lowest priority beside run u's fourteen-thread placement and run s's eight-thread slew round
      - ci: 13 passed, 0 failed
      - 24
+   * - 4f98cc3
+     - clean clone, empty HOME, lowest priority beside run v's eight-thread placement and tree stage and a seven-thread slew-round trial (placement 938 s)
+     - ci: 13 passed, 0 failed
+     - 19
 
 Since commit 8d7e449 the function sign-off starts first on five jobs, the
 unit benches and the random-resolution bench run in the background on
