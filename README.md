@@ -52,50 +52,31 @@ another run. Its record is `runs/2026-12-24-p-slew.rst`, sections 6 and 7.
 
 ## Closed and open
 
-Every check of the sign-off command passes on run r, drc and electrical
-among them, which were open in release 1.0. Of the project's own checks
-five pass and the clock report is open.
+Every check of the sign-off command passes on run r (release 1.1). Of
+the project's own checks five pass, and the clock report is open: the
+clock trees at ss, listed in `signoff/pending` with the table's
+figures. tt and ff meet both targets on clk_core and clk_pix. Three
+attempts with clkbuf_16 spines missed the ss targets (runs g, h, and i
+to m; best skew at ss clk_core 0.684 ns in run i, clk_pix 0.580 ns in
+run m), since such a spine stage costs about 0.64 ns a millimetre of
+met3 at ss (`runs/2026-12-23-k-release.rst`, section 5).
 
-The open item is the clock tree at ss, listed in `signoff/pending` with
-run r's figures of the table (clk_core and clk_pix insertion and skew,
-clk_scan skew in shift). tt and ff meet both targets on clk_core and
-clk_pix. Three attempts missed the ss targets: run g's band spine, run
-h's corridor chains, and runs i to m with chains and the pixel units
-fenced west. The best figures at ss are clk_core skew 0.684 ns in run i
-and clk_pix skew 0.580 ns on the view SPEF in run m (run i's record also
-gives clk_pix 0.395 ns, on its own extraction). The ECO rounds after run
-m split a clk_pix spine stage over the slew limit, which took clk_pix's
-skew to 0.80 ns. Insertion is limited by the spines. A clkbuf_16
-chain stage on met3 costs about 0.64 ns a millimetre at ss, so the spines
-alone take the far sinks, 3.2 to 3.9 mm from their ports, to about 3.5 ns
-(`runs/2026-12-23-k-release.rst`, section 5).
-
-A fourth attempt, run s (`runs/2026-12-25-s-spines.rst`), rebuilds the
-trees on spines of single clkinv_16 repeaters (about 0.36 ns a
-millimetre of met3 at ss on the calibrated estimate, 0.24 on the
-extracted wire at twice the spacing), with the lane clock gates on
-stages of their own, hclk padded with inverter stages, a sense check in
-the tree stage and the clock report, and a clock step that balances the
-heads on the routed extraction before the repair rounds. On run m's
-placement, after routing, the clock steps and the func ECO round, every
-clock target is met at ss, tt and ff on the flow's own extraction, with
-setup +0.078 ns at ss. Run s is a trial that reuses run m's stages up
-to placement, so it is not a release; its slew round is described
-below, and its later stages and sign-off did not run.
-
-Release 1.2 is not built. Runs t (`runs/2026-12-25-t-release.rst`,
-commit 8c3db8b) and u (d2946bb) ran `make signoff
-SIGNOFF_ARGS=--record` on clean clones beside the locked limits, and
-their databases up to the func ECO round are byte for byte those of run
-s. Both failed in the slew round: its first detailed route stops on a
-pin without an access point (DRT-1231, the same pin and iteration in a
-new session), and such a stopped route leaves the database without any
-signal wire, so the flow's retry in the same session routed the whole
-design again and ended with 1,467 violations. The slew round now saves
-its database before each route and continues in a new session from it,
-with the stopped pin's net unrouted (commit 4f98cc3). Run v builds
-release 1.2 at that commit by the same command; a build takes about
-seven and a half hours with sign-off, more than one working session.
+The fourth attempt builds the trees on spines of single clkinv_16
+repeaters, with a sense check and a clock step that balances the heads
+on the routed extraction (trial run s, `runs/2026-12-25-s-spines.rst`).
+After run s's func ECO round every clock target is met at ss, tt and ff
+on the flow's own extraction, with setup +0.078 ns at ss, but run s
+reused run m's placement and has no final database or sign-off.
+Release 1.2 builds it from a clean clone (`runs/2026-12-25-t-release.rst`).
+Runs t (commit 8c3db8b) and u (d2946bb) equal run s byte for byte up to
+the func ECO round, and both failed in the slew round: its first
+detailed route stops on a pin without an access point (DRT-1231), and
+the retry in the same session, on a database that the stopped route had
+left without signal wires, ended with 1,467 violations. The slew round
+now continues in a new session from the database saved before the
+route, with the stopped pin's net unrouted (commit 4f98cc3). Run v
+builds release 1.2 at that commit; a build with sign-off takes about
+seven and a half hours, more than one working session.
 
 Known limits of the design as built are described in the description of
 the reference model, section 7 (range error beyond the specified sigma),
