@@ -338,6 +338,11 @@ SLEW_ECO_SMALL_BUFFER = sky130_fd_sc_hd__buf_2
 SLEW_ECO_SMALL_LOAD   = 25
 SLEW_ECO_PASSES       = 4
 
+# Slew limit at registers' clock pins at the typical corner (ns), the
+# sign-off's clock_slew_ps; nets over it less the margin get a copy of
+# their driver (flow/eco_slew.tcl)
+SLEW_ECO_CLOCK_LIMIT  = 0.150
+
 # New sessions that the round may start when the detailed router stops
 # on a pin without an access point (flow/eco_slew.tcl)
 SLEW_ECO_ROUTE_RESTARTS = 4

@@ -531,6 +531,131 @@ proc repair_slow_nets {limit} {
 }
 
 # ==============================================================
+#  Registers' clock pins over the clock slew limit at tt
+# ==============================================================
+
+# Sign-off limits the slew at registers' clock pins to 150 ps at the
+# typical corner (SLEW_ECO_CLOCK_LIMIT). In run w one leaf net of
+# clk_core below tap 11, a clkbuf_16 driving ten registers spread over
+# 430 by 220 um of the read path, gave 202 ps at tt on the view SPEF,
+# and sign-off's clocks check failed on its nine registers. Such a net
+# is split without a further stage: a copy of its driver, on the same
+# input net, drives the half of its loads farther from the driver and
+# stands at their centre, so the sense and the stage count stay and
+# both halves see a shorter wire. The limit is lowered by the round's
+# margin.
+set clock_limit [expr {$::env(SLEW_ECO_CLOCK_LIMIT) * (1.0 - $::env(SLEW_ECO_MARGIN) / 100.0)}]
+
+# Returns a dict of each net (its database object) that drives a
+# register clock pin over the limit at tt, with its worst such slew.
+# The slews are read from each clock pin's vertices at the tt scene
+# (a -clock_path transition limit did not reach the registers' clock
+# pins in report_check_types).
+proc slow_clock_nets {limit} {
+    set scenes [list [sta::find_scene tt]]
+    set nets [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set worst 0.0
+        foreach vertex [$pin vertices] {
+            foreach transition {rise fall} {
+                set slew [$vertex slew_scenes_string $transition $scenes max 0 4]
+                if {![string is double -strict $slew]} {
+                    error "slew of [get_full_name $pin] at tt reads '$slew'"
+                }
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        if {$worst > $limit} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {![dict exists $nets $net] || [dict get $nets $net] < $worst} {
+                dict set nets $net $worst
+            }
+        }
+    }
+    return $nets
+}
+
+set ::clone_count 0
+proc clone_clock_driver {net slew} {
+    global block edits
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {[$iterm isOutputSignal]} {
+            lappend driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $driver] != 1 || [llength [$net getBTerms]] > 0} {
+        error "clock net [$net getName] has [llength $driver] drivers and [llength [$net getBTerms]] ports"
+    }
+    set cell [$driver getInst]
+    set inputs {}
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    if {[llength $inputs] != 1} {
+        error "driver [$cell getName] of clock net [$net getName] is not a buffer or an inverter"
+    }
+    lassign [$driver getAvgXY] found dx dy
+    if {[llength $loads] < 2} {
+        flow_note "clock net [$net getName] ([format %.3f $slew] ns) has one load, left alone"
+        return 0
+    }
+    # Halves along the longer side of the loads' box; the half whose
+    # centre lies farther from the driver goes to the copy
+    set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    set centres {}
+    foreach group $groups {
+        set sx 0.0
+        set sy 0.0
+        foreach load $group {
+            set sx [expr {$sx + [lindex $load 1]}]
+            set sy [expr {$sy + [lindex $load 2]}]
+        }
+        lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    set far [expr {hypot([lindex $centres 0 0] - $dx, [lindex $centres 0 1] - $dy)
+                   > hypot([lindex $centres 1 0] - $dx, [lindex $centres 1 1] - $dy) ? 0 : 1}]
+    while {[$block findInst eco_slew_clock_copy_$::clone_count] ne "NULL"} {
+        incr ::clone_count
+    }
+    set name eco_slew_clock_copy_$::clone_count
+    set copy [odb::dbInst_create $block [$cell getMaster] $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType [$net getSigType]
+    [$copy findITerm [[$inputs getMTerm] getName]] connect [$inputs getNet]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
+    foreach load [lindex $groups $far] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    $copy setLocation [expr {round([lindex $centres $far 0])}] [expr {round([lindex $centres $far 1])}]
+    $copy setPlacementStatus PLACED
+    lappend edits [list clone [$net getName] [$cell getName] [[$cell getMaster] getName] [format %.3f $slew] $name [llength [lindex $groups $far]]]
+    return 1
+}
+
+proc repair_clock_nets {limit} {
+    set cloned 0
+    dict for {net slew} [slow_clock_nets $limit] {
+        incr cloned [clone_clock_driver $net $slew]
+    }
+    flow_note [format "%-34s %12d" "clock drivers copied" $cloned]
+    return $cloned
+}
+
+# ==============================================================
 #  A new session after a router error
 # ==============================================================
 
@@ -550,7 +675,8 @@ proc repair_slow_nets {limit} {
 set resume_variables {passes added resized rerouted buffered upsized diodes
     antenna_nets antenna_before over over_before database edits slack_before
     more_added more_resized more_rerouted ::route_restarts ::stopped_pins
-    ::diode_count ::rebuild_count ::split_count}
+    ::diode_count ::rebuild_count ::split_count ::clone_count clock_over
+    clock_over_before cloned}
 set ::route_restarts 0
 set ::stopped_pins {}
 
@@ -583,6 +709,10 @@ proc route_in_new_session {pins} {
 set edits {}
 set over_before [over_limit]
 flow_note [format "%-34s %12d" "pins over slew at ss, before" $over_before]
+set clock_over_before [dict size [slow_clock_nets $clock_limit]]
+flow_note [format "%-34s %12d" "clock nets over slew at tt, before" $clock_over_before]
+set clock_over $clock_over_before
+set cloned 0
 # (a new session keeps the first session's report and count)
 set antenna_before 0
 if {![info exists ::env(ECO_RESUME)]} {
@@ -608,7 +738,7 @@ if {$resumed} {
     flow_note "pass $passes continues in a new session after $::route_restarts router stops"
     lose_wires $::stopped_pins "new session $::route_restarts"
 }
-while {$resumed || ($passes < $::env(SLEW_ECO_PASSES) && ($over > 0 || $antenna_nets > 0))} {
+while {$resumed || ($passes < $::env(SLEW_ECO_PASSES) && ($over > 0 || $antenna_nets > 0 || $clock_over > 0))} {
     if {!$resumed} {
         incr passes
         begin_edit
@@ -619,6 +749,9 @@ while {$resumed || ($passes < $::env(SLEW_ECO_PASSES) && ($over > 0 || $antenna_
         lassign [repair_slow_nets $limit] more_buffered more_upsized skipped
         incr buffered $more_buffered
         incr upsized $more_upsized
+        if {$clock_over > 0} {
+            incr cloned [repair_clock_nets $clock_limit]
+        }
         if {$antenna_nets > 0} {
             incr diodes [add_diodes $report_dir/$::env(ECO_OUTPUT)_antenna[expr {$passes == 1 ? "_before" : ""}].rpt]
         }
@@ -636,9 +769,11 @@ while {$resumed || ($passes < $::env(SLEW_ECO_PASSES) && ($over > 0 || $antenna_
     set over [over_limit]
     flow_note [slack_line "pass $passes ($mode)"]
     flow_note [format "%-34s %12d" "pins over slew at ss, pass $passes" $over]
+    set clock_over [dict size [slow_clock_nets $clock_limit]]
+    flow_note [format "%-34s %12d" "clock nets over slew at tt, pass $passes" $clock_over]
     flow_note [format "%-34s %12d" "nets breaking antenna rules" $antenna_nets]
 }
-set drc_count [drt::detailed_route_num_drvs]
+set drc_count [expr {$passes > 0 ? [drt::detailed_route_num_drvs] : 0}]
 write_db $flow_dir/$::env(ECO_OUTPUT).odb
 
 # ==============================================================
@@ -663,6 +798,10 @@ puts $summary [format "%-34s %12d" "cells added" $added]
 puts $summary [format "%-34s %12d" "nets routed again" $rerouted]
 puts $summary [format "%-34s %12d" "pins over slew at ss, after" $over]
 puts $summary [format "%-34s %12d" "pins over capacitance, after" $capacitance_after]
+puts $summary [format "%-34s %12.3f" "clock slew limit at tt (ns)" $::env(SLEW_ECO_CLOCK_LIMIT)]
+puts $summary [format "%-34s %12d" "clock nets over it, before" $clock_over_before]
+puts $summary [format "%-34s %12d" "clock drivers copied" $cloned]
+puts $summary [format "%-34s %12d" "clock nets over it, after" $clock_over]
 puts $summary [format "%-34s %12d" "nets breaking antenna rules" $antenna_nets]
 puts $summary [format "%-34s %12d" "router DRC violations" $drc_count]
 close $summary
