@@ -215,19 +215,19 @@ findings are listed in the following table.
      - High
      - Taps of clkbuf_16 (0.0075 pF) on stages with the clock's sense and clkinv_4 (0.0103 pF) on inverted stages, tap stages of at most 1.2 mm, no taps on the far chain, the tree stage failing on a spine stage over 0.45 ns of slew at ss
      - Stage model with each stage's loads, the tree stage's spine table, sign-off electrical, own clock report at ss
-     - open: run s's tree stage holds every spine stage under 0.45 ns on its estimate (worst 0.433 ns), and after its func ECO round the flow's extraction gives 2.957 to 3.291 ns on clk_core at ss; sign-off electrical and the final view SPEF not yet run
+     - met in run w, a trial to the final database on run s's stages: clock report on the view SPEF 2.958 to 3.293 ns on clk_core and 2.921 to 3.138 ns on clk_pix at ss, sign-off electrical 28 of 28; open until release 1.2's build (run x) confirms it
    * - C2
      - Whole clkbuf_16 delay stages after the hclk mux scale from ss to ff unlike a loaded spine, so hclk lands about 0.2 ns from the far clk_core sinks at tt and ff, and trees accepted at 0.55 ns each in func give clk_scan 0.73 ns
      - Medium
      - Each functional tree built to 0.4 ns, hclk padded with an even number of clkinv_16 stages driving wire along the north channel and trimmed by the pad's length
      - clk_scan clock report for each tree at ss, tt and ff
-     - open: run s after its func ECO round gives in shift clk_core 0.335, clk_pix 0.223 and hclk 0.024 ns within the trees and 0.085 ns between them at ss (0.054 tt, 0.041 ff) on the flow's extraction; the final view SPEF not yet run
+     - met in run w on the view SPEF: in shift and capture clk_core 0.336, clk_pix 0.218 and hclk 0.026 ns within the trees and 0.082 ns between them at ss (0.056 tt, 0.042 ff), clk_scan 0.392, 0.259 and 0.192 ns; open until release 1.2's build confirms it
    * - C3
      - A wrong sense passes timing, the flush and the gate-level simulation: a read-staging register clocked on the falling edge still takes the same word, and a trunk copy of five stages against six inverts only the east muxes
      - Medium
      - The copy keeps the trunk's stage count, and a sense check walks the tree from each port in the tree stage and in the clock report (scripts/clock_sense.tcl)
      - The sense check failing on two planted databases (a tap of the other sense, a copy stage of the other sense), passing on the final database
-     - open: both planted databases fail both sense items and the unplanted tree stage passes (run s record, section 2), and both pass after run s's func ECO round at ss, tt and ff; the final database not yet run
+     - met: both planted databases fail both sense items and the unplanted tree stage passes (run s record, section 2); on run w's final database both sense items pass in every mode and corner; open until release 1.2's build confirms it
 
 2 Notes on the status
 =====================

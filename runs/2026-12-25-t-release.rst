@@ -243,6 +243,10 @@ SLEW_ECO_ROUTE_RESTARTS=4 new sessions). The other ECO stages keep
 their retry in the same session; none of their routes stopped in runs
 s, t and u, so their databases are unchanged.
 
+Run v builds release 1.2 at 4f98cc3 by the same command at 8 threads.
+The trial of that slew round, its later stages, its sign-off and run v's
+end are recorded in 2026-12-26-w-trial.rst.
+
 10 Not run
 ==========
 

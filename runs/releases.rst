@@ -26,8 +26,8 @@ following table.
      - 12be098 for the sign-off, flow scripts of 444ebf2
      - SIGNOFF PASS, release bars SIGNOFF PASS, own clock report open at ss
    * - 1.2
-     - 2026-12-25-t and 2026-12-25-u (both stopped in the slew round), 2026-12-26-v (being built)
-     - 8c3db8b (t), d2946bb (u), 4f98cc3 (v)
+     - 2026-12-25-t and 2026-12-25-u (both stopped in the slew round), 2026-12-26-v (stopped), 2026-12-26-x (being built)
+     - 8c3db8b (t), d2946bb (u), 4f98cc3 (v), 72f0390 (x)
      - not built
 
 2 Release 1.0
@@ -208,9 +208,15 @@ stops on DRT-1231 leaves the database without any signal wire, so the
 retry in the same session routed the whole design again from its
 guides. The slew round now saves its database before each route and,
 on a stop, continues in a new session from it with the stopped pin's
-net unrouted (commit 4f98cc3), and run v builds release 1.2 at that
-commit by the same command at 8 threads. Release 1.2 has no
-signed-off figures.
+net unrouted (commit 4f98cc3). The trial run w took run s's func ECO
+database through that slew round and every later stage to the views
+(record 2026-12-26-w-trial.rst): the project's clock report passes at
+ss, tt and ff on its view SPEF, and sign-off's timing, layout and deck
+groups pass but for the clocks check, whose slew at registers' clock
+pins at tt was 202 ps on one leaf net against 150. The slew round now
+copies the driver of such a leaf (commit 72f0390), run v at 4f98cc3
+was stopped, and run x builds release 1.2 at 72f0390 by the same
+command at 14 threads. Release 1.2 has no signed-off figures.
 
 6 RTL freeze
 ============

@@ -218,11 +218,29 @@ fourth clock attempt in 2026-12-25-spine-trial.rst (not a flow run).
      - router 0 after the func round; 1,467 in the slew round
      - 2026-12-25-t-release.rst
    * - 2026-12-26-v
-     - release 1.2 build on a clean clone at 4f98cc3 from synthesis (a slew-round route that stops continues in a new session); started, not finished
+     - release 1.2 build on a clean clone at 4f98cc3 from synthesis (a slew-round route that stops continues in a new session): stages to routing byte for byte run s's; stopped in its clock step once run w showed its clocks check would fail
+     - 31,973 synthesized
+     -
+     -
+     -
+     - 0 (run s's routing, byte for byte)
+     - router 0
+     - 2026-12-26-w-trial.rst
+   * - 2026-12-26-w
+     - trial of 4f98cc3 on run s's func ECO database: slew round (two router stops, three sessions), shift and capture rounds, final, views, own checks, sign-off groups timing, layout and decks
+     - 31,973 synthesized; 535 buffers, 185 upsized, 35 diodes in the slew round
+     - +0.095 at ss in sign-off's timing group (run partial)
+     - 0
+     - +0.024 at ff in sign-off's timing group
+     - 0 (run s's routing)
+     - 0 (router, sign-off drc)
+     - 2026-12-26-w-trial.rst
+   * - 2026-12-26-x
+     - release 1.2 build on a clean clone at 72f0390 from synthesis (clock-leaf drivers copied in the slew round); started, not finished
      - 31,973 synthesized
      -
      -
      -
      -
      -
-     - 2026-12-25-t-release.rst
+     - 2026-12-26-w-trial.rst

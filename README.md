@@ -32,9 +32,9 @@ another run. Its record is `runs/2026-12-24-p-slew.rst`, sections 6 and 7.
 | Scan modes | 40.0 ns | setup +14.491 ns at ss, hold +0.355 ss, +0.139 tt, +0.032 ff | sign-off slack, r, 12be098 |
 | Hold in func | no violation | +0.355 ns ss, +0.125 tt, +0.035 ff | sign-off slack, r, 12be098 |
 | Port budgets and port skew | the specification's budgets | met in every mode and corner; least margins DMA input setup 0.281 ns, DMA output hold 0.102 ns, AHB input hold 0.035 ns; port skew at ss clk_core 0.186 ns, clk_pix 0.250, hclk 0.012 | sign-off slack and clocks, views check, r, 12be098 |
-| Clock slew, uncertainty | 150 ps; setup 3% of the period, hold 50 ps | 124 ps (clocks 21 of 21 items); sdc 32 of 32 items | sign-off, r, 12be098 |
-| Skew | 0.6 ns in each domain | release 1.1: clk_core 0.763 ns ss, 0.379 tt, 0.258 ff; clk_pix 0.803, 0.436, 0.300; hclk 0.024; clk_scan in shift 1.620 ss, 0.881 tt, 0.578 ff; open at ss (and tt for clk_scan). Run s (trial, inverter spines, not signed off), after its func ECO round: clk_core 0.334 ns ss, 0.203 tt, 0.150 ff; clk_pix 0.223, 0.136, 0.089; hclk 0.025; clk_scan in shift 0.393, 0.257, 0.190, on the flow's extraction | own clock report on the view SPEF, r, 12be098; own clock report on the func round's extraction, s, d9292a7 |
-| Insertion delay | 3.5 ns on clk_core and clk_pix | release 1.1: at ss clk_core 3.321 to 4.084 ns, clk_pix 3.303 to 4.106 ns; tt within 2.30 ns, ff within 1.55 ns; open at ss. Run s: at ss clk_core 2.957 to 3.291 ns, clk_pix 2.913 to 3.136 ns; tt within 1.88 ns, ff within 1.29 ns | as for skew |
+| Clock slew, uncertainty | 150 ps; setup 3% of the period, hold 50 ps | 124 ps (clocks 21 of 21 items); sdc 32 of 32 items. Run w: 202 ps at tt at nine registers of one leaf (clocks 18 of 21), the leaf repair of 72f0390 not yet signed off | sign-off, r, 12be098; sign-off timing group, w, 4f98cc3 |
+| Skew | 0.6 ns in each domain | release 1.1: clk_core 0.763 ns ss, 0.379 tt, 0.258 ff; clk_pix 0.803, 0.436, 0.300; hclk 0.024; clk_scan in shift 1.620 ss, 0.881 tt, 0.578 ff; open at ss (and tt for clk_scan). Run w (trial, inverter spines, not signed off): clk_core 0.335 ns ss, 0.204 tt, 0.150 ff; clk_pix 0.217, 0.135, 0.090; hclk 0.026; clk_scan in shift and capture 0.392, 0.259, 0.192 | own clock report on the view SPEF: r, 12be098; w, 4f98cc3 on run s's func ECO database |
+| Insertion delay | 3.5 ns on clk_core and clk_pix | release 1.1: at ss clk_core 3.321 to 4.084 ns, clk_pix 3.303 to 4.106 ns; tt within 2.30 ns, ff within 1.55 ns; open at ss. Run w: at ss clk_core 2.958 to 3.293 ns, clk_pix 2.921 to 3.138 ns; tt within 1.88 ns, ff within 1.29 ns | as for skew |
 | Hold buffers | under 8% of cell area | 197 buffers, 1,933.1 um2, 0.357% | own hold report, r, 12be098 |
 | Starting utilization | 45% (44 to 46%) | 44.94% | own utilization check, r, 12be098 (run m's floorplan) |
 | Die area | 5,950,000 to 6,250,000 um2 | 6,100,233 um2 (4,939.94 x 1,234.88 um) | sign-off goals, r, 12be098 |
@@ -64,9 +64,6 @@ met3 at ss (`runs/2026-12-23-k-release.rst`, section 5).
 The fourth attempt builds the trees on spines of single clkinv_16
 repeaters, with a sense check and a clock step that balances the heads
 on the routed extraction (trial run s, `runs/2026-12-25-s-spines.rst`).
-After run s's func ECO round every clock target is met at ss, tt and ff
-on the flow's own extraction, with setup +0.078 ns at ss, but run s
-reused run m's placement and has no final database or sign-off.
 Release 1.2 builds it from a clean clone (`runs/2026-12-25-t-release.rst`).
 Runs t (commit 8c3db8b) and u (d2946bb) equal run s byte for byte up to
 the func ECO round, and both failed in the slew round: its first
@@ -74,9 +71,20 @@ detailed route stops on a pin without an access point (DRT-1231), and
 the retry in the same session, on a database that the stopped route had
 left without signal wires, ended with 1,467 violations. The slew round
 now continues in a new session from the database saved before the
-route, with the stopped pin's net unrouted (commit 4f98cc3). Run v
-builds release 1.2 at that commit; a build with sign-off takes about
-seven and a half hours, more than one working session.
+route, with the stopped pin's net unrouted (commit 4f98cc3).
+
+The trial run w (`runs/2026-12-26-w-trial.rst`) took run s's func ECO
+database through that slew round and every later stage to the views.
+On its final database's view SPEF the clock report passes every target
+at ss, tt and ff (table above), and sign-off's timing, layout and deck
+groups pass (setup +0.095 ns at ss, hold +0.024 ns at ff, drc, lvs,
+electrical) but for the clocks check: one leaf net of clk_core gave
+202 ps of slew at tt at nine registers' clock pins, against 150 ps.
+The slew round now gives such a leaf a copy of its driver (commit
+72f0390; on run w's database the two leaves over the limit came under
+it with three copies). Run x builds release 1.2 at that commit; a build
+with sign-off takes about seven and a half hours, more than one working
+session, and run x continues in the next.
 
 Known limits of the design as built are described in the description of
 the reference model, section 7 (range error beyond the specified sigma),
@@ -93,7 +101,7 @@ changes between them and the RTL freeze are described in
 |---|---|---|---|
 | 1.0, run m | 400ea63 | SIGNOFF OPEN (26 passed, drc and electrical open), release bars fail | first release, every stage built on a clean clone |
 | 1.1, run r | 12be098 (sign-off), flow scripts of 444ebf2 | SIGNOFF PASS (28 passed), release bars pass (29), own clock report open at ss | fill beside and2_0 and conb_1, electrical repair in the ECO, the slew round, an abstract over the whole outline; run m's placement, trees and routing kept |
-| 1.2 | runs t (8c3db8b), u (d2946bb), v (4f98cc3) | not built: runs t and u failed in the slew round on a stopped route; run v being built | inverter clock spines and the clock steps for the clock targets at ss (trial run s) |
+| 1.2 | runs t (8c3db8b), u (d2946bb), v (4f98cc3), x (72f0390) | not built: runs t and u failed in the slew round on a stopped route, run v was stopped (trial w: clock slew at tt); run x being built | inverter clock spines and the clock steps for the clock targets at ss (trials s and w) |
 
 Release 1.1 is rebuilt by `make signoff SIGNOFF_ARGS=--record` at commit
 12be098, whose flow, Makefile, constraints and RTL are those of 444ebf2
