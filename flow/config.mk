@@ -344,8 +344,9 @@ SLEW_ECO_PASSES       = 4
 SLEW_ECO_CLOCK_LIMIT  = 0.150
 
 # New sessions that the round may start when the detailed router stops
-# on a pin without an access point (flow/eco_slew.tcl)
-SLEW_ECO_ROUTE_RESTARTS = 4
+# on a pin without an access point (flow/eco_slew.tcl); run w's first
+# pass stopped twice, and each stop costs about ten minutes
+SLEW_ECO_ROUTE_RESTARTS = 8
 
 # --------------------------------------------------------------
 #  Final
