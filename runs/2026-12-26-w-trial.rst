@@ -186,5 +186,7 @@ byte those of runs s, t and u (5_place.odb 1e086581..., 6_cts.odb
 5a4217ac..., 6_3_capture.odb 73e369ba..., 7_route.odb 55d6f478...)
 when run w's sign-off showed that its clocks check would fail, and it
 was stopped in its clock step by its own process group. Run x builds
-release 1.2 at 72f0390 by the same command at 14 threads, from
-synthesis on a clean clone beside the locked limits.
+release 1.2 by the same command at 14 threads, from synthesis on a
+clean clone beside the locked limits, at commit 265cc4d: 72f0390 with
+up to eight new sessions after router stops in place of four (a first
+start at 72f0390 was stopped two minutes in for that change).

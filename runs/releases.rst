@@ -27,7 +27,7 @@ following table.
      - SIGNOFF PASS, release bars SIGNOFF PASS, own clock report open at ss
    * - 1.2
      - 2026-12-25-t and 2026-12-25-u (both stopped in the slew round), 2026-12-26-v (stopped), 2026-12-26-x (being built)
-     - 8c3db8b (t), d2946bb (u), 4f98cc3 (v), 72f0390 (x)
+     - 8c3db8b (t), d2946bb (u), 4f98cc3 (v), 265cc4d (x)
      - not built
 
 2 Release 1.0
@@ -215,8 +215,9 @@ ss, tt and ff on its view SPEF, and sign-off's timing, layout and deck
 groups pass but for the clocks check, whose slew at registers' clock
 pins at tt was 202 ps on one leaf net against 150. The slew round now
 copies the driver of such a leaf (commit 72f0390), run v at 4f98cc3
-was stopped, and run x builds release 1.2 at 72f0390 by the same
-command at 14 threads. Release 1.2 has no signed-off figures.
+was stopped, and run x builds release 1.2 at 265cc4d (72f0390 with up
+to eight new sessions after router stops) by the same command at 14
+threads. Release 1.2 has no signed-off figures.
 
 6 RTL freeze
 ============

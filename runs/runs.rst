@@ -236,7 +236,7 @@ fourth clock attempt in 2026-12-25-spine-trial.rst (not a flow run).
      - 0 (router, sign-off drc)
      - 2026-12-26-w-trial.rst
    * - 2026-12-26-x
-     - release 1.2 build on a clean clone at 72f0390 from synthesis (clock-leaf drivers copied in the slew round); started, not finished
+     - release 1.2 build on a clean clone at 265cc4d from synthesis (clock-leaf drivers copied in the slew round); started, not finished
      - 31,973 synthesized
      -
      -

@@ -82,7 +82,9 @@ electrical) but for the clocks check: one leaf net of clk_core gave
 202 ps of slew at tt at nine registers' clock pins, against 150 ps.
 The slew round now gives such a leaf a copy of its driver (commit
 72f0390; on run w's database the two leaves over the limit came under
-it with three copies). Run x builds release 1.2 at that commit; a build
+it with three copies). Run x builds release 1.2 at commit 265cc4d
+(which allows eight new sessions after router stops where 72f0390
+allowed four); a build
 with sign-off takes about seven and a half hours, more than one working
 session, and run x continues in the next.
 
@@ -101,7 +103,7 @@ changes between them and the RTL freeze are described in
 |---|---|---|---|
 | 1.0, run m | 400ea63 | SIGNOFF OPEN (26 passed, drc and electrical open), release bars fail | first release, every stage built on a clean clone |
 | 1.1, run r | 12be098 (sign-off), flow scripts of 444ebf2 | SIGNOFF PASS (28 passed), release bars pass (29), own clock report open at ss | fill beside and2_0 and conb_1, electrical repair in the ECO, the slew round, an abstract over the whole outline; run m's placement, trees and routing kept |
-| 1.2 | runs t (8c3db8b), u (d2946bb), v (4f98cc3), x (72f0390) | not built: runs t and u failed in the slew round on a stopped route, run v was stopped (trial w: clock slew at tt); run x being built | inverter clock spines and the clock steps for the clock targets at ss (trials s and w) |
+| 1.2 | runs t (8c3db8b), u (d2946bb), v (4f98cc3), x (265cc4d) | not built: runs t and u failed in the slew round on a stopped route, run v was stopped (trial w: clock slew at tt); run x being built | inverter clock spines and the clock steps for the clock targets at ss (trials s and w) |
 
 Release 1.1 is rebuilt by `make signoff SIGNOFF_ARGS=--record` at commit
 12be098, whose flow, Makefile, constraints and RTL are those of 444ebf2
