@@ -285,6 +285,10 @@ conditions that were noted for each.
      - clean clone, empty HOME, lowest priority beside run v's eight-thread placement and tree stage and a seven-thread slew-round trial (placement 938 s)
      - ci: 13 passed, 0 failed
      - 19
+   * - 265cc4d
+     - clean clone, empty HOME, lowest priority beside run x's fourteen-thread placement and routing and two four-thread trials (placement 1,106 s)
+     - ci: 13 passed, 0 failed
+     - 22
 
 Since commit 8d7e449 the function sign-off starts first on five jobs, the
 unit benches and the random-resolution bench run in the background on

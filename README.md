@@ -131,10 +131,10 @@ the flow through placement, `signoff run --early` on the placed database,
 the floorplan, chain, flush and four-state checks and `make sync-random`.
 `.ci/run` installs the Debian packages that the checks use (make, python3,
 python3-numpy, git, coreutils) where they are missing, and calls `make ci`.
-The last CI rehearsal, at commit 4f98cc3 on a clean clone with an empty
-HOME, at low priority beside an 8-thread and a 7-thread flow run,
-passed (`ci: 13 passed, 0 failed`) in 19 minutes. Later commits change
-only documents and trial scripts.
+The last CI rehearsal, at commit 265cc4d on a clean clone with an empty
+HOME, at low priority beside a 14-thread flow run and two 4-thread
+trials, passed (`ci: 13 passed, 0 failed`) in 22 minutes. Later commits
+change only documents.
 
 The main make targets are listed in the following table. A stage reruns
 only when its inputs change, and `build/` is never committed.
