@@ -190,3 +190,26 @@ release 1.2 by the same command at 14 threads, from synthesis on a
 clean clone beside the locked limits, at commit 265cc4d: 72f0390 with
 up to eight new sessions after router stops in place of four (a first
 start at 72f0390 was stopped two minutes in for that change).
+
+8 Trial w2: the leaf copies to a final database
+===============================================
+
+The slew database with the three copies of section 6 was taken through
+the shift and capture rounds, the final stage and the views in a clone
+of f97f1a2 (flow of 72f0390; `make views -o
+build/flow/7_1_eco_slew.odb`, 4 threads), then the own checks and
+`signoff run --only timing -j 3`. Neither round changed a cell (hold at
+ff +0.058 ns in shift). Sign-off's timing group passes every check:
+clocks 21 of 21 (slew at registers' clock pins 118 ps at tt, against
+150), slack 72 of 72, electrical 28 of 28, corners, parasitics, sdc,
+constrained, exceptions. The layout, deck, function and logic groups
+were not run on it. Worst paths as in section 5 within 3 ps but for hold
+at ff, +0.038 ns (u_out_pack.dma_data[0]_reg -> dma_data[0]); setup at
+ss +0.093 ns.
+
+The own checks pass, the clock report with every item at every mode
+and corner (again reported failed only as still listed in
+signoff/pending); its figures equal section 4's within 1 ps but for
+clk_core at tt (skew 0.203 ns, 1.677 to 1.880 ns) and ff (0.151 ns,
+1.136 to 1.287 ns) and clk_pix at tt (0.136 ns). Hold buffers 0.248%
+of the standard-cell area.

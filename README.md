@@ -81,8 +81,10 @@ groups pass (setup +0.095 ns at ss, hold +0.024 ns at ff, drc, lvs,
 electrical) but for the clocks check: one leaf net of clk_core gave
 202 ps of slew at tt at nine registers' clock pins, against 150 ps.
 The slew round now gives such a leaf a copy of its driver (commit
-72f0390; on run w's database the two leaves over the limit came under
-it with three copies). Run x builds release 1.2 at commit 265cc4d
+72f0390): on run w's database the two leaves over the limit came under
+it with three copies, and taken on to the views (trial w2) that
+database passes sign-off's timing group, clocks included (118 ps at
+tt), and the clock report at every mode and corner. Run x builds release 1.2 at commit 265cc4d
 (which allows eight new sessions after router stops where 72f0390
 allowed four); a build
 with sign-off takes about seven and a half hours, more than one working
