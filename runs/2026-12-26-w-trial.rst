@@ -213,3 +213,27 @@ signoff/pending); its figures equal section 4's within 1 ps but for
 clk_core at tt (skew 0.203 ns, 1.677 to 1.880 ns) and ff (0.151 ns,
 1.136 to 1.287 ns) and clk_pix at tt (0.136 ns). Hold buffers 0.248%
 of the standard-cell area.
+
+9 Trial w3: run x's slew round ahead of it
+==========================================
+
+The slew round of 265cc4d was started on run s's func ECO database
+(7_1_eco_func.odb c598506a..., the database that runs t and u built and
+run x is to build) in a clone of its own at 4 threads, beside run x.
+Its first pass copied the drivers of both leaves below tap 11 and
+stopped on the same two reset pins as run w's
+(u_lb_read.queue_frame_start[1]_reg/RESET_B, then
+u_lb_read.macro_read[4]_reg/RESET_B; sessions of 1,060 s and 901 s);
+the third session routed the pass from 4,997 violations to none in 12
+iterations, with setup +0.208 ns at ss, hold +0.063 ns at ff, 42 pins
+over slew at ss and one clock net over the limit at tt left. The second
+pass copied that net's driver again and left 3 pins over slew at ss and
+no clock net over the limit at tt (setup +0.210 ns, hold +0.064 ns). The
+third pass was running when this was written, and the round's end was
+not seen.
+
+Run x's stages to routing are byte for byte those of runs s, t, u and v
+(5_place.odb 1e086581..., 6_cts.odb 5a4217ac..., 7_route.odb
+55d6f478...; placement 1,151 s, routing 2,982 s at 14 threads beside the
+trials and a CI rehearsal), and it was in its clock step in func when
+this was written.

@@ -236,11 +236,11 @@ fourth clock attempt in 2026-12-25-spine-trial.rst (not a flow run).
      - 0 (router, sign-off drc)
      - 2026-12-26-w-trial.rst
    * - 2026-12-26-x
-     - release 1.2 build on a clean clone at 265cc4d from synthesis (clock-leaf drivers copied in the slew round); started, not finished
+     - release 1.2 build on a clean clone at 265cc4d from synthesis (clock-leaf drivers copied in the slew round): stages to routing byte for byte run s's; in its clock step, not finished
      - 31,973 synthesized
      -
      -
      -
-     -
-     -
+     - 0 (run s's routing, byte for byte)
+     - router 0
      - 2026-12-26-w-trial.rst
