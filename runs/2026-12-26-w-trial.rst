@@ -229,8 +229,10 @@ iterations, with setup +0.208 ns at ss, hold +0.063 ns at ff, 42 pins
 over slew at ss and one clock net over the limit at tt left. The second
 pass copied that net's driver again and left 3 pins over slew at ss and
 no clock net over the limit at tt (setup +0.210 ns, hold +0.064 ns). The
-third pass was running when this was written, and the round's end was
-not seen.
+third pass left no pin over slew at ss and no clock net over the limit,
+and the round ended with no router violation after 1,060 + 901 +
+4,137 s: 546 buffers, three driver copies, the same stops and restarts
+as run x's round should meet.
 
 Run x's stages to routing are byte for byte those of runs s, t, u and v
 (5_place.odb 1e086581..., 6_cts.odb 5a4217ac..., 7_route.odb
