@@ -78,7 +78,9 @@ module gdr_lb_write (
     assign take_bank  = start_seen && (bank_free != 2'b00);
     assign drop_row   = start_seen && (bank_free == 2'b00);
     assign new_bank   = !bank_free[0];
-    assign lost       = row_abort && core_ready && !wait_frame;
+    // A row group that carries the frame start and is lost before it
+    // takes a bank still begins the frame, so it ends the wait.
+    assign lost       = row_abort && core_ready && (!wait_frame || row_frame_start);
     assign abandon    = lost && row_open;
     assign accept     = take_bank || (word_valid && !row_start && row_open && core_ready);
     assign word_bank  = take_bank ? new_bank : open_bank;
@@ -121,6 +123,10 @@ module gdr_lb_write (
                 wait_frame <= 1'b0;
             end else if (finish || abandon) begin
                 row_open <= 1'b0;
+            end
+
+            if (lost) begin
+                wait_frame <= 1'b0;
             end
 
             // Frame-start and dropped flags owed to the next done
