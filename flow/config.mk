@@ -100,7 +100,7 @@ UTILIZATION_TARGET = 0.45
 TAP_CELL           = sky130_fd_sc_hd__tapvpwrvgnd_1
 TAP_DISTANCE       = 14
 
-PIN_LAYERS         = met2 met3
+PIN_LAYERS         = met3
 
 # --------------------------------------------------------------
 #  Power grid
