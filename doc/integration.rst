@@ -8,7 +8,7 @@
 The block is a strip of 4,939.94 x 1,234.88 um (run r, the signed-off database), long axis
 east-west, between the ISP to the north and the video encoder to the south.
 Its long edges carry no pins. The pixel port, clk_pix and rst_pix_n are on
-the west edge on met2 and met3. The DMA link, the AHB-Lite slave, clk_core,
+the west edge on met3. The DMA link, the AHB-Lite slave, clk_core,
 rst_core_n, hclk, hresetn and the test port are on the east edge. Signals
 inside the block use met1 to met4, so the SoC may route met5 over it only
 where it joins the block's supply straps.

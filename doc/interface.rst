@@ -124,7 +124,7 @@ Offset   Name         Access  Reset       Content
 0x010    IRQ_ENABLE   RW      0x00000000  Interrupt enable for each STATUS bit
 0x014    CNT_DONE     RO/WC   0x00000000  Row groups handed to clk_core
 0x018    CNT_DROP     RO/WC   0x00000000  Row groups dropped for want of a bank
-0x01C    CNT_PARITY   RO/WC   0x00000000  Records with a parity error
+0x01C    CNT_PARITY   RO/WC   0x00000000  Pixels issued with a parity error
 =======  ===========  ======  ==========  ==============================================
 
 RO bits ignore writes. RW bits take the written value. A W1C bit is cleared
@@ -152,12 +152,16 @@ STATUS       2      PARITY_ERR  W1C     0      A pixel was issued with a parity 
 IRQ_ENABLE   2:0    ENABLE      RW      0      Bit n enables STATUS bit n onto ahb_irq
 CNT_DONE     15:0   COUNT       RO/WC   0      Row groups handed to clk_core, wraps at 16 bits
 CNT_DROP     15:0   COUNT       RO/WC   0      Row groups dropped, wraps at 16 bits
-CNT_PARITY   15:0   COUNT       RO/WC   0      Records with a parity error, wraps at 16 bits
+CNT_PARITY   15:0   COUNT       RO/WC   0      Pixels issued with a parity error, wraps at 16 bits
 ===========  =====  ==========  ======  =====  ==========================================================
 
 ahb_irq is the OR over n of STATUS[n] and IRQ_ENABLE[n]. It is formed from
 the register outputs without a further register, so it follows them in the
 same cycle.
+
+CNT_PARITY counts a pixel with a parity error when it is issued to a lane,
+so a pixel whose record a reset of clk_core then loses is still counted,
+unless the reset also loses its event in flight (8.1).
 
 4 Bus transfers
 ===============
@@ -221,8 +225,11 @@ A copy is not applied when it arrives. The pixel capture takes ENABLE and
 PAR_INJ from its copy at each beat with pix_sof, and the line-buffer reader
 takes AMP_MIN from its copy when it issues the first pixel of a row group
 that began a frame. A configuration written during a frame therefore applies
-from the next frame start that follows the copy's arrival, and a copy that
-arrives in the same cycle as the frame start applies from the frame after.
+from the next frame start that follows the copy's arrival. A pix_sof beat
+that the port takes at or after the clk_pix edge at which the copy arrives
+uses it, and one taken earlier uses the previous copy. The reader uses the
+copy for the first pixel of a frame that it issues in a clk_core cycle
+beginning at or after the arrival edge.
 While a domain holds no valid copy since its reset, the capture stays
 disabled at a frame start and the reader holds the first pixel of a frame
 until the copy arrives.
@@ -244,6 +251,10 @@ An event sets its STATUS bit or counter at the fourth rising edge of hclk
 after the sender's toggle changes, or at the fifth when the first
 synchronizer stage resolves late. When the sender is idle its toggle changes
 at the edge that takes the event, so the bit is set 60 ns to 100 ns later.
+Counted from the pixel port with the sender idle, the toggle moves at the
+second clk_pix edge after the port takes a beat with a protocol error, at
+the third after it takes the second beat of a dropped row group, and at the
+ninth after it takes the last beat of a row group (done).
 
 6.2 Event rates
 ---------------
@@ -255,15 +266,16 @@ bound for each event is listed in the following table.
 Event           Domain    Fastest source          Outcome
 ==============  ========  ======================  ===================================================
 PROTO_ERR       clk_pix   Every cycle             Merged while one waits, sets STATUS only
-DROPPED         clk_pix   Every cycle, from a     Up to 15 wait and are counted exactly, so a burst
-                          broken stream only      of up to 22 in consecutive cycles loses none
+DROPPED         clk_pix   Every second cycle,     Up to 15 wait and are counted exactly, so a burst
+                          from a broken stream    of up to 46 at that rate loses none
+                          only
 Row group done  clk_pix   3,072 cycles apart      Never waits, counted exactly
 PARITY_ERR      clk_core  8 cycles apart          Never waits, counted exactly
 ==============  ========  ======================  ===================================================
 
 Protocol errors set only a sticky bit, so merging them changes nothing that
 software can see. Drops come faster than one in three cycles only from a
-pixel stream with row starts a few beats apart while both banks are held, and
+pixel stream with row starts two beats apart while both banks are held, and
 that stream also sets PROTO_ERR. A drop beyond the queue is not counted, and
 STATUS.DROPPED is still set.
 
@@ -284,7 +296,9 @@ Counter increment, address phase of a read of the counter   The read shows the c
 Write data phase and read address phase, same register      The read shows the value before the write
 Write to CTRL, hardware update of CTRL                      No hardware writes CTRL, so the write takes effect
 Write to CTRL or AMP_MIN while its transfer is open         The register is sent after the acknowledge (5.1)
-Copy arrives, frame start in the same domain                The frame start uses the previous copy (5.3)
+Copy arrives, frame start in the same domain                A pix_sof beat that the port takes at or after the
+                                                            clk_pix edge at which the copy arrives uses it,
+                                                            and one taken earlier uses the previous copy (5.3)
 Events of different kinds                                   Each sets its own bit and counter, in any order
 ==========================================================  ==================================================
 
@@ -362,8 +376,10 @@ Reset       Port            First access taken
 hresetn     AHB-Lite        The transfer whose address phase ends at the first rising edge of
                             hclk with hresetn high
 rst_pix_n   Pixel           Beats are taken from the third rising edge of clk_pix, or the fourth
-                            when the release resolves late. Capture starts at the first of them
-                            that has pix_sof
+                            when the release resolves late. Capture starts at the first beat
+                            with pix_sof that the port takes once the configuration sent again
+                            after the reset has arrived, at most 4 clk_pix + 4 hclk + 5 clk_pix
+                            (230 ns) after the reset port rises
 rst_core_n  DMA link        dma_valid stays low until a row group handed over after the reset
                             has been fitted
 ==========  ==============  ====================================================================

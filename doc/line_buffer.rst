@@ -301,10 +301,12 @@ A stall of dma_ready reaches the issue only after the spare credit is
 spent. In steady state (L + 5) / 8 credits are in use on average, and each
 spare credit carries the issue on for one more slot. A dma_ready stall of
 S cycles therefore delays the issue by about S - 123 + L cycles, rounded to
-whole slots in a way that depends on where in a slot the stall begins. In
-simulation with L = 65 and a = 7, a stall of 211 cycles delayed the last
-issue by 152 cycles with no drop, and one of 217 cycles by 160 cycles,
-which dropped the next row group but one.
+whole slots in a way that depends on where in a slot the stall begins.
+With the lane latency of 45 cycles (fit-schedule description, section 2), a
+stall of up to 229 cycles delays the last issue by at most 152 cycles
+wherever it begins, so no row group is dropped. A stall of 230 cycles whose
+first low cycle would have carried a transfer delays it by 160 cycles,
+which drops the next row group but one when a is 1 or more.
 
 9 Resets
 ========

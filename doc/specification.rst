@@ -58,7 +58,10 @@ sequence, a beat without a row start where a row start is due, or a row start
 before the last beat of column 511. The protocol error sets STATUS.PROTO_ERR,
 and the rest of the row group is discarded. A row start that ends a row
 group early begins the next row group normally. After any reset, and while
-capture is not enabled, the block waits for pix_sof and flags no error.
+capture is not enabled, the block waits for pix_sof and flags no error. A
+pix_sof beat that enables capture and whose slice is not 0 is a protocol
+error, also as the first frame start after a reset. A frame start that
+disables capture still ends an open row group with a protocol error.
 
 3.2 Word packing and parity
 ---------------------------
@@ -76,16 +79,19 @@ Macro k holds columns 64k to 64k+63 of both banks. The address of word w of
 column c in bank b is {b, c mod 64, w}. Words are always written whole, and
 port 0 is never read.
 
-The writer takes a free bank at each row start. With no free bank the whole
-row group is dropped, STATUS.DROPPED is set and the drop is counted. A bank
-whose row group was abandoned for a protocol error is free again at once.
+The writer takes a free bank with the first word of each row group, at its
+second beat. With no free bank then, the whole row group is dropped,
+STATUS.DROPPED is set and the drop is counted. A row group that ends before
+its second beat takes no bank and is lost as a protocol error. A bank whose
+row group was abandoned for a protocol error is free again at once.
 After the last word of column 511 is written, the bank is handed to clk_core
 with the row-group done message, which carries the bank number, a frame-start
 flag and a dropped flag. The frame-start flag is set when the row group, or
-any row group that was dropped or abandoned since the last done message,
-began a frame. The dropped flag is set when any row group was dropped or
-abandoned since the last done message. The reader returns the bank once the
-last word of it has been read. No row group is ever partly overwritten.
+any row group that was dropped or lost to a protocol error since the last
+done message, began a frame. The dropped flag is set when any row group was
+dropped or lost to a protocol error since the last done message. The reader
+returns the bank once the last word of it has been read. No row group is
+ever partly overwritten.
 
 4 Fit arithmetic
 ================
@@ -162,7 +168,8 @@ The first fit checks for clipping before step 2. When p = 1,023 the return is
 clipped. Let e1 be the highest index such that v[k1..e1] are all 1,023. The
 range is (k1 + e1) * 2048, the amplitude is 4,095, and the edge flag is set
 when k1 = 0 or e1 = 11. Steps 2 to 5 are skipped. The second fit has no
-clipping check, since every full-scale sample is cleared from the residual.
+clipping check, so a full-scale sample left in the residual is fitted by
+steps 2 to 5.
 
 4.6 Residual pass
 -----------------
@@ -198,9 +205,9 @@ threshold in force is the AMP_MIN taken at the start of the frame.
 
 A record is 64 bits wide. Its fields are listed in the following table.
 
-======  ===========  ===================================================
+======  ===========  ================================================================================
 Bits    Field        Content
-======  ===========  ===================================================
+======  ===========  ================================================================================
 15:0    range1       First return range, Q4.12 slice steps
 27:16   amp1         First return amplitude
 43:28   range2       Second return range, Q4.12 slice steps
@@ -209,16 +216,17 @@ Bits    Field        Content
 57      valid2       Second return valid
 58      edge1        First return at the edge of the slice window
 59      edge2        Second return at the edge of the slice window
-60      parity       A parity error in any of the pixel's four words
+60      parity       A parity error in any of the pixel's four words. The fit uses the words as read.
 61      row_start    First record of a row group
 62      frame_start  First record of a frame
 63      dropped      First record after a row group that was not delivered
-======  ===========  ===================================================
+======  ===========  ================================================================================
 
 Records leave in column order. The frame_start and dropped flags of the
 done message go to the first record of that row group. A row group lost to
 a reset sets no dropped flag, because every handshake starts afresh after a
-reset (8.2).
+reset (8.2). A reset of either domain also clears the frame-start and
+dropped flags owed for row groups lost before it.
 
 6 Output link
 =============
@@ -230,7 +238,11 @@ stays unchanged, until the record is transferred. The output packer holds a
 record FIFO of 16 entries, and the reader issues a pixel only while the FIFO
 has room for it and every pixel in flight, so backpressure never loses a
 record. A long stall holds issue, and a row group that finds no free bank at
-the writer is then dropped (3.3).
+the writer is then dropped (3.3). At the full sensor rate, one dma_ready
+stall in each row group drops no row group, wherever it begins, when it
+lasts at most 141 cycles, or at most 229 cycles with clk_core and clk_pix
+at their nominal frequencies (8.1, and line-buffer description, section
+8.2).
 
 7 Registers
 ===========
@@ -251,7 +263,7 @@ Offset   Name         Access  Reset       Content
 0x010    IRQ_ENABLE   RW      0x0         [2:0] one enable for each STATUS bit
 0x014    CNT_DONE     RO/WC   0x0         [15:0] row groups handed to clk_core
 0x018    CNT_DROP     RO/WC   0x0         [15:0] row groups dropped for want of a bank
-0x01C    CNT_PARITY   RO/WC   0x0         [15:0] records with a parity error
+0x01C    CNT_PARITY   RO/WC   0x0         [15:0] pixels issued with a parity error
 =======  ===========  ======  ==========  ===========================================
 
 The reset value of ID shows N_LANES = 4. ahb_irq is high while any STATUS bit
@@ -287,6 +299,15 @@ clk_pix    west  60 MHz     16.666 ns
 hclk       east  50 MHz     20.000 ns
 clk_scan   east  25 MHz     40.000 ns
 =========  ====  =========  ==========
+
+The row-group budget of section 1 and the stall figures of section 6 hold
+with clk_core and clk_pix each within 1% of the frequency in the table. A
+row group takes at most 4,170 clk_core cycles from its last beat to its
+last record in the workload run of the top-level testbench, which leaves 2%
+of the sensor's 4,266 cycles for clk_pix to run fast against clk_core. The
+stall slack loses about four cycles for each 0.1% that clk_pix runs fast
+against clk_core, and the shorter stall of section 6 allows for this. hclk
+and clk_scan enter neither figure.
 
 The three functional clocks are mutually asynchronous. Each domain root has
 a clock mux that selects clk_scan while scan_mode is high.
