@@ -50,7 +50,12 @@ clk_scan   40.000       1.200             0.050            shift, capture
 =========  ===========  ================  ===============  ==============
 
 The macros take clk0 from the clk_pix tree and clk1 from the clk_core tree,
-and no clock is defined on their pins. The macro's Liberty view launches
+and no clock is defined on their pins. Hold checks at the macro inputs
+carry 0.150 ns of uncertainty, set on the macro clock pins in every mode.
+The macro's view gives a hold time of -0.056 ns at typical only, and the
+0.100 ns above the block's 0.050 ns covers a hold time of up to +0.044 ns
+at the fast corner. A pin's uncertainty replaces its clock's in OpenSTA,
+so the macro clock pins repeat the setup uncertainty of their clock. The macro's Liberty view launches
 dout1 from the falling edge of clk1, so the read staging register takes the
 read data half a clk_core period later, at the next rising edge.
 
@@ -60,7 +65,10 @@ read data half a clk_core period later, at the next rising edge.
 Every input, the clock ports included, is driven by sky130_fd_sc_hd__buf_4,
 and every output carries 10 fF. Cell and net delays are derated by 5% early
 and late. The macro has only a typical view, so its cell delays are derated
-by 10% instead, and every figure on a path through a macro is an estimate.
+by 10% instead. The derate reaches its arcs but not its setup and hold
+checks, which keep the typical view's values at every corner, so the hold
+margin at its inputs is taken as clock uncertainty (section 2). Every
+figure on a path through a macro is an estimate.
 
 Every pin is held to a transition of 0.5 ns, the macro's default limit,
 which lies below the cells' own limit of 1.5 ns. The macro's view gives

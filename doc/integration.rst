@@ -200,9 +200,12 @@ trunk. In run r the extracted clk_scan arrivals spread from 5.849 to
 5 Estimates
 ===========
 
-The SRAM macro has a typical Liberty view only. Its timing at the slow and
-fast corners is the typical view with a 10% derate, so every figure on a
-path through a macro is an estimate. In these notes the macro clock pin
+The SRAM macro has a typical Liberty view only. At the slow and fast
+corners its arcs (clk1 to dout1) are the typical view's delays derated by
+10%, and its setup and hold checks keep the typical view's values with no
+derate. Hold at the macro inputs carries 0.150 ns of uncertainty, 0.100 ns
+more than elsewhere, in place of fast-corner data. Every figure on a path
+through a macro is therefore an estimate. In these notes the macro clock pin
 column of section 3.1 and the macro power behind the drop of section 2 are
 estimates. The port figures of section 3.3 run between ports and flops and
 do not pass through a macro.

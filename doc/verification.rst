@@ -501,13 +501,24 @@ of the netlist with the reset pin of u_out_pack.dma_valid_reg tied
 inactive (dma_valid unknown in 400 of 400 samples). The flush was seen to
 fail on links swapped within a chain (length 657 against 667) and between
 chains, and on an open SCD pin (102 unknown bits). scripts/own_checks.sh runs these
-checks, the clock report, the hold report and the utilization on the
-final design under keys of the open list. A failing check is open while
+checks, the clock report, the macro pin report, the hold report and the
+utilization on the final design under keys of the open list. A failing check is open while
 signoff/pending lists its key, and a listed key whose check passes fails
 the run; that was seen with scan_chains listed while the chains passed.
 Coverage of the RTL
 measured by the sign-off command is 100% of 1,432 lines and 909 branches
 after the two stimulus additions above (99.8% and 99.9% before them).
+
+The macro pin report (scripts/macro_pins.tcl) gives the worst setup and
+hold slack of each input pin group of every macro, in each mode at ss, tt
+and ff, as estimates, because the macro has a typical view only. It fails
+on a negative slack, on an input bit without a setup or hold check unless
+a tie cell drives it (web0 and wmask0), and on a worst check whose clock
+uncertainty is below the hold figure that the constraints give the macro
+clock pins, or below 3% of the period for setup. It was seen to fail on
+the repaired clock-tree database (6_3_capture) of run y (e3f7b6b),
+read with a copy of the constraints without the uncertainty lines of the
+macro clock pins.
 
 The hold report (scripts/hold_report.tcl) takes every hold buffer of the
 final database, an instance that repair_timing named hold<N>. It assigns the

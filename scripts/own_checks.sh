@@ -63,6 +63,18 @@ clock_tree() {
     return $status
 }
 
+# Setup and hold at the macro inputs of every mode at every corner
+macro_pins() {
+    local status=0
+    for mode in func shift capture; do
+        for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
+            ODB=$B/8_final.odb MODE=$mode CORNER=$corner SPEF=${SPEF_DIR:-$B/views}/gdr_${corner%%_*}.spef \
+                REPORT=$OUT/macro_pins_${mode}_$corner.rpt openroad_check scripts/macro_pins.tcl || status=1
+        done
+    done
+    return $status
+}
+
 scan_chains() {
     CHAIN_DB=$B/8_final.odb openroad_check scripts/check_chains.tcl
 }
@@ -84,6 +96,7 @@ check scan_chains           scan_chains
 check scan_flush            scripts/scan_flush.sh $B/8_final.v $B/reports/scan_chains.rpt
 check xcheck                scripts/xcheck.sh $B/8_final.v
 check clock_tree            clock_tree
+check macro_pins            macro_pins
 check hold_buffers          hold_buffers
 check floorplan_utilization start_utilization
 
