@@ -34,10 +34,10 @@ groups of 512 columns written by the reference model's case generator. A
 row group is 3,072 beats, two slices per beat. Unless a run asks for idle
 cycles, beats are continuous, and the next row group follows its
 predecessor with no blanking. A frame is a list of row groups whose first
-carries pix_sof. Variants of a row group carry a beat out of sequence, end
-early at a chosen column, lack the row start, or start a frame with pix_sof
-alone. Two further row groups of clearing-mode profiles are built by the
-bench itself (section 5).
+carries pix_sof. Variants of a row group carry a beat out of sequence
+(slice 8 unless a run names another), end early at a chosen column or beat,
+lack the row start, or start a frame with pix_sof alone. Two further row
+groups of clearing-mode profiles are built by the bench itself (section 5).
 
 The AHB-Lite master issues pipelined transfers, back to back where a run
 asks for it. It can release hresetn together with the first address phase,
@@ -124,7 +124,7 @@ covers.
      - Seed 2. Stall trials (section 4). A stall within the slack keeps the first row group of the next frame, one over it drops it, with frame start and dropped flag on the next. STATUS.DROPPED, CNT_DROP after each trial, ahb_irq with IRQ_ENABLE[1]. Random stalls of 1 to 120 cycles, no multiple of 8, at most 128 in any 4,266 cycles, then short random stalls: no drop, records exact. hresetn afterwards leaves no status.
      - R8, R10, S1
    * - protocol
-     - Beats before ENABLE and from mid-frame: no error. A beat out of sequence, a row start at column 300, a missing row start, an abandoned first row group of a frame (frame start carried), an early pix_sof, two row starts whose first beat is slice 8 (one at a frame start, one at a plain row start), then four normal row groups, all delivered. STATUS.PROTO_ERR, CNT_DROP = 0. hresetn and rst_pix_n with the protocol-error toggle at 1 leave no status.
+     - Beats before ENABLE and from mid-frame: no error. A beat out of sequence, a row start at column 300, a missing row start, an abandoned first row group of a frame (frame start carried), an early pix_sof, two row starts whose first beat is slice 8 (one at a frame start, one at a plain row start), then four normal row groups, all delivered. STATUS.PROTO_ERR, CNT_DROP = 0. hresetn and rst_pix_n with the protocol-error toggle at 1 leave no status. Then frame starts lost after a reset: rst_pix_n alone and rst_core_n alone, each followed by a frame start cut by slice 6 on its second beat and by one whose first beat is slice 4, then two pix_sor row groups and a frame of one row group. The first pix_sor row group is delivered whole with row_start, frame_start and dropped set in its first record, the second with neither flag, the frame with frame_start alone. STATUS = PROTO_ERR, CNT_DONE = 3 and CNT_DROP = 0 after each.
      - R4, R7, R8
    * - parity
      - PAR_INJ for one frame: parity flag on every record of it, STATUS.PARITY_ERR, CNT_PARITY = 1,024, ahb_irq against IRQ_ENABLE and the clear. A second frame without PAR_INJ and with 30% idle cycles between beats.
@@ -153,6 +153,12 @@ covers.
    * - scan
      - Capture mode on clk_scan alone (section 6). Registers with hclk stopped, the first row start taken after the release of rst_core_n and of rst_pix_n, the latency of the CTRL copy and of the next one after back-to-back writes, the AMP_MIN copy against the first issue of a frame, and the row-group done event against the release of hresetn. Seven row groups delivered on clk_scan with every record checked.
      - R6 (in part)
+
+The sign-off command accepts at most twelve runs, so the lost frame starts
+close the protocol run. +test=frame_after_reset runs the same four trials
+alone after the power-up sequence and CTRL.ENABLE = 1. Each trial releases
+its reset, clears STATUS and the counters, and waits 2.5 us, so that the
+configuration copy is in force and the first frame start can be taken.
 
 R6 rests on the scan shift simulation, and R9 and R12 on the first
 placement run and the IR check, not on this bench. The scan run checks of
@@ -346,6 +352,7 @@ Planted fault                                            Run           First fai
 =======================================================  ============  ==================================================
 Abandoned bank kept busy (gdr_lb_write)                  protocol      a later row group missing
 Frame start of a dropped row group not carried           backpressure  frame-start flag missing on the next row group
+Lost frame start ignored while waiting (gdr_lb_write)    protocol      pix_sor row group missing, next frame in its place
 Event receiver ignores the partner's ready flag          reset_pix     CNT_DONE 2, expected 0 to 1 (phantom done)
 (both gates in gdr_event_sync)                           reset_core    STATUS.PARITY_ERR after rst_core_n, toggle at 1
                                                          protocol      STATUS.PROTO_ERR after rst_pix_n, toggle at 1
@@ -437,6 +444,14 @@ other jobs. The table predates the two additions of section 9 (the
 slice-8 row starts and nine more clearing profiles). With them all twelve
 runs pass again, the protocol run ends at 1.19 ms of its 1.5 ms limit, and
 rowgroup_cycles stays 4,170.
+
+With the lost frame starts after a reset (section 2) in the protocol run,
+the sign-off command (--only design,bench) passes all twelve runs in 28 s of processor time. The
+protocol run sends 39 row groups, checks 12,800 records and ends at 2.03 ms
+of its 2.5 ms limit, in 2.3 s, and rowgroup_cycles stays 4,170. Run alone
+in the build of scripts/sync_random.sh with SYNC=zero, frame_after_reset
+sends 16 row groups, checks 6,144 records and ends at 0.84 ms, in about
+1 s of processor time.
 
 The sign-off mutant check (--only mutants) on the same tree caught 30 of
 the 30 mutants of its draw over all modules and 19 of the 20 in control
@@ -619,6 +634,11 @@ zero-delay build none, and each script run took about 5 minutes, most of it
 the build. reset_all makes no split, because every receiver is reset
 together with its sender.
 
+With the lost frame starts added to it, the protocol run passed again in
+the random build with seeds 1 to 5, making 1, 5, 3, 4 and 4 splits in 14.5 s
+of processor time for the five seeds. frame_after_reset, run the same way,
+passed with 1, 4, 1, 3 and 4 splits.
+
 The script was seen to fail on a copy of the RTL (RTL=folder) whose
 gdr_event_sync keeps only the first gate (event_pulse = event_held), the
 fault that section 7 lists as not caught. reset_pix failed on all five
@@ -637,6 +657,13 @@ be.
 * A row group lost to a reset sets no dropped flag (specification, section
   5), and the bench leaves that flag unjudged on the first row group after a
   reset.
+* The lost frame starts of the protocol run follow rst_pix_n alone and
+  rst_core_n alone. A frame start lost right after power-up, with all three
+  resets, is not tried, although the writer waits for a frame in the same
+  way. Each trial sends its frame start 2.5 us after the release, so a
+  frame start lost in the first cycles in which capture can take one is not
+  tried either. The cut is always a slice out of sequence, and a cut by
+  another row start, or after idle cycles, is not tried.
 * The stall limit is judged through the time the stalled row group took,
   with a band of 6 cycles (4,321 to 4,326) in which either outcome passes.
   The band covers the done synchronizer's 2 or 3 cycles and the clock phase.

@@ -612,6 +612,7 @@ module gdr_tb;
         real     last_beat_time;
         longint  last_beat_cycle;
         int      received;
+        logic [63:0] first_record;
         real     first_record_time;
         longint  first_record_cycle;
         longint  previous_record_cycle;
@@ -639,8 +640,10 @@ module gdr_tb;
         bit    sof;
         bit    sor;
         int    columns;
+        int    last_beats;
         int    bad_column;
         int    bad_beat;
+        int    bad_slice;
         int    gaps;
         fate_t fate;
         bit    fixed;
@@ -663,8 +666,10 @@ module gdr_tb;
         job.sof        = sof;
         job.sor        = 1'b1;
         job.columns    = COLUMNS;
+        job.last_beats = BEATS;
         job.bad_column = -1;
         job.bad_beat   = 2;
+        job.bad_slice  = 8;
         job.gaps       = 0;
         job.fate       = MUST;
         job.fixed      = 1'b0;
@@ -762,7 +767,7 @@ module gdr_tb;
             for (int column = 0; column < job.columns; column++) begin
                 stream_column = column;
                 samples = pixel_memory[job.data * COLUMNS + column];
-                for (int beat = 0; beat < BEATS; beat++) begin
+                for (int beat = 0; beat < ((column == job.columns - 1) ? job.last_beats : BEATS); beat++) begin
                     if (column != 0 || beat != 0) begin
                         @(posedge pix_timing);
                         #(input_delay);
@@ -778,7 +783,7 @@ module gdr_tb;
                     end
                     slice     = 2 * beat;
                     pix_valid = 1'b1;
-                    pix_slice = (column == job.bad_column && beat == job.bad_beat) ? 4'd8 : slice[3:0];
+                    pix_slice = (column == job.bad_column && beat == job.bad_beat) ? 4'(job.bad_slice) : slice[3:0];
                     pix_data  = {samples[10*(slice+1) +: 10], samples[10*slice +: 10]};
                     pix_sor   = (column == 0 && beat == 0) ? job.sor : 1'b0;
                     pix_sof   = (column == 0 && beat == 0) ? job.sof : 1'b0;
@@ -983,6 +988,7 @@ module gdr_tb;
             free_dropped  = 1'b0;
             free_frame    = 1'b0;
             current = pick;
+            current.first_record          = record;
             current.first_record_time     = $realtime;
             current.first_record_cycle    = cycle;
             current.previous_record_cycle = cycle;
@@ -1640,6 +1646,9 @@ module gdr_tb;
         wait_drained(3.0 * BUDGET * core_period);
         expect_register(STATUS_REG, PROTO_ERR, "after one more protocol error");
         quiet_reset_check(1'b1, 1'b0, 1'b0, "rst_pix_n after one more protocol error");
+
+        // Frame starts lost while the writer waits after a reset
+        lost_frame_trials();
     endtask
 
     // ==========================================================
@@ -2193,6 +2202,84 @@ module gdr_tb;
     endtask
 
     // ==========================================================
+    //  Test: frame start lost after a reset
+    // ==========================================================
+
+    task automatic expect_first_flags(RowGroup group, bit frame_start, bit dropped, string what);
+        if (group.received != COLUMNS) begin
+            fail($sformatf("%s: %s delivered %0d of %0d records", what, describe(group), group.received, COLUMNS));
+        end else if (group.first_record[DROPPED_BIT:ROW_START_BIT] !== {dropped, frame_start, 1'b1}) begin
+            fail($sformatf("%s: %s first record has dropped, frame_start, row_start %b, expected %b", what, describe(group),
+                           group.first_record[DROPPED_BIT:ROW_START_BIT], {dropped, frame_start, 1'b1}));
+        end
+    endtask
+
+    // While the writer waits for a frame after a reset, a frame start that
+    // capture abandons before its first word still begins the frame. The
+    // first pix_sor row group after it must then carry the frame start and
+    // the dropped flag. A protocol error is no drop, so CNT_DROP and
+    // STATUS.DROPPED stay clear.
+    task automatic lost_frame_trial(bit pix, bit cut, int data);
+        transfer_t ops [$];
+        job_t      job;
+        int        first;
+        string     what;
+
+        what = "rst_core_n alone";
+        if (pix) begin
+            what = "rst_pix_n alone";
+        end
+        if (cut) begin
+            what = {what, ", then a frame start cut by slice 6 on its second beat"};
+        end else begin
+            what = {what, ", then a frame start at slice 4"};
+        end
+        pulse_resets(pix, !pix, 1'b0, ops);
+        clear_status();
+        #2500;
+
+        // Broken frame start
+        first = ledger.size();
+        job = row_job(data, 1'b1);
+        job.columns    = 1;
+        job.bad_column = 0;
+        job.bad_beat   = cut ? 1 : 0;
+        job.bad_slice  = cut ? 6 : 4;
+        job.last_beats = job.bad_beat + 1;
+        jobs.push_back(job);
+
+        // Two row groups of its frame, then the next frame
+        jobs.push_back(row_job(data + 1, 1'b0));
+        jobs.push_back(row_job(data + 2, 1'b0));
+        push_frame(data + 3, 1);
+        wait_drained(3.0 * BUDGET * core_period);
+
+        if (ledger[first].fate != DROP) begin
+            fail($sformatf("bench: %s: the broken frame start is %s, expected DROP", what, ledger[first].fate.name()));
+        end
+        expect_first_flags(ledger[first + 1], 1'b1, 1'b1, what);
+        expect_first_flags(ledger[first + 2], 1'b0, 1'b0, what);
+        expect_first_flags(ledger[first + 3], 1'b1, 1'b0, what);
+        expect_register(STATUS_REG, PROTO_ERR, what);
+        expect_register(CNT_DONE_REG, 32'd3, what);
+        expect_register(CNT_DROP_REG, 32'h0, what);
+    endtask
+
+    task automatic lost_frame_trials();
+        lost_frame_trial(1'b1, 1'b1, 0);
+        lost_frame_trial(1'b1, 1'b0, 1);
+        lost_frame_trial(1'b0, 1'b1, 2);
+        lost_frame_trial(1'b0, 1'b0, 3);
+    endtask
+
+    task automatic test_frame_after_reset();
+        start_design();
+        configure(1'b1, 1'b0, 64);
+        #2500;
+        lost_frame_trials();
+    endtask
+
+    // ==========================================================
     //  Test: clearing-mode residual
     // ==========================================================
 
@@ -2466,15 +2553,16 @@ module gdr_tb;
         join_none
 
         case (test_name)
-            "workload":     watchdog_ns = 1.5e6;
-            "backpressure": watchdog_ns = 3.0e6;
-            "protocol":     watchdog_ns = 1.5e6;
-            "parity":       watchdog_ns = 1.0e6;
-            "registers":    watchdog_ns = 1.0e6;
-            "threshold":    watchdog_ns = 1.5e6;
-            "clearing":     watchdog_ns = 1.0e6;
-            "scan":         watchdog_ns = 3.0e6;
-            default:        watchdog_ns = 7.0e6;
+            "workload":          watchdog_ns = 1.5e6;
+            "backpressure":      watchdog_ns = 3.0e6;
+            "protocol":          watchdog_ns = 2.5e6;
+            "parity":            watchdog_ns = 1.0e6;
+            "registers":         watchdog_ns = 1.0e6;
+            "threshold":         watchdog_ns = 1.5e6;
+            "clearing":          watchdog_ns = 1.0e6;
+            "frame_after_reset": watchdog_ns = 1.5e6;
+            "scan":              watchdog_ns = 3.0e6;
+            default:             watchdog_ns = 7.0e6;
         endcase
         void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
         fork
@@ -2486,19 +2574,20 @@ module gdr_tb;
         join_none
 
         case (test_name)
-            "workload":     test_workload();
-            "backpressure": test_backpressure();
-            "protocol":     test_protocol();
-            "parity":       test_parity();
-            "registers":    test_registers();
-            "threshold":    test_threshold();
-            "clearing":     test_clearing();
-            "scan":         test_scan();
-            "reset_pix":    test_resets(1'b1, 1'b0, 1'b0);
-            "reset_core":   test_resets(1'b0, 1'b1, 1'b0);
-            "reset_bus":    test_resets(1'b0, 1'b0, 1'b1);
-            "reset_all":    test_resets(1'b1, 1'b1, 1'b1);
-            default:        fail($sformatf("unknown test %s", test_name));
+            "workload":          test_workload();
+            "backpressure":      test_backpressure();
+            "protocol":          test_protocol();
+            "parity":            test_parity();
+            "registers":         test_registers();
+            "threshold":         test_threshold();
+            "clearing":          test_clearing();
+            "frame_after_reset": test_frame_after_reset();
+            "scan":              test_scan();
+            "reset_pix":         test_resets(1'b1, 1'b0, 1'b0);
+            "reset_core":        test_resets(1'b0, 1'b1, 1'b0);
+            "reset_bus":         test_resets(1'b0, 1'b0, 1'b1);
+            "reset_all":         test_resets(1'b1, 1'b1, 1'b1);
+            default:             fail($sformatf("unknown test %s", test_name));
         endcase
         final_ledger_check();
         note($sformatf("%0d row groups sent, %0d records checked", ledger.size(), records_seen));
