@@ -26,8 +26,8 @@ following table.
      - 12be098 for the sign-off, flow scripts of 444ebf2
      - SIGNOFF PASS, release bars SIGNOFF PASS, own clock report open at ss
    * - 1.2
-     - 2026-12-25-t and 2026-12-25-u (both stopped in the slew round), 2026-12-26-v (stopped), 2026-12-26-x (being built)
-     - 8c3db8b (t), d2946bb (u), 4f98cc3 (v), 265cc4d (x)
+     - 2026-12-26-y (being built); 2026-12-25-t and 2026-12-25-u (both stopped in the slew round), 2026-12-26-v and 2026-12-26-x (not finished)
+     - e3f7b6b (y); 8c3db8b (t), d2946bb (u), 4f98cc3 (v), 265cc4d (x)
      - not built
 
 2 Release 1.0

@@ -236,7 +236,7 @@ fourth clock attempt in 2026-12-25-spine-trial.rst (not a flow run).
      - 0 (router, sign-off drc)
      - 2026-12-26-w-trial.rst
    * - 2026-12-26-x
-     - release 1.2 build on a clean clone at 265cc4d from synthesis (clock-leaf drivers copied in the slew round): stages to routing byte for byte run s's; in its clock step, not finished
+     - release 1.2 build on a clean clone at 265cc4d from synthesis (clock-leaf drivers copied in the slew round): stages to routing byte for byte run s's; in its clock step at the session's end, and its build folder was not kept, so it did not finish
      - 31,973 synthesized
      -
      -
@@ -244,3 +244,12 @@ fourth clock attempt in 2026-12-25-spine-trial.rst (not a flow run).
      - 0 (run s's routing, byte for byte)
      - router 0
      - 2026-12-26-w-trial.rst
+   * - 2026-12-26-y
+     - release 1.2 build on a clean clone at e3f7b6b from synthesis, 12 threads (writer keeps a lost frame start after a reset, 0.150 ns hold uncertainty at the macro inputs, pins on met3): being built
+     - see record
+     -
+     -
+     -
+     - 0 (12.20% of capacity)
+     - router 0
+     - 2026-12-26-y-release.rst

@@ -27,10 +27,10 @@ another run. Its record is `runs/2026-12-24-p-slew.rst`, sections 6 and 7.
 
 | Target | Specification | Measured | Source, run and commit |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | setup +0.287 ns at ss, +2.249 tt, +3.095 ff | sign-off slack, r, 12be098 |
+| Core clock | 83.3 MHz (12.0 ns) | setup +0.287 ns at ss, +2.249 tt, +3.095 ff (estimates, paths through the macros among them) | sign-off slack, r, 12be098 |
 | Pixel and bus clocks | 16.666 ns, 20.0 ns | met at ss, tt and ff (slack 72 of 72 items) | sign-off slack, r, 12be098 |
-| Scan modes | 40.0 ns | setup +14.491 ns at ss, hold +0.355 ss, +0.139 tt, +0.032 ff | sign-off slack, r, 12be098 |
-| Hold in func | no violation | +0.355 ns ss, +0.125 tt, +0.035 ff | sign-off slack, r, 12be098 |
+| Scan modes | 40.0 ns | setup +14.491 ns at ss, hold +0.355 ss (estimate, at a macro din0 pin), +0.139 tt, +0.032 ff | sign-off slack, r, 12be098 |
+| Hold in func | no violation | +0.355 ns ss (estimate, at a macro din0 pin), +0.125 tt, +0.035 ff; hold at the macro inputs was checked with the block's 50 ps only | sign-off slack, r, 12be098 |
 | Port budgets and port skew | the specification's budgets | met in every mode and corner; least margins DMA input setup 0.281 ns, DMA output hold 0.102 ns, AHB input hold 0.035 ns; port skew at ss clk_core 0.186 ns, clk_pix 0.250, hclk 0.012 | sign-off slack and clocks, views check, r, 12be098 |
 | Clock slew, uncertainty | 150 ps; setup 3% of the period, hold 50 ps | 124 ps (clocks 21 of 21 items); sdc 32 of 32 items. Run w: 202 ps at tt at nine registers of one leaf (clocks 18 of 21), the leaf repair of 72f0390 not yet signed off | sign-off, r, 12be098; sign-off timing group, w, 4f98cc3 |
 | Skew | 0.6 ns in each domain | release 1.1: clk_core 0.763 ns ss, 0.379 tt, 0.258 ff; clk_pix 0.803, 0.436, 0.300; hclk 0.024; clk_scan in shift 1.620 ss, 0.881 tt, 0.578 ff; open at ss (and tt for clk_scan). Run w (trial, inverter spines, not signed off): clk_core 0.335 ns ss, 0.204 tt, 0.150 ff; clk_pix 0.217, 0.135, 0.090; hclk 0.026; clk_scan in shift and capture 0.392, 0.259, 0.192 | own clock report on the view SPEF: r, 12be098; w, 4f98cc3 on run s's func ECO database |
@@ -41,7 +41,7 @@ another run. Its record is `runs/2026-12-24-p-slew.rst`, sections 6 and 7.
 | Routing | no overflow, violation, open or short | global route 0 overflow (12.01% of capacity); router 0; routing 6 of 6, antenna 1 of 1 | global route of run m, 400ea63 (run r keeps its routing); sign-off, r, 12be098 |
 | DRC, LVS | clean | drc 3 of 3 with no marker; lvs 10 of 10 | sign-off, r, 12be098 |
 | Electrical | slew, capacitance, fanout | no pin over a limit in any mode or corner (28 of 28 items) | sign-off, r, 12be098 |
-| Static IR drop | 3% per rail | 0.547% (9.85 mV) on VDD, 0.536% on VSS, at 131.69 mW | sign-off ir and power, r, 12be098 |
+| Static IR drop | 3% per rail | 0.547% (9.85 mV) on VDD, 0.536% on VSS, at 131.69 mW (estimate: macro power from the typical view) | sign-off ir and power, r, 12be098 |
 | Scan chains, four-state | ten chains within 10%; no unknown control output after reset | chain check passes on the final database, flush and four-state check on the final netlist | own checks, r, 12be098 |
 | Cells | about 36,000 (ceiling 72,000) | 31,973 synthesized; size 2 of 2 | sign-off, r, 12be098 |
 | Throughput | rowgroup_cycles at most 4,266 | 4,170 | sign-off bench, r, 12be098 |
@@ -52,43 +52,36 @@ another run. Its record is `runs/2026-12-24-p-slew.rst`, sections 6 and 7.
 
 ## Closed and open
 
-Every check of the sign-off command passes on run r (release 1.1). Of
-the project's own checks five pass, and the clock report is open: the
-clock trees at ss, listed in `signoff/pending` with the table's
-figures. tt and ff meet both targets on clk_core and clk_pix. Three
-attempts with clkbuf_16 spines missed the ss targets (runs g, h, and i
-to m; best skew at ss clk_core 0.684 ns in run i, clk_pix 0.580 ns in
-run m), since such a spine stage costs about 0.64 ns a millimetre of
-met3 at ss (`runs/2026-12-23-k-release.rst`, section 5).
+Release 1.1 (run r) passes every check of the sign-off command. Of the
+project's own checks on it five pass, and the clock report is open at ss,
+where insertion delay and skew exceed their targets (listed in
+`signoff/pending` with the table's figures); tt and ff meet both targets
+on clk_core and clk_pix. Release 1.1 is a layout of the RTL before commit
+4a7e9bd, so it still loses a frame whose first row group is cut before its
+second beat after a reset. The RTL, constraints and flow settings of
+release 1.2 are those of commit e3f7b6b:
 
-The fourth attempt builds the trees on spines of single clkinv_16
-repeaters, with a sense check and a clock step that balances the heads
-on the routed extraction (trial run s, `runs/2026-12-25-s-spines.rst`).
-Release 1.2 builds it from a clean clone (`runs/2026-12-25-t-release.rst`).
-Runs t (commit 8c3db8b) and u (d2946bb) equal run s byte for byte up to
-the func ECO round, and both failed in the slew round: its first
-detailed route stops on a pin without an access point (DRT-1231), and
-the retry in the same session, on a database that the stopped route had
-left without signal wires, ended with 1,467 violations. The slew round
-now continues in a new session from the database saved before the
-route, with the stopped pin's net unrouted (commit 4f98cc3).
+* the line-buffer writer keeps a lost frame start while it waits for a
+  frame after a reset (4a7e9bd); the protocol run of the testbench checks
+  it after rst_pix_n and after rst_core_n (891d291);
+* hold at the macro inputs carries 0.150 ns of clock uncertainty, 0.100 ns
+  above the rest, because the macro has a typical view only, and the
+  macro pin report gives setup and hold at every macro input in each mode
+  and corner (92d21aa);
+* signal pins are held to met3 (PIN_LAYERS);
+* the clock trees are built on spines of clkinv_16 repeaters and balanced
+  on the routed extraction, which met every clock target at ss, tt and ff
+  in the trial runs s and w (`runs/2026-12-26-w-trial.rst`).
 
-The trial run w (`runs/2026-12-26-w-trial.rst`) took run s's func ECO
-database through that slew round and every later stage to the views.
-On its final database's view SPEF the clock report passes every target
-at ss, tt and ff (table above), and sign-off's timing, layout and deck
-groups pass (setup +0.095 ns at ss, hold +0.024 ns at ff, drc, lvs,
-electrical) but for the clocks check: one leaf net of clk_core gave
-202 ps of slew at tt at nine registers' clock pins, against 150 ps.
-The slew round now gives such a leaf a copy of its driver (commit
-72f0390): on run w's database the two leaves over the limit came under
-it with three copies, and taken on to the views (trial w2) that
-database passes sign-off's timing group, clocks included (118 ps at
-tt), and the clock report at every mode and corner. Run x builds release 1.2 at commit 265cc4d
-(which allows eight new sessions after router stops where 72f0390
-allowed four); a build
-with sign-off takes about seven and a half hours, more than one working
-session, and run x continues in the next.
+Run y builds release 1.2 from synthesis on a clean clone of e3f7b6b
+(`runs/runs.rst`); it is not finished, and release 1.1 stays the signed-off
+release until it is.
+
+Every figure on a path through a macro rests on the macro's typical-only
+view and is an estimate (integration notes, section 5). In the table above
+these are the setup and hold slacks of the core clock, the scan modes and
+func, and the power behind the IR drop. The port budgets run between ports
+and flops and do not pass through a macro.
 
 Known limits of the design as built are described in the description of
 the reference model, section 7 (range error beyond the specified sigma),
@@ -105,7 +98,7 @@ changes between them and the RTL freeze are described in
 |---|---|---|---|
 | 1.0, run m | 400ea63 | SIGNOFF OPEN (26 passed, drc and electrical open), release bars fail | first release, every stage built on a clean clone |
 | 1.1, run r | 12be098 (sign-off), flow scripts of 444ebf2 | SIGNOFF PASS (28 passed), release bars pass (29), own clock report open at ss | fill beside and2_0 and conb_1, electrical repair in the ECO, the slew round, an abstract over the whole outline; run m's placement, trees and routing kept |
-| 1.2 | runs t (8c3db8b), u (d2946bb), v (4f98cc3), x (265cc4d) | not built: runs t and u failed in the slew round on a stopped route, run v was stopped (trial w: clock slew at tt); run x being built | inverter clock spines and the clock steps for the clock targets at ss (trials s and w) |
+| 1.2 | y (e3f7b6b) | being built; earlier builds t (8c3db8b), u (d2946bb), v (4f98cc3) and x (265cc4d) did not finish (`runs/runs.rst`) | inverter clock spines and the clock steps; lost frame start after a reset kept; 0.150 ns hold uncertainty at the macro inputs; pins on met3 |
 
 Release 1.1 is rebuilt by `make signoff SIGNOFF_ARGS=--record` at commit
 12be098, whose flow, Makefile, constraints and RTL are those of 444ebf2
@@ -114,6 +107,27 @@ to routing and run o's func ECO (b59a65b), since make found their inputs
 unchanged. A fresh clone at 7c09472 rebuilt the slew round to the final
 stage byte for byte (record, section 8), but no earlier stage has been
 rebuilt at 444ebf2.
+
+## Trial scripts
+
+The scripts in `scripts/trials/` are outside the flow's build and CI. Each
+was run on the build folder of the commit that the following table names,
+and its record gives the inputs. None is needed by the present layout.
+
+| Script | What it does | Run at | Record |
+|---|---|---|---|
+| `clean_routes_test.tcl` | the ECO's route cleanup on a database with router violations | d2946bb on run s's database (f69afee) | `runs/2026-12-25-t-release.rst`, section 6 |
+| `eco_electrical_margin.tcl` | pins over slew and capacitance at ss after each electrical step, unrouted | 400ea63 (run m's func ECO database) | `runs/2026-12-24-n-closure.rst`, section 2 |
+| `eco_electrical_trial.tcl` | pins over slew and capacitance on an ECO pass database, before and after upsizing | bfc068c (run k) | `runs/2026-12-23-k-release.rst`, sections 6 and 9 |
+| `gds_digest.py` | digest of a GDS stream without its dates | 444ebf2 and 7c09472 (run r and its rebuild) | `runs/2026-12-24-p-slew.rst`, section 8 |
+| `plant_clock_sense.tcl` | one inverting tap or copy stage made a buffer, for the sense check | a342303 (run s's tree stage) | `runs/2026-12-25-s-spines.rst`, section 2 |
+| `preroute_slew.tcl` | routed pins over 0.45 ns at ss against their placement estimate | f69afee (run s) | `runs/2026-12-25-t-release.rst`, section 4 |
+| `router_stop.tcl` | the slew round's first detailed route, saved and routed in a new session | d2946bb on run s's func ECO database | `runs/2026-12-25-t-release.rst`, section 8 |
+| `slew_nets.tcl` | nets over the slew limit at ss with driver, loads and reach | b59a65b (run o) | `runs/2026-12-24-p-slew.rst`, section 1 |
+| `spine_stage_delay.py` | modelled spine stage delay and slew at ss | no build folder (kit Liberty only) | `runs/2026-12-25-spine-trial.rst`, sections 1 to 3 |
+| `spine_stages.tcl` | clock arrival at ss at every spine, tap and root stage | bfc068c (run k's tree stage) | `runs/2026-12-23-k-release.rst`, section 5 |
+| `tree_picture.tcl` | flight lines of the clock trees for a picture | f69afee (run s) | `runs/2026-12-25-s-spines.rst`, section 3 |
+| `worst_paths.py` | worst path of each mode, corner and check in a sign-off folder | 4f98cc3 (run w) | `runs/2026-12-26-w-trial.rst`, section 5 |
 
 ## Tools
 
