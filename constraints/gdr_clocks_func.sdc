@@ -14,13 +14,12 @@ set_clock_uncertainty -setup 0.600 [get_clocks hclk]
 set_clock_uncertainty -hold  0.050 [get_clocks {clk_core clk_pix hclk}]
 
 # Macro clock pins
-# A pin's uncertainty replaces its clock's, so these pins repeat the setup
-# figures of clk_pix (write port) and clk_core (read port). Hold at the
-# macro inputs carries 0.150 ns, 0.100 ns above the rest, because the
-# macro has a typical view only: its -0.056 ns hold time may be up to
-# +0.044 ns at ff.
-set_clock_uncertainty -setup 0.500 [get_pins stripe*.u_sram.u_macro/clk0]
-set_clock_uncertainty -setup 0.360 [get_pins stripe*.u_sram.u_macro/clk1]
+# Hold at the macro inputs carries 0.150 ns, 0.100 ns above the rest,
+# because the macro has a typical view only: its -0.056 ns hold time may
+# be up to +0.044 ns at ff. A pin's uncertainty replaces its clock's, so
+# the pins also take a setup figure, the largest of the three clocks', as
+# a pin figure is not tied to one clock.
+set_clock_uncertainty -setup 0.600 [get_pins {stripe*.u_sram.u_macro/clk0 stripe*.u_sram.u_macro/clk1}]
 set_clock_uncertainty -hold  0.150 [get_pins {stripe*.u_sram.u_macro/clk0 stripe*.u_sram.u_macro/clk1}]
 
 # Built trees

@@ -55,7 +55,9 @@ carry 0.150 ns of uncertainty, set on the macro clock pins in every mode.
 The macro's view gives a hold time of -0.056 ns at typical only, and the
 0.100 ns above the block's 0.050 ns covers a hold time of up to +0.044 ns
 at the fast corner. A pin's uncertainty replaces its clock's in OpenSTA,
-so the macro clock pins repeat the setup uncertainty of their clock. The macro's Liberty view launches
+so the macro clock pins also carry a setup uncertainty: 0.600 ns in func,
+the largest of the three clocks' figures, because a pin's figure is not
+tied to one clock, and 1.200 ns in the scan modes. The macro's Liberty view launches
 dout1 from the falling edge of clk1, so the read staging register takes the
 read data half a clk_core period later, at the next rising edge.
 
