@@ -155,8 +155,9 @@ covers.
      - R6 (in part)
 
 The sign-off command accepts at most twelve runs, so the lost frame starts
-close the protocol run. +test=frame_after_reset runs the same four trials
-alone after the power-up sequence and CTRL.ENABLE = 1. Each trial releases
+close the protocol run. +test=frame_after_reset runs a fifth trial right
+after the power-up sequence and CTRL.ENABLE = 1, with no further reset (a
+frame start cut by slice 6), and then the same four trials. Each trial releases
 its reset, clears STATUS and the counters, and waits 2.5 us, so that the
 configuration copy is in force and the first frame start can be taken.
 
@@ -450,8 +451,10 @@ the sign-off command (--only design,bench) passes all twelve runs in 28 s of pro
 protocol run sends 39 row groups, checks 12,800 records and ends at 2.03 ms
 of its 2.5 ms limit, in 2.3 s, and rowgroup_cycles stays 4,170. Run alone
 in the build of scripts/sync_random.sh with SYNC=zero, frame_after_reset
-sends 16 row groups, checks 6,144 records and ends at 0.84 ms, in about
-1 s of processor time.
+sends 20 row groups, including the power-up trial, and passes in 1.3 s
+of processor time. With the writer before the mend it fails in its first
+trial (power-up) at 158 us: the pix_sor row group is missing and the next
+frame's records arrive in its place.
 
 The sign-off mutant check (--only mutants) on the same tree caught 30 of
 the 30 mutants of its draw over all modules and 19 of the 20 in control
@@ -658,9 +661,9 @@ be.
   5), and the bench leaves that flag unjudged on the first row group after a
   reset.
 * The lost frame starts of the protocol run follow rst_pix_n alone and
-  rst_core_n alone. A frame start lost right after power-up, with all three
-  resets, is not tried, although the writer waits for a frame in the same
-  way. Each trial sends its frame start 2.5 us after the release, so a
+  rst_core_n alone. The one after power-up is tried only in
+  frame_after_reset, which is not among the sign-off command's twelve
+  runs. Each trial sends its frame start 2.5 us after the release, so a
   frame start lost in the first cycles in which capture can take one is not
   tried either. The cut is always a slice out of sequence, and a cut by
   another row start, or after idle cycles, is not tried.

@@ -2219,22 +2219,26 @@ module gdr_tb;
     // first pix_sor row group after it must then carry the frame start and
     // the dropped flag. A protocol error is no drop, so CNT_DROP and
     // STATUS.DROPPED stay clear.
-    task automatic lost_frame_trial(bit pix, bit cut, int data);
+    task automatic lost_frame_trial(bit pix, bit core, bit cut, int data);
         transfer_t ops [$];
         job_t      job;
         int        first;
         string     what;
 
-        what = "rst_core_n alone";
+        what = "power-up";
         if (pix) begin
             what = "rst_pix_n alone";
+        end else if (core) begin
+            what = "rst_core_n alone";
         end
         if (cut) begin
             what = {what, ", then a frame start cut by slice 6 on its second beat"};
         end else begin
             what = {what, ", then a frame start at slice 4"};
         end
-        pulse_resets(pix, !pix, 1'b0, ops);
+        if (pix || core) begin
+            pulse_resets(pix, core, 1'b0, ops);
+        end
         clear_status();
         #2500;
 
@@ -2266,16 +2270,17 @@ module gdr_tb;
     endtask
 
     task automatic lost_frame_trials();
-        lost_frame_trial(1'b1, 1'b1, 0);
-        lost_frame_trial(1'b1, 1'b0, 1);
-        lost_frame_trial(1'b0, 1'b1, 2);
-        lost_frame_trial(1'b0, 1'b0, 3);
+        lost_frame_trial(1'b1, 1'b0, 1'b1, 0);
+        lost_frame_trial(1'b1, 1'b0, 1'b0, 1);
+        lost_frame_trial(1'b0, 1'b1, 1'b1, 2);
+        lost_frame_trial(1'b0, 1'b1, 1'b0, 3);
     endtask
 
+    // The first frame start after power-up is lost too
     task automatic test_frame_after_reset();
         start_design();
         configure(1'b1, 1'b0, 64);
-        #2500;
+        lost_frame_trial(1'b0, 1'b0, 1'b1, 4);
         lost_frame_trials();
     endtask
 
