@@ -639,8 +639,8 @@ together with its sender.
 
 With the lost frame starts added to it, the protocol run passed again in
 the random build with seeds 1 to 5, making 1, 5, 3, 4 and 4 splits in 14.5 s
-of processor time for the five seeds. frame_after_reset, run the same way,
-passed with 1, 4, 1, 3 and 4 splits.
+of processor time for the five seeds. frame_after_reset with its power-up
+trial, run the same way, passed with 5, 2, 3, 3 and 2 splits.
 
 The script was seen to fail on a copy of the RTL (RTL=folder) whose
 gdr_event_sync keeps only the first gate (event_pulse = event_held), the
