@@ -59,4 +59,28 @@ listed in the following table.
        router 0 violations, 0 unrouted nets
    * - clock step in func, in shift
      - 988, 781
-     -
+     - func: latest sink below each head at ss spread 0.539 -> 0.214 ns on
+       clk_core and 0.630 -> 0.216 ns on clk_pix in three passes (58 delay
+       stages changed), 133 nets routed again, router 0; shift: 12 nets
+       routed again, router 0
+   * - func ECO round
+     - 4,718
+     - three passes, router 0; 21 nets over the antenna rules after it
+       (diodes in the final stage)
+
+The worst slack of each ECO round on its own extraction is listed in the
+following table (ns).
+
+===========================  ========  ========  ========  =======  =======  =======
+Round                        setup ss  setup tt  setup ff  hold ss  hold tt  hold ff
+===========================  ========  ========  ========  =======  =======  =======
+clock step in func, before   +0.120    +2.207    +3.045    -0.002   +0.143   +0.045
+clock step in func, after    -0.095    +2.087    +2.963    -0.212   +0.154   +0.031
+clock step in shift, before  +15.629   +17.225   +17.841   +0.346   +0.146   +0.063
+clock step in shift, after   +16.008   +17.437   +17.865   +0.466   +0.149   +0.036
+func round, after            +0.095    +2.133    +3.007    +0.414   +0.160   +0.054
+===========================  ========  ========  ========  =======  =======  =======
+
+The clock step in func leaves hold at ss negative on 28 pixel-port inputs
+(pix_slice and pix_data, -0.212 ns), whose capture registers' clock the
+step delays. The func round repairs them with 28 hold buffers.
