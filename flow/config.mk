@@ -330,13 +330,15 @@ ECO_SPLIT_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # stages of about 440 um over the limit, so the segment is half that
 # with some room. A short net behind a driver without a larger size
 # gets a small buffer beside the driver, or the chain buffer when the
-# net holds more than the small load (fF).
+# net holds more than the small load (fF). Each pass also repairs setup,
+# and run y took three passes to clear slew and a fourth for antennas,
+# so the round may take six.
 SLEW_ECO_MARGIN       = 10
 SLEW_ECO_SEGMENT      = 200
 SLEW_ECO_BUFFER       = sky130_fd_sc_hd__buf_8
 SLEW_ECO_SMALL_BUFFER = sky130_fd_sc_hd__buf_2
 SLEW_ECO_SMALL_LOAD   = 25
-SLEW_ECO_PASSES       = 4
+SLEW_ECO_PASSES       = 6
 
 # Slew limit at registers' clock pins at the typical corner (ns), the
 # sign-off's clock_slew_ps; nets over it less the margin get a copy of

@@ -566,10 +566,6 @@ proc split_slow_nets {buffer_cell clock_buffer_cell} {
 }
 set ::split_count 0
 
-# ==============================================================
-#  Repair
-# ==============================================================
-
 # Setup repair, falling back to sizing and pin swaps alone
 # Rebuffering and other moves build their trees from the global routes,
 # and stopped on trees that reach only some pins of their nets (RSZ-0074
@@ -583,6 +579,10 @@ proc repair_setup {} {
     }
     flow_note "setup repair left as it stands"
 }
+
+# ==============================================================
+#  Repair
+# ==============================================================
 
 # Antenna diodes and timing repair share one round of routing
 # The diodes and the upsized drivers are database edits that the

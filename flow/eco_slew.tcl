@@ -729,6 +729,16 @@ set antenna_nets $antenna_before
 set over $over_before
 set database $::env(ECO_INPUT)
 set resumed [info exists ::env(ECO_RESUME)]
+
+# Setup at ss on the extracted wires
+# The buffers and sizes of a pass can cost a port-budget path its slack
+# (run y: dma_ready to the output packer, +0.094 to -0.047 ns at ss after
+# pass 1), so a pass also repairs setup, and the round goes on while
+# setup at ss is short.
+proc setup_short {} {
+    expr {[sta::worst_slack_scene [sta::find_scene ss] max] < 0}
+}
+set short [setup_short]
 if {$resumed} {
     set file $flow_dir/$::env(ECO_OUTPUT)_resume.tcl
     if {![file exists $file]} {
@@ -738,13 +748,14 @@ if {$resumed} {
     flow_note "pass $passes continues in a new session after $::route_restarts router stops"
     lose_wires $::stopped_pins "new session $::route_restarts"
 }
-while {$resumed || ($passes < $::env(SLEW_ECO_PASSES) && ($over > 0 || $antenna_nets > 0 || $clock_over > 0))} {
+while {$resumed || ($passes < $::env(SLEW_ECO_PASSES) && ($over > 0 || $antenna_nets > 0 || $clock_over > 0 || $short))} {
     if {!$resumed} {
         incr passes
         begin_edit
-        # Hold first, on the wires as extracted: the resizer's commands
-        # stop after a cell is replaced (EST-0104), so the upsizing
-        # comes later
+        # Setup and hold first, on the wires as extracted: the resizer's
+        # commands stop after a cell is replaced (EST-0104), so the
+        # upsizing comes later
+        repair_setup
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
         lassign [repair_slow_nets $limit] more_buffered more_upsized skipped
         incr buffered $more_buffered
@@ -767,6 +778,7 @@ while {$resumed || ($passes < $::env(SLEW_ECO_PASSES) && ($over > 0 || $antenna_
     write_db $flow_dir/$database.odb
     extract_corners $database $eco_dir/$database
     set over [over_limit]
+    set short [setup_short]
     flow_note [slack_line "pass $passes ($mode)"]
     flow_note [format "%-34s %12d" "pins over slew at ss, pass $passes" $over]
     set clock_over [dict size [slow_clock_nets $clock_limit]]
