@@ -84,3 +84,37 @@ func round, after            +0.095    +2.133    +3.007    +0.414   +0.160   +0.
 The clock step in func leaves hold at ss negative on 28 pixel-port inputs
 (pix_slice and pix_data, -0.212 ns), whose capture registers' clock the
 step delays. The func round repairs them with 28 hold buffers.
+
+3 Slew round
+============
+
+The slew round of e3f7b6b took pins over slew at ss from 117 to 22, 49
+and 0 in three passes and routed each pass without a router stop
+(1,920 s, two clock-leaf drivers copied, no clock net over 0.150 ns at tt
+after pass 1). Setup at ss fell from +0.094 to -0.047 ns in pass 1 and to
+-0.053 ns after pass 3, and the round has no setup repair, so the loss
+would have reached sign-off. The path is the DMA input budget (dma_ready
+to u_out_pack.dma_data[0]_reg, input delay 7.2 ns after the mean clock
+arrival), whose capture clock arrives 0.436 ns before the mean. The
+pass added a buf_8 (eco_slew_8199) into the dma_ready tree ahead of its
+chain of clkbuf_4 wire buffers:
+
+::
+
+   10.508 v dma_ready (in)
+   11.597 v u_out_pack._41349_/Y (sky130_fd_sc_hd__nor2_8)
+   11.884 v eco_slew_8199/X (sky130_fd_sc_hd__buf_8)
+   13.344 v wire2949/X (sky130_fd_sc_hd__clkbuf_4)
+   13.829 v u_out_pack.dma_data[0]_reg/D (sky130_fd_sc_hd__sdfrtp_2)
+   13.785   data required time
+   -0.044   slack (VIOLATED)
+
+Commit 4a7272b makes each pass of the slew round repair setup ahead of
+hold (the func round's repair_setup) and continues the round while setup
+at ss is negative, up to six passes. The shift round of e3f7b6b was
+stopped, and the slew round and every later stage were built again at
+4a7272b from the func round's database (`make -o
+build/flow/7_1_eco_func.odb signoff SIGNOFF_ARGS=--record`), with the
+constraints of 963fad7 (0.600 ns setup uncertainty at the macro clock
+pins in func, where the stages before the slew round had 0.500 and
+0.360 ns).
