@@ -90,7 +90,7 @@ step delays. The func round repairs them with 28 hold buffers.
 
 The slew round of e3f7b6b took pins over slew at ss from 117 to 22, 49
 and 0 in three passes and routed each pass without a router stop
-(1,920 s, two clock-leaf drivers copied, no clock net over 0.150 ns at tt
+(2,388 s in four passes, the fourth for antennas, two clock-leaf drivers copied, no clock net over 0.150 ns at tt
 after pass 1). Setup at ss fell from +0.094 to -0.047 ns in pass 1 and to
 -0.053 ns after pass 3, and the round has no setup repair, so the loss
 would have reached sign-off. The path is the DMA input budget (dma_ready
