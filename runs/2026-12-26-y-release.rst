@@ -118,3 +118,13 @@ build/flow/7_1_eco_func.odb signoff SIGNOFF_ARGS=--record`), with the
 constraints of 963fad7 (0.600 ns setup uncertainty at the macro clock
 pins in func, where the stages before the slew round had 0.500 and
 0.360 ns).
+
+The slew round at 4a7272b followed the first to pass 1 (setup -0.047 ns
+at ss, 22 pins over slew). Pass 2 repaired the two setup endpoints and
+took setup to +0.043 ns, and pass 3 left no pin over slew. Passes 4 to 6
+ran for one net that the antenna check still reports after its diodes.
+The round ended with setup +0.042 ns at ss and hold +0.049 ns at ff on
+its own extraction, no pin over slew or capacitance at ss, no clock net
+over 0.150 ns at tt (two leaf drivers copied), 626 buffers, 205 drivers
+upsized, 40 diodes, 1,660 nets routed again and router 0, in 2,403 s with
+no router stop.
