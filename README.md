@@ -58,24 +58,31 @@ where insertion delay and skew exceed their targets (listed in
 `signoff/pending` with the table's figures); tt and ff meet both targets
 on clk_core and clk_pix. Release 1.1 is a layout of the RTL before commit
 4a7e9bd, so it still loses a frame whose first row group is cut before its
-second beat after a reset. The RTL, constraints and flow settings of
-release 1.2 are those of commit e3f7b6b:
+second beat after a reset. Release 1.2 changes the following, up to
+commit 4a7272b:
 
 * the line-buffer writer keeps a lost frame start while it waits for a
   frame after a reset (4a7e9bd); the protocol run of the testbench checks
   it after rst_pix_n and after rst_core_n (891d291);
 * hold at the macro inputs carries 0.150 ns of clock uncertainty, 0.100 ns
-  above the rest, because the macro has a typical view only, and the
-  macro pin report gives setup and hold at every macro input in each mode
-  and corner (92d21aa);
+  above the rest, because the macro has a typical view only (e3f7b6b; the
+  pins' setup figure is 0.600 ns in func from 963fad7), and the macro pin
+  report gives setup and hold at every macro input in each mode and
+  corner (92d21aa);
 * signal pins are held to met3 (PIN_LAYERS);
+* each pass of the slew round repairs setup as well (4a7272b);
 * the clock trees are built on spines of clkinv_16 repeaters and balanced
   on the routed extraction, which met every clock target at ss, tt and ff
   in the trial runs s and w (`runs/2026-12-26-w-trial.rst`).
 
 Run y builds release 1.2 from synthesis on a clean clone of e3f7b6b
-(`runs/runs.rst`); it is not finished, and release 1.1 stays the signed-off
-release until it is.
+(`runs/2026-12-26-y-release.rst`). Its slew round lost setup at ss on the
+DMA input budget path (-0.053 ns), so the slew round now repairs setup in
+each pass (4a7272b), and run y was built again from its func round's
+database at that commit: the slew round ended with setup +0.042 ns at ss,
+hold +0.049 ns at ff, no pin over slew and router 0. Its later stages and
+sign-off are not finished, and release 1.1 stays the signed-off release
+until they are.
 
 Every figure on a path through a macro rests on the macro's typical-only
 view and is an estimate (integration notes, section 5). In the table above
@@ -98,7 +105,7 @@ changes between them and the RTL freeze are described in
 |---|---|---|---|
 | 1.0, run m | 400ea63 | SIGNOFF OPEN (26 passed, drc and electrical open), release bars fail | first release, every stage built on a clean clone |
 | 1.1, run r | 12be098 (sign-off), flow scripts of 444ebf2 | SIGNOFF PASS (28 passed), release bars pass (29), own clock report open at ss | fill beside and2_0 and conb_1, electrical repair in the ECO, the slew round, an abstract over the whole outline; run m's placement, trees and routing kept |
-| 1.2 | y (e3f7b6b) | being built; earlier builds t (8c3db8b), u (d2946bb), v (4f98cc3) and x (265cc4d) did not finish (`runs/runs.rst`) | inverter clock spines and the clock steps; lost frame start after a reset kept; 0.150 ns hold uncertainty at the macro inputs; pins on met3 |
+| 1.2 | y: stages to the func round at e3f7b6b, slew round onward at 4a7272b | being built; earlier builds t (8c3db8b), u (d2946bb), v (4f98cc3) and x (265cc4d) did not finish (`runs/runs.rst`) | inverter clock spines and the clock steps; lost frame start after a reset kept; 0.150 ns hold uncertainty at the macro inputs; pins on met3; setup repair in the slew round |
 
 Release 1.1 is rebuilt by `make signoff SIGNOFF_ARGS=--record` at commit
 12be098, whose flow, Makefile, constraints and RTL are those of 444ebf2
@@ -147,10 +154,10 @@ the flow through placement, `signoff run --early` on the placed database,
 the floorplan, chain, flush and four-state checks and `make sync-random`.
 `.ci/run` installs the Debian packages that the checks use (make, python3,
 python3-numpy, git, coreutils) where they are missing, and calls `make ci`.
-The last CI rehearsal, at commit 265cc4d on a clean clone with an empty
-HOME, at low priority beside a 14-thread flow run and two 4-thread
-trials, passed (`ci: 13 passed, 0 failed`) in 22 minutes. Later commits
-change only documents.
+The last CI rehearsal, at commit cc82f76 on a clean clone with an empty
+HOME, at low priority beside a 12-thread and a 4-thread flow run, passed
+(`ci: 13 passed, 0 failed`) in about 20 minutes. Later commits change
+only documents and records.
 
 The main make targets are listed in the following table. A stage reruns
 only when its inputs change, and `build/` is never committed.
