@@ -70,7 +70,7 @@ place:     $(B)/5_place.odb
 cts:       $(B)/6_cts.odb
 repair:    $(B)/6_3_capture.odb
 route:     $(B)/7_route.odb
-eco:       $(B)/7_3_eco_capture.odb
+eco:       $(B)/7_4_eco_antenna.odb
 final:     $(B)/8_final.odb
 views:     $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
            $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
@@ -184,12 +184,19 @@ $(STAMPS)/eco_capture.md5: FORCE
 $(B)/7_3_eco_capture.odb: $(B)/7_2_eco_shift.odb $(STAMPS)/eco_capture.md5
 	$(call openroad,7_3_eco_capture,flow/eco.tcl,MODE=capture ECO_INPUT=7_2_eco_shift ECO_OUTPUT=7_3_eco_capture)
 
+# Nets still over an antenna rule, routed again
+$(STAMPS)/eco_antenna.md5: FORCE
+	$(call stamp,$(B)/7_3_eco_capture.odb flow/load.tcl flow/eco.tcl flow/eco_antenna.tcl flow/eco_extract.tcl $(wildcard constraints/*.sdc),$(ECO_VARS))
+
+$(B)/7_4_eco_antenna.odb: $(B)/7_3_eco_capture.odb $(STAMPS)/eco_antenna.md5
+	$(call openroad,7_4_eco_antenna,flow/eco_antenna.tcl,MODE=func ECO_INPUT=7_3_eco_capture ECO_OUTPUT=7_4_eco_antenna)
+
 # Final: fill, netlist, DEF, GDS and picture
 $(STAMPS)/final.md5: FORCE
-	$(call stamp,$(B)/7_3_eco_capture.odb flow/load.tcl flow/final.tcl flow/stream.py flow/layout_image.py,$(FINAL_VARS))
+	$(call stamp,$(B)/7_4_eco_antenna.odb flow/load.tcl flow/final.tcl flow/stream.py flow/layout_image.py,$(FINAL_VARS))
 
-$(B)/8_final.odb: $(B)/7_3_eco_capture.odb $(STAMPS)/final.md5
-	$(call openroad,8_final,flow/final.tcl,FINAL_INPUT=7_3_eco_capture)
+$(B)/8_final.odb: $(B)/7_4_eco_antenna.odb $(STAMPS)/final.md5
+	$(call openroad,8_final,flow/final.tcl,FINAL_INPUT=7_4_eco_antenna)
 
 # Hand-off views, one session a corner and a mode
 $(STAMPS)/views.md5: FORCE

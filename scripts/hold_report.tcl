@@ -83,7 +83,7 @@ if {[llength $crossing_sdcs] == 0} {
 # repair removed and then made again goes to the later stage. The
 # stages must run unbroken in flow order from 6_cts, because a gap
 # would credit its buffers to the next stage.
-set flow_stages {6_cts 6_1_func 6_2_shift 6_3_capture 7_route 7_0_eco_clock 7_0_eco_scan 7_1_eco_func 7_1_eco_slew 7_2_eco_shift 7_3_eco_capture 8_final}
+set flow_stages {6_cts 6_1_func 6_2_shift 6_3_capture 7_route 7_0_eco_clock 7_0_eco_scan 7_1_eco_func 7_1_eco_slew 7_2_eco_shift 7_3_eco_capture 7_4_eco_antenna 8_final}
 
 # The slew stage repairs hold in func before its slew repairs
 proc stage_mode {stage} {

@@ -82,7 +82,7 @@ scan_chains() {
 # Stage databases in flow order, to credit each buffer to its mode
 hold_buffers() {
     local stages=""
-    for stage in 6_cts 6_1_func 6_2_shift 6_3_capture 7_route 7_0_eco_clock 7_0_eco_scan 7_1_eco_func 7_1_eco_slew 7_2_eco_shift 7_3_eco_capture; do
+    for stage in 6_cts 6_1_func 6_2_shift 6_3_capture 7_route 7_0_eco_clock 7_0_eco_scan 7_1_eco_func 7_1_eco_slew 7_2_eco_shift 7_3_eco_capture 7_4_eco_antenna; do
         stages="$stages $B/$stage.odb"
     done
     ODB=$B/8_final.odb HOLD_STAGES="$stages" REPORT=$OUT/hold.rpt openroad_check scripts/hold_report.tcl
