@@ -313,6 +313,11 @@ ECO_FUNC_PASSES    = 2
 ECO_MARGIN         = 10
 ECO_UPSIZE_ROUNDS  = 3
 
+# Buffer beside gates still over an antenna rule after the ECO rounds
+# (flow/eco_antenna.tcl): its input takes the long wire, with six times
+# a reset pin's gate area
+ANTENNA_BUFFER     = sky130_fd_sc_hd__buf_16
+
 # Buffers at the midpoint of a net that is still over the slew limit,
 # on data and on clock nets
 ECO_SPLIT_BUFFER       = sky130_fd_sc_hd__buf_8
