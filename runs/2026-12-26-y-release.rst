@@ -128,3 +128,99 @@ its own extraction, no pin over slew or capacitance at ss, no clock net
 over 0.150 ns at tt (two leaf drivers copied), 626 buffers, 205 drivers
 upsized, 40 diodes, 1,660 nets routed again and router 0, in 2,403 s with
 no router stop.
+
+4 Shift, capture and antenna stages
+===================================
+
+The shift and capture rounds at 4a7272b took 700 s and 590 s, with three
+diodes each and hold at ff +0.055 ns in both modes. Sign-off on that
+database (the final stage of 4a7272b) passed 28 checks and failed only
+antenna: one net, a 600 um met1 run from the wire buffer wire7004 to
+u_rst_pix_sync.u_release_sync.q_reg/RESET_B (side-area ratio 1,680
+against 400), which the slew round's diode passes had given 19 diodes,
+all joined above met1. A reroute of the net alone kept the violation,
+and a reroute with the global router's jumpers (commit df6bf74) left its
+three gate pins without wire: its SPEF named only the diodes and the
+driver, and the view stage stopped on the partly annotated driver. The
+antenna stage of 39394f8 gives the gates still over a rule a buf_16 of
+their own beside them, whose input takes the long wire (1.485 um2 of
+gate against 0.252). On run y it buffered the one net, left no net over
+a rule and no router violation, in 220 s, and the final stage and views
+followed (sign-off and own checks on this database in section 5). The
+stages from the antenna stage on were built at 39394f8 in a second clone
+from a copy of the build folder (`make -o build/flow/7_3_eco_capture.odb
+signoff SIGNOFF_ARGS=--record THREADS=12`).
+
+5 Sign-off and own checks
+=========================
+
+`make -o build/flow/7_3_eco_capture.odb signoff SIGNOFF_ARGS=--record
+THREADS=12` in the clone at 39394f8 ran the sign-off command with
+--record and the project's own checks on the final database:
+
+::
+
+   PASS  antenna      1 of 1 items passed, 864 s
+   PASS  lvs          10 of 10 items passed, 963 s
+   PASS  electrical   28 of 28 items passed, 976 s
+   PASS  slack        72 of 72 items passed, 978 s
+   PASS  routing      6 of 6 items passed, 1024 s
+   PASS  clocks       21 of 21 items passed, 1109 s
+   PASS  ir           2 of 2 items passed, 1189 s
+   PASS  drc          3 of 3 items passed, 1817 s
+   SIGNOFF PASS gdr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The lock check passed (the clone sits beside the locked limits), and
+runs/signoff.csv holds the run's 14 recorded figures. The worst path of
+each mode, corner and check (scripts/trials/worst_paths.py on the
+sign-off folder) is listed in the following table.
+
+=======  ======  =====  =======  ==========================================================
+Mode     Corner  Check  Slack    Path
+=======  ======  =====  =======  ==========================================================
+func     ss      setup  +0.049   dma_ready -> u_out_pack.dma_data[0]_reg
+func     tt      setup  +2.124   dma_ready -> u_out_pack.dma_data[0]_reg
+func     ff      setup  +2.960   dma_ready -> u_out_pack.dma_data[0]_reg
+func     ss      hold   +0.413   ahb_hwdata[1] -> u_regs.ctrl_par_inject_reg
+func     tt      hold   +0.160   ahb_hwdata[1] -> u_regs.ctrl_par_inject_reg
+func     ff      hold   +0.048   u_out_pack.dma_data[61]_reg -> dma_data[61]
+shift    ss      setup  +15.966  scan_lockup_0_0 -> bus_ready_reg
+shift    ss      hold   +0.458   u_lb_write.sram_wdata[0]_reg -> stripe[0].u_sram.u_macro
+shift    tt      hold   +0.176   u_core_cfg_rx.acknowledge_reg -> u_regs.u_core_cfg_tx...
+shift    ff      hold   +0.055   u_core_cfg_rx.acknowledge_reg -> u_regs.u_core_cfg_tx...
+=======  ======  =====  =======  ==========================================================
+
+Capture gives the same figures as shift. The hold slack at ss in shift
+and capture ends at a macro input and is an estimate.
+
+The own clock report on the view SPEF passes every item in every mode at
+every corner. Its figures are listed in the following table (ns).
+
+==========  ======  ======================  =====  ======================  =====  ======================  =====
+Clock       Mode    ss insertion            skew   tt insertion            skew   ff insertion            skew
+==========  ======  ======================  =====  ======================  =====  ======================  =====
+clk_core    func    2.959 to 3.338          0.379  1.658 to 1.885          0.227  1.120 to 1.286          0.166
+clk_pix     func    2.905 to 3.144          0.239  1.655 to 1.799          0.144  1.137 to 1.239          0.102
+hclk        func    not judged              0.021  not judged              0.013  not judged              0.011
+clk_scan    shift   4.779 to 5.158          0.379  2.719 to 2.960          0.241  1.848 to 2.034          0.186
+==========  ======  ======================  =====  ======================  =====  ======================  =====
+
+In shift at ss the three trees of clk_scan span 0.379 ns (clk_core),
+0.238 ns (clk_pix) and 0.021 ns (hclk), and their latest sinks lie
+within 0.100 ns of each other (0.032 ns at tt, 0.026 ns at ff). Capture
+gives the same figures. Sign-off's clocks check gives 126.9 ps of clock
+slew at tt (limit 150 ps) and 0.220 ns of port skew.
+
+The macro pin report gives the worst slack at the macro inputs, with
+0.150 ns of hold uncertainty, as estimates (ns):
+
+=========  =========  =========  =========
+Corner     Hold       Setup      Endpoint of the worst hold
+=========  =========  =========  =========
+ss         +0.458     +6.448     stripe[0] din0[0]
+tt         +0.194     +8.771     stripe[0] din0[0]
+ff         +0.084     +9.684     stripe[0] din0[0]
+=========  =========  =========  =========
+
+These are the func figures; shift and capture give the same hold slack
+at the macro inputs.
