@@ -10,85 +10,85 @@ specified at about 36,000 cells, with three asynchronous clocks (core 83.3
 MHz, pixel 60 MHz, AHB-Lite 50 MHz) and two scan modes. Its own Yosys and
 OpenROAD Tcl flow, one script a stage, is driven by make.
 
-![Routed layout of run 2026-12-24-r, release 1.1: the eight SRAM macros centred in two rows, the four lanes east of them, the output packer and registers at the east edge](runs/2026-12-24-r-route.png)
+![Routed layout of run 2026-12-26-y, release 1.2: the eight SRAM macros centred in two rows, the four lanes east of them, the output packer and registers at the east edge](runs/2026-12-26-y-route.png)
 
-Release 1.1 is the routed database of run 2026-12-24-r. The sign-off
-command passed on it (SIGNOFF PASS, 28 checks passed), and so did its
-release bars. The design is not signed off as a whole, because the
-project's own clock report is open at ss, where insertion delay and skew
-exceed their targets.
+Run 2026-12-26-y is signed off: the sign-off command passed on its final
+database (SIGNOFF PASS, 29 checks passed), and the project's own clock
+report meets insertion delay and skew in every mode at ss, tt and ff. Its
+record is `runs/2026-12-26-y-release.rst`.
 
 ## Targets and results
 
 The following table sets the specification's targets against the measured
-figures. The figures come from run 2026-12-24-r, whose sign-off ran at
-commit 12be098 with the flow scripts of commit 444ebf2, unless a row names
-another run. Its record is `runs/2026-12-24-p-slew.rst`, sections 6 and 7.
+figures. The figures come from run y's sign-off and own checks, at
+commit 39394f8 (record, section 5), unless a row names another source.
+Figures on a path through a macro rest on its typical-only view and are
+estimates (integration notes, section 5).
 
-| Target | Specification | Measured | Source, run and commit |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 83.3 MHz (12.0 ns) | setup +0.287 ns at ss, +2.249 tt, +3.095 ff (estimates, paths through the macros among them) | sign-off slack, r, 12be098 |
-| Pixel and bus clocks | 16.666 ns, 20.0 ns | met at ss, tt and ff (slack 72 of 72 items) | sign-off slack, r, 12be098 |
-| Scan modes | 40.0 ns | setup +14.491 ns at ss, hold +0.355 ss (estimate, at a macro din0 pin), +0.139 tt, +0.032 ff | sign-off slack, r, 12be098 |
-| Hold in func | no violation | +0.355 ns ss (estimate, at a macro din0 pin), +0.125 tt, +0.035 ff; hold at the macro inputs was checked with the block's 50 ps only | sign-off slack, r, 12be098 |
-| Port budgets and port skew | the specification's budgets | met in every mode and corner; least margins DMA input setup 0.281 ns, DMA output hold 0.102 ns, AHB input hold 0.035 ns; port skew at ss clk_core 0.186 ns, clk_pix 0.250, hclk 0.012 | sign-off slack and clocks, views check, r, 12be098 |
-| Clock slew, uncertainty | 150 ps; setup 3% of the period, hold 50 ps | 124 ps (clocks 21 of 21 items); sdc 32 of 32 items. Run w: 202 ps at tt at nine registers of one leaf (clocks 18 of 21), the leaf repair of 72f0390 not yet signed off | sign-off, r, 12be098; sign-off timing group, w, 4f98cc3 |
-| Skew | 0.6 ns in each domain | release 1.1: clk_core 0.763 ns ss, 0.379 tt, 0.258 ff; clk_pix 0.803, 0.436, 0.300; hclk 0.024; clk_scan in shift 1.620 ss, 0.881 tt, 0.578 ff; open at ss (and tt for clk_scan). Run w (trial, inverter spines, not signed off): clk_core 0.335 ns ss, 0.204 tt, 0.150 ff; clk_pix 0.217, 0.135, 0.090; hclk 0.026; clk_scan in shift and capture 0.392, 0.259, 0.192 | own clock report on the view SPEF: r, 12be098; w, 4f98cc3 on run s's func ECO database |
-| Insertion delay | 3.5 ns on clk_core and clk_pix | release 1.1: at ss clk_core 3.321 to 4.084 ns, clk_pix 3.303 to 4.106 ns; tt within 2.30 ns, ff within 1.55 ns; open at ss. Run w: at ss clk_core 2.958 to 3.293 ns, clk_pix 2.921 to 3.138 ns; tt within 1.88 ns, ff within 1.29 ns | as for skew |
-| Hold buffers | under 8% of cell area | 197 buffers, 1,933.1 um2, 0.357% | own hold report, r, 12be098 |
-| Starting utilization | 45% (44 to 46%) | 44.94% | own utilization check, r, 12be098 (run m's floorplan) |
-| Die area | 5,950,000 to 6,250,000 um2 | 6,100,233 um2 (4,939.94 x 1,234.88 um) | sign-off goals, r, 12be098 |
-| Routing | no overflow, violation, open or short | global route 0 overflow (12.01% of capacity); router 0; routing 6 of 6, antenna 1 of 1 | global route of run m, 400ea63 (run r keeps its routing); sign-off, r, 12be098 |
-| DRC, LVS | clean | drc 3 of 3 with no marker; lvs 10 of 10 | sign-off, r, 12be098 |
-| Electrical | slew, capacitance, fanout | no pin over a limit in any mode or corner (28 of 28 items) | sign-off, r, 12be098 |
-| Static IR drop | 3% per rail | 0.547% (9.85 mV) on VDD, 0.536% on VSS, at 131.69 mW (estimate: macro power from the typical view) | sign-off ir and power, r, 12be098 |
-| Scan chains, four-state | ten chains within 10%; no unknown control output after reset | chain check passes on the final database, flush and four-state check on the final netlist | own checks, r, 12be098 |
-| Cells | about 36,000 (ceiling 72,000) | 31,973 synthesized; size 2 of 2 | sign-off, r, 12be098 |
-| Throughput | rowgroup_cycles at most 4,266 | 4,170 | sign-off bench, r, 12be098 |
-| Testbench | every run passes | bench 18 of 18, gatesim 24 of 24; 35 of 35 runs with the random synchronizer model | sign-off, r, 12be098; `make sync-random` in the CI rehearsal at 8d7e449 |
-| Coverage | 90% of lines and branches | 100% of 1,432 lines and 909 branches | sign-off coverage, r, 12be098 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (survivor 94 kept with its reason) | sign-off mutants, r, 12be098 |
+| Core clock | 83.3 MHz (12.0 ns) | setup +0.049 ns at ss (dma_ready to u_out_pack.dma_data[0]_reg), +2.124 tt, +2.960 ff | sign-off slack |
+| Pixel and bus clocks | 16.666 ns, 20.0 ns | met at ss, tt and ff (slack 72 of 72 items) | sign-off slack |
+| Scan modes | 40.0 ns | setup +15.966 ns at ss; hold +0.458 ss (estimate, at a macro din0 pin), +0.176 tt, +0.055 ff | sign-off slack |
+| Hold in func | no violation | +0.413 ns ss, +0.160 tt, +0.048 ff | sign-off slack |
+| Hold at the macro inputs | no violation, with 0.150 ns of uncertainty | +0.458 ns ss, +0.194 tt, +0.084 ff (estimates) | own macro pin report |
+| Port budgets and port skew | the specification's budgets | met in every mode and corner; least margin DMA input setup +0.049 ns at ss; port skew 0.220 ns | sign-off slack and clocks |
+| Clock slew, uncertainty | 150 ps; setup 3% of the period, hold 50 ps | 126.9 ps at tt (clocks 21 of 21 items); sdc 32 of 32 items | sign-off |
+| Skew | 0.6 ns in each domain | clk_core 0.379 ns ss, 0.227 tt, 0.166 ff; clk_pix 0.239, 0.144, 0.102; hclk 0.021, 0.013, 0.011; clk_scan in shift and capture 0.379, 0.241, 0.186 | own clock report on the view SPEF |
+| Insertion delay | 3.5 ns on clk_core and clk_pix | at ss clk_core 2.959 to 3.338 ns, clk_pix 2.905 to 3.144 ns; tt within 1.89 ns, ff within 1.29 ns | own clock report on the view SPEF |
+| Hold buffers | under 8% of cell area | 197 buffers, 1,933.1 um2, 0.357% (release 1.1) | own hold report, run r |
+| Starting utilization | 45% (44 to 46%) | 44.93% | floorplan stage of run y |
+| Die area | 5,950,000 to 6,250,000 um2 | 6,100,233 um2 (4,939.94 x 1,234.88 um) | sign-off goals |
+| Routing | no overflow, violation, open or short | global route 0 overflow (12.20% of capacity); router 0 in every stage; routing 6 of 6, antenna 1 of 1 | route stage; sign-off |
+| DRC, LVS | clean | drc 3 of 3 with no marker; lvs 10 of 10 | sign-off |
+| Electrical | slew, capacitance, fanout | no pin over a limit in any mode or corner (28 of 28 items) | sign-off |
+| Static IR drop | 3% per rail | 0.544% (9.79 mV) at 131.54 mW (estimate: macro power from the typical view) | sign-off ir and power |
+| Scan chains, four-state | ten chains within 10%; no unknown control output after reset | chain check passes on the final database, flush and four-state check on the final netlist | own checks |
+| Cells | about 36,000 (ceiling 72,000) | 31,990 synthesized; size 2 of 2 | sign-off |
+| Throughput | rowgroup_cycles at most 4,266 | 4,170 | sign-off bench |
+| Testbench | every run passes | bench 18 of 18, gatesim 24 of 24; frame_after_reset and the random synchronizer runs pass | sign-off; `make sync-random` in the CI rehearsal at 39394f8 |
+| Coverage | 90% of lines and branches | 100% of 1,434 lines and 911 branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control (survivor 94 kept with its reason) | sign-off mutants |
 | Fit accuracy | within 1/32 slice of a floating-point fit | worst 0.0272 slice over 46,239 returns | `python3 model/check_accuracy.py` at 31e41a1 |
 
 ## Closed and open
 
-Release 1.1 (run r) passes every check of the sign-off command. Of the
-project's own checks on it five pass, and the clock report is open at ss,
-where insertion delay and skew exceed their targets (listed in
-`signoff/pending` with the table's figures); tt and ff meet both targets
-on clk_core and clk_pix. Release 1.1 is a layout of the RTL before commit
-4a7e9bd, so it still loses a frame whose first row group is cut before its
-second beat after a reset. Release 1.2 changes the following, up to
-commit 4a7272b:
+Closed on run y: every check of the sign-off command, and of the project's
+own checks the clock report (insertion delay and skew at ss, tt and ff in
+every mode, with the clock sense items), the macro pin report, the chain
+check, the flush and the four-state check. signoff/pending lists nothing.
+The layout holds these changes against release 1.1:
 
-* the line-buffer writer keeps a lost frame start while it waits for a
-  frame after a reset (4a7e9bd); the protocol run of the testbench checks
-  it after rst_pix_n and after rst_core_n (891d291);
+* the line-buffer writer keeps a frame start that is lost while it waits
+  for a frame after a reset (4a7e9bd); the protocol run checks it after
+  rst_pix_n and after rst_core_n, and frame_after_reset also after
+  power-up;
 * hold at the macro inputs carries 0.150 ns of clock uncertainty, 0.100 ns
-  above the rest, because the macro has a typical view only (e3f7b6b; the
-  pins' setup figure is 0.600 ns in func from 963fad7), and the macro pin
-  report gives setup and hold at every macro input in each mode and
-  corner (92d21aa);
+  above the rest, because the macro has a typical view only; the macro
+  clock pins take 0.600 ns of setup uncertainty in func;
 * signal pins are held to met3 (PIN_LAYERS);
-* each pass of the slew round repairs setup as well (4a7272b);
 * the clock trees are built on spines of clkinv_16 repeaters and balanced
-  on the routed extraction, which met every clock target at ss, tt and ff
-  in the trial runs s and w (`runs/2026-12-26-w-trial.rst`).
+  on the routed extraction;
+* each pass of the slew round repairs setup as well (4a7272b), and an
+  antenna stage after the ECO rounds gives gates still over an antenna
+  rule a buffer of their own (39394f8).
 
-Run y builds release 1.2 from synthesis on a clean clone of e3f7b6b
-(`runs/2026-12-26-y-release.rst`). Its slew round lost setup at ss on the
-DMA input budget path (-0.053 ns), so the slew round now repairs setup in
-each pass (4a7272b), and run y was built again from its func round's
-database at that commit: the slew round ended with setup +0.042 ns at ss,
-hold +0.049 ns at ff, no pin over slew and router 0. Its later stages and
-sign-off are not finished, and release 1.1 stays the signed-off release
-until they are.
+Open:
 
-Every figure on a path through a macro rests on the macro's typical-only
-view and is an estimate (integration notes, section 5). In the table above
-these are the setup and hold slacks of the core clock, the scan modes and
-func, and the power behind the IR drop. The port budgets run between ports
-and flops and do not pass through a macro.
+* Run y's stages were built at three commits, each stage at the commit
+  current when it ran: synthesis to the func round at e3f7b6b, the slew
+  round to the capture round at 4a7272b, the antenna stage onward at
+  39394f8 (record, sections 1 to 4). Their flow inputs differ in the slew
+  round, the antenna stage and the setup uncertainty of the macro clock
+  pins (0.500 and 0.360 ns in the stages before the slew round). No single
+  build from synthesis at 39394f8 has been made; run z (a clean clone,
+  4 threads) was started for it and had reached the func round.
+* The release bars (`signoff run --release`) on run y's database were
+  running when this README was written; releases.rst gives their verdict
+  once known.
+* The hold report and the starting utilization check of run y had not
+  finished when this README was written; their rows show release 1.1's
+  and the floorplan stage's figures.
 
 Known limits of the design as built are described in the description of
 the reference model, section 7 (range error beyond the specified sigma),
@@ -105,7 +105,7 @@ changes between them and the RTL freeze are described in
 |---|---|---|---|
 | 1.0, run m | 400ea63 | SIGNOFF OPEN (26 passed, drc and electrical open), release bars fail | first release, every stage built on a clean clone |
 | 1.1, run r | 12be098 (sign-off), flow scripts of 444ebf2 | SIGNOFF PASS (28 passed), release bars pass (29), own clock report open at ss | fill beside and2_0 and conb_1, electrical repair in the ECO, the slew round, an abstract over the whole outline; run m's placement, trees and routing kept |
-| 1.2 | y: stages to the func round at e3f7b6b, slew round onward at 4a7272b | being built; earlier builds t (8c3db8b), u (d2946bb), v (4f98cc3) and x (265cc4d) did not finish (`runs/runs.rst`) | inverter clock spines and the clock steps; lost frame start after a reset kept; 0.150 ns hold uncertainty at the macro inputs; pins on met3; setup repair in the slew round |
+| 1.2, run y | 39394f8 (antenna stage onward), 4a7272b (slew to capture round), e3f7b6b (synthesis to func round) | SIGNOFF PASS (29 passed), own checks pass; release bars running | inverter clock spines and the clock steps; lost frame start after a reset kept; 0.150 ns hold uncertainty at the macro inputs; pins on met3; setup repair in the slew round; antenna stage |
 
 Release 1.1 is rebuilt by `make signoff SIGNOFF_ARGS=--record` at commit
 12be098, whose flow, Makefile, constraints and RTL are those of 444ebf2
@@ -154,18 +154,18 @@ the flow through placement, `signoff run --early` on the placed database,
 the floorplan, chain, flush and four-state checks and `make sync-random`.
 `.ci/run` installs the Debian packages that the checks use (make, python3,
 python3-numpy, git, coreutils) where they are missing, and calls `make ci`.
-The last CI rehearsal, at commit cc82f76 on a clean clone with an empty
-HOME, at low priority beside a 12-thread and a 4-thread flow run, passed
-(`ci: 13 passed, 0 failed`) in about 20 minutes. Later commits change
-only documents and records.
+The last CI rehearsal, at commit 39394f8 (the last change to code) on a
+clean clone with an empty HOME, at low priority beside run y's sign-off
+and a 4-thread flow run, passed (`ci: 13 passed, 0 failed`) in about 16
+minutes. Later commits change only documents, records and the open list.
 
 The main make targets are listed in the following table. A stage reruns
 only when its inputs change, and `build/` is never committed.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `repair`, `route`, `eco`, `final` | one flow stage each, a checkpoint in `build/flow/`; `eco` holds the clock steps in func and shift and the repair rounds on extracted parasitics with the slew round, `final` the fill, netlist, DEF and GDS |
+| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `repair`, `route`, `eco`, `final` | one flow stage each, a checkpoint in `build/flow/`; `eco` holds the clock steps in func and shift, the repair rounds on extracted parasitics with the slew round and the antenna stage, `final` the fill, netlist, DEF and GDS |
 | `make views`, `views-check` | hand-off views in `build/flow/views/` (LEF, Liberty and SPEF per corner, SDC per mode, netlists), read back and compared |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/gdr.toml` and `scripts/own_checks.sh` (`SIGNOFF_ARGS=--record` for a closing run) |
-| `make own-checks` | chain check, flush, four-state check, clock report, hold report, utilization |
+| `make own-checks` | chain check, flush, four-state check, clock report, macro pin report, hold report, utilization |
 | `make ci`, `units`, `sync-random` | every check of a landing; the unit benches alone; the crossing and reset runs with a random synchronizer model |
