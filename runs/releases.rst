@@ -26,9 +26,9 @@ following table.
      - 12be098 for the sign-off, flow scripts of 444ebf2
      - SIGNOFF PASS, release bars SIGNOFF PASS, own clock report open at ss
    * - 1.2
-     - 2026-12-26-y (being built); 2026-12-25-t and 2026-12-25-u (both stopped in the slew round), 2026-12-26-v and 2026-12-26-x (not finished)
-     - e3f7b6b (y); 8c3db8b (t), d2946bb (u), 4f98cc3 (v), 265cc4d (x)
-     - not built
+     - 2026-12-26-y
+     - e3f7b6b, 4a7272b and 39394f8 by stage
+     - SIGNOFF PASS, own checks pass; release bars running
 
 2 Release 1.0
 =============
@@ -191,44 +191,59 @@ listed in the following table, and its record is 2026-12-24-p-slew.rst
 5 Release 1.2
 =============
 
-Release 1.2 is in progress. It builds the clock spines of inverters and
-the clock steps after routing, for the clock insertion and skew targets
-at ss that release 1.1 leaves open. Run t builds it by `make signoff
-SIGNOFF_ARGS=--record THREADS=14` on a clean clone of commit 8c3db8b
-beside the locked limits (record 2026-12-25-t-release.rst). Its stages
-up to the func ECO round are byte for byte those of the trial run s.
-Run s's slew round on the same input failed on 1,467 router violations
-left after a retry on DRT-1231, and run t's, which followed it line for
-line, was stopped. The ECO now routes again from scratch the nets that
-the router's report names when a route leaves violations (commit
-d2946bb). Run u built release 1.2 at that commit by the same command,
-and its slew round failed as run s's had: the cleanup's routes ended at
-the same 1,467 violations. The cause (record, section 8): a route that
-stops on DRT-1231 leaves the database without any signal wire, so the
-retry in the same session routed the whole design again from its
-guides. The slew round now saves its database before each route and,
-on a stop, continues in a new session from it with the stopped pin's
-net unrouted (commit 4f98cc3). The trial run w took run s's func ECO
-database through that slew round and every later stage to the views
-(record 2026-12-26-w-trial.rst): the project's clock report passes at
-ss, tt and ff on its view SPEF, and sign-off's timing, layout and deck
-groups pass but for the clocks check, whose slew at registers' clock
-pins at tt was 202 ps on one leaf net against 150. The slew round now
-copies the driver of such a leaf (commit 72f0390), run v at 4f98cc3
-was stopped, and run x builds release 1.2 at 265cc4d (72f0390 with up
-to eight new sessions after router stops) by the same command at 14
-threads. Release 1.2 has no signed-off figures.
+Release 1.2 is the routed database of run 2026-12-26-y. It builds the
+clock spines of inverters and the clock steps after routing, and carries
+the writer's mend for a frame start lost after a reset, 0.150 ns of hold
+uncertainty at the macro inputs and signal pins held to met3. Its items
+are listed in the following table, and its record is
+2026-12-26-y-release.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Value
+   * - Commits
+     - synthesis to the func ECO round at e3f7b6b, on a clean clone beside
+       the locked limits; the slew, shift and capture rounds at 4a7272b;
+       the antenna stage, final stage, views, sign-off and own checks at
+       39394f8 (record, sections 1 to 5)
+   * - Build
+     - `make signoff SIGNOFF_ARGS=--record THREADS=12`, then `make -o
+       build/flow/7_1_eco_func.odb` and `make -o
+       build/flow/7_3_eco_capture.odb` with the same target after the two
+       flow changes
+   * - Sign-off
+     - SIGNOFF PASS: 29 checks passed; not applicable: frozen, rebuilt,
+       levels, faults, record
+   * - Own checks
+     - clock report at ss, tt and ff in every mode, macro pin report,
+       chain check, flush, four-state check pass
+   * - Recorded figures
+     - runs/signoff.csv (setup +0.049 ns at ss, hold +0.048 ns at ff,
+       131.54 mW, 31,990 cells)
+   * - Release bars
+     - `signoff run signoff/gdr.toml --release` was running at the time of
+       this table
+   * - Run record
+     - 2026-12-26-y-release.rst, layout picture 2026-12-26-y-route.png
+
+Runs t, u, v and x, earlier builds of release 1.2, did not finish: t and u
+failed in the slew round on a stopped route (record
+2026-12-25-t-release.rst), v was stopped once trial w showed clock slew
+over the limit at tt on one leaf, and x lost its build folder at a
+session's end.
 
 6 RTL freeze
 ============
 
-The RTL (rtl/) is frozen at commit 38138c0. One later commit (a38dfc6)
-changes only the start-spacing assertion of gdr_fit_lane, which now waits
-for the reset, since from a start with every register at one it fired
-before reset acted. Synthesis of the changed RTL gives the same 31,973
-cells, and both releases are built from the RTL with that change.
-Coverage has been part of `make ci` since the freeze. Later changes to the
-design are made as ECOs on the routed database.
+The RTL (rtl/) is frozen at commit 4a7e9bd, the line-buffer writer's mend
+for a frame start lost while it waits for a frame after a reset. Releases
+1.0 and 1.1 are built from the RTL of commit 38138c0 with the assertion
+change of a38dfc6 (31,973 cells), release 1.2 from that of 4a7e9bd
+(31,990 cells). Coverage has been part of `make ci` since the first
+freeze.
 
 7 CI rehearsals
 ===============
@@ -289,6 +304,22 @@ conditions that were noted for each.
      - clean clone, empty HOME, lowest priority beside run x's fourteen-thread placement and routing and two four-thread trials (placement 1,106 s)
      - ci: 13 passed, 0 failed
      - 22
+   * - ffff6bf
+     - clean clone, empty HOME, lowest priority beside run y's twelve-thread clock steps; the early sign-off failed sdc (a pin's setup uncertainty read as every clock's), mended by 963fad7
+     - ci: 12 passed, 1 failed
+     - 21
+   * - c140fff
+     - clean clone, empty HOME, lowest priority beside run y's func ECO round (placement 474 s)
+     - ci: 13 passed, 0 failed
+     - 21
+   * - cc82f76
+     - clean clone, empty HOME, lowest priority beside run y's shift round and run z's four-thread routing (placement 584 s)
+     - ci: 13 passed, 0 failed
+     - 20
+   * - 39394f8
+     - clean clone, empty HOME, lowest priority beside run y's sign-off and run z's four-thread ECO rounds
+     - ci: 13 passed, 0 failed
+     - 16
 
 Since commit 8d7e449 the function sign-off starts first on five jobs, the
 unit benches and the random-resolution bench run in the background on

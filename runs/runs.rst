@@ -245,11 +245,11 @@ fourth clock attempt in 2026-12-25-spine-trial.rst (not a flow run).
      - router 0
      - 2026-12-26-w-trial.rst
    * - 2026-12-26-y
-     - release 1.2 build on a clean clone at e3f7b6b from synthesis, 12 threads (writer keeps a lost frame start after a reset, 0.150 ns hold uncertainty at the macro inputs, pins on met3): being built
-     - see record
-     -
-     -
-     -
+     - release 1.2: synthesis to the func round at e3f7b6b on a clean clone (writer keeps a lost frame start after a reset, 0.150 ns hold uncertainty at the macro inputs, pins on met3), slew to capture round at 4a7272b (setup repair in the slew round), antenna stage onward at 39394f8; 12 threads; SIGNOFF PASS (29) and own checks
+     - 31,990 synthesized; 626 buffers and 205 upsized in the slew round; 1 antenna buffer
+     - +0.049 at ss (sign-off)
+     - 0
+     - +0.048 at ff (sign-off)
      - 0 (12.20% of capacity)
-     - router 0
+     - 0 (router in every stage, sign-off drc)
      - 2026-12-26-y-release.rst
