@@ -304,7 +304,7 @@ conditions that were noted for each.
      - clean clone, empty HOME, lowest priority beside run x's fourteen-thread placement and routing and two four-thread trials (placement 1,106 s)
      - ci: 13 passed, 0 failed
      - 22
-   * - ffff6bf
+   * - 891d291
      - clean clone, empty HOME, lowest priority beside run y's twelve-thread clock steps; the early sign-off failed sdc (a pin's setup uncertainty read as every clock's), mended by 963fad7
      - ci: 12 passed, 1 failed
      - 21
