@@ -215,19 +215,19 @@ findings are listed in the following table.
      - High
      - Taps of clkbuf_16 (0.0075 pF) on stages with the clock's sense and clkinv_4 (0.0103 pF) on inverted stages, tap stages of at most 1.2 mm, no taps on the far chain, the tree stage failing on a spine stage over 0.45 ns of slew at ss
      - Stage model with each stage's loads, the tree stage's spine table, sign-off electrical, own clock report at ss
-     - met in run w, a trial to the final database on run s's stages: clock report on the view SPEF 2.958 to 3.293 ns on clk_core and 2.921 to 3.138 ns on clk_pix at ss, sign-off electrical 28 of 28; open until release 1.2's build (run x) confirms it
+     - closed by run y (release 1.2): clock report on the view SPEF 2.959 to 3.338 ns on clk_core and 2.905 to 3.144 ns on clk_pix at ss, sign-off electrical 28 of 28
    * - C2
      - Whole clkbuf_16 delay stages after the hclk mux scale from ss to ff unlike a loaded spine, so hclk lands about 0.2 ns from the far clk_core sinks at tt and ff, and trees accepted at 0.55 ns each in func give clk_scan 0.73 ns
      - Medium
      - Each functional tree built to 0.4 ns, hclk padded with an even number of clkinv_16 stages driving wire along the north channel and trimmed by the pad's length
      - clk_scan clock report for each tree at ss, tt and ff
-     - met in run w on the view SPEF: in shift and capture clk_core 0.336, clk_pix 0.218 and hclk 0.026 ns within the trees and 0.082 ns between them at ss (0.056 tt, 0.042 ff), clk_scan 0.392, 0.259 and 0.192 ns; open until release 1.2's build confirms it
+     - closed by run y on the view SPEF: in shift and capture clk_core 0.379, clk_pix 0.238 and hclk 0.021 ns within the trees and 0.100 ns between them at ss (0.032 tt, 0.026 ff), clk_scan 0.379, 0.241 and 0.186 ns
    * - C3
      - A wrong sense passes timing, the flush and the gate-level simulation: a read-staging register clocked on the falling edge still takes the same word, and a trunk copy of five stages against six inverts only the east muxes
      - Medium
      - The copy keeps the trunk's stage count, and a sense check walks the tree from each port in the tree stage and in the clock report (scripts/clock_sense.tcl)
      - The sense check failing on two planted databases (a tap of the other sense, a copy stage of the other sense), passing on the final database
-     - met: both planted databases fail both sense items and the unplanted tree stage passes (run s record, section 2); on run w's final database both sense items pass in every mode and corner; open until release 1.2's build confirms it
+     - closed: both planted databases fail both sense items and the unplanted tree stage passes (run s record, section 2); on run y's final database both sense items pass in every mode and corner
 
 2 Notes on the status
 =====================
