@@ -224,3 +224,21 @@ ff         +0.084     +9.684     stripe[0] din0[0]
 
 These are the func figures; shift and capture give the same hold slack
 at the macro inputs.
+
+The own checks (scripts/own_checks.sh of 39394f8) ended `own checks: 6
+passed, 0 open, 1 failed`: scan_chains, scan_flush, xcheck, macro_pins,
+hold_buffers and floorplan_utilization passed, and clock_tree passed but
+was still listed in signoff/pending, whose row was then removed. The hold
+report credits 157 hold buffers (1,492.7 um2, 0.276% of the cell area),
+all to func, and the starting utilization is 44.93%.
+
+6 Not run or not checked
+========================
+
+* No single build from synthesis at 39394f8: the stages were built at
+  three commits (section 1 to 4), and the stages before the slew round
+  had the macro clock pins' setup uncertainty at 0.500 and 0.360 ns where
+  sign-off checked 0.600 ns.
+* No views check (`make views-check`) and no rebuild of any stage.
+* The integration notes' and constraints description's result tables were
+  not read again from this run.

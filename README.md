@@ -36,8 +36,8 @@ estimates (integration notes, section 5).
 | Clock slew, uncertainty | 150 ps; setup 3% of the period, hold 50 ps | 126.9 ps at tt (clocks 21 of 21 items); sdc 32 of 32 items | sign-off |
 | Skew | 0.6 ns in each domain | clk_core 0.379 ns ss, 0.227 tt, 0.166 ff; clk_pix 0.239, 0.144, 0.102; hclk 0.021, 0.013, 0.011; clk_scan in shift and capture 0.379, 0.241, 0.186 | own clock report on the view SPEF |
 | Insertion delay | 3.5 ns on clk_core and clk_pix | at ss clk_core 2.959 to 3.338 ns, clk_pix 2.905 to 3.144 ns; tt within 1.89 ns, ff within 1.29 ns | own clock report on the view SPEF |
-| Hold buffers | under 8% of cell area | 197 buffers, 1,933.1 um2, 0.357% (release 1.1) | own hold report, run r |
-| Starting utilization | 45% (44 to 46%) | 44.93% | floorplan stage of run y |
+| Hold buffers | under 8% of cell area | 157 buffers, 1,492.7 um2, 0.276% | own hold report |
+| Starting utilization | 45% (44 to 46%) | 44.93% | own utilization check |
 | Die area | 5,950,000 to 6,250,000 um2 | 6,100,233 um2 (4,939.94 x 1,234.88 um) | sign-off goals |
 | Routing | no overflow, violation, open or short | global route 0 overflow (12.20% of capacity); router 0 in every stage; routing 6 of 6, antenna 1 of 1 | route stage; sign-off |
 | DRC, LVS | clean | drc 3 of 3 with no marker; lvs 10 of 10 | sign-off |
@@ -53,10 +53,13 @@ estimates (integration notes, section 5).
 
 ## Closed and open
 
-Closed on run y: every check of the sign-off command, and of the project's
-own checks the clock report (insertion delay and skew at ss, tt and ff in
-every mode, with the clock sense items), the macro pin report, the chain
-check, the flush and the four-state check. signoff/pending lists nothing.
+Closed on run y: every check of the sign-off command, and every one of the
+project's own checks: the clock report (insertion delay and skew at ss, tt
+and ff in every mode, with the clock sense items), the macro pin report,
+the hold report, the starting utilization, the chain check, the flush and
+the four-state check. The run's own checks reported the clock report as
+passing while signoff/pending still listed it, and its row has been
+removed, so signoff/pending lists nothing.
 The layout holds these changes against release 1.1:
 
 * the line-buffer writer keeps a frame start that is lost while it waits
@@ -86,9 +89,9 @@ Open:
 * The release bars (`signoff run --release`) on run y's database were
   running when this README was written; releases.rst gives their verdict
   once known.
-* The hold report and the starting utilization check of run y had not
-  finished when this README was written; their rows show release 1.1's
-  and the floorplan stage's figures.
+* The integration notes and the constraints description still give
+  release 1.1's figures (run r) in their result tables; they have not been
+  read again from run y, and no views check has run on run y.
 
 Known limits of the design as built are described in the description of
 the reference model, section 7 (range error beyond the specified sigma),
