@@ -29,7 +29,7 @@ DMA and AHB budgets count from the mean clock arrival (section 4).
 
 Every measured figure in this document comes from run m, the build of
 release 1.0 at commit 400ea63, except section 11, which gives the
-results of run r (release 1.1, the signed-off database). It was read
+results of run y (release 1.2, the signed-off database). It was read
 from the sign-off of the named run unless its sentence names another
 source.
 
@@ -371,36 +371,35 @@ electrical    10 of 28   open: transitions over the limit (section 3), and 6 dri
                          over the capacitance limit of their Liberty view at ss
 ============  =========  ==============================================================
 
-11 Results of release 1.1
+11 Results of release 1.2
 =========================
 
-Release 1.1 is the database of run r (sign-off at commit 12be098, flow
-scripts of commit 444ebf2), which keeps run m's placement and routing
-and adds the ECO rounds. Its sign-off ended SIGNOFF PASS. The worst
-slack of each mode and corner is listed in the following table (run r,
-ns, extracted parasitics, least slack over the path groups of sign-off's
-setup and hold reports). Capture gives the same figures as shift at
-every corner.
+Release 1.2 is the database of run y (sign-off at commit 39394f8, stages
+built at commits e3f7b6b, 4a7272b and 39394f8), built from synthesis with
+the inverter clock spines, the clock steps and the ECO rounds. Its
+sign-off ended SIGNOFF PASS. The worst slack of each mode and corner is
+listed in the following table (run y, ns, extracted parasitics, least
+slack over the path groups of sign-off's setup and hold reports).
+Capture gives the same figures as shift at every corner.
 
 =====  ======  =======  ===============================================  ======  ============================================
 Mode   Corner  Setup    Setup path                                       Hold    Hold path
 =====  ======  =======  ===============================================  ======  ============================================
-func   ss      0.287    dma_ready to u_out_pack.dma_data[1]_reg          0.355   u_lb_write.sram_wdata[64]_reg to stripe[2]
+func   ss      0.049    dma_ready to u_out_pack.dma_data[0]_reg          0.413   ahb_hwdata[1] to u_regs.ctrl_par_inject_reg
+func   tt      2.124    dma_ready to u_out_pack.dma_data[0]_reg          0.160   ahb_hwdata[1] to u_regs.ctrl_par_inject_reg
+func   ff      2.960    dma_ready to u_out_pack.dma_data[0]_reg          0.048   u_out_pack.dma_data[61]_reg to dma_data[61]
+shift  ss      15.966   scan_lockup_0_0 to bus_ready_reg                 0.458   u_lb_write.sram_wdata[0]_reg to stripe[0]
                                                                                  macro (estimate)
-func   tt      2.249    dma_ready to u_out_pack.dma_data[2]_reg          0.125   ahb_htrans[1] to u_regs.write_phase_reg
-func   ff      3.095    dma_ready to u_out_pack.dma_data[2]_reg          0.035   ahb_htrans[1] to u_regs.write_phase_reg
-shift  ss      14.491   u_lb_write.bus_data[3][0]_reg to scan_out[5]     0.355   u_lb_write.sram_wdata[64]_reg to stripe[2]
-                                                                                 macro (estimate)
-shift  tt      17.567   scan_lockup_0_0 to bus_ready_reg                 0.139   u_lb_write.sram_wdata[89]_reg to
-                                                                                 u_lb_write.sram_wdata[90]_reg
-shift  ff      17.844   stripe[6] to u_lb_read.staged[1][86]_reg         0.032   core_ready_reg to an hclk ready synchronizer
-                        (estimate)
+shift  tt      17.408   scan_lockup_0_0 to bus_ready_reg                 0.176   u_core_cfg_rx.acknowledge_reg to an hclk
+                                                                                 acknowledge synchronizer
+shift  ff      17.866   stripe[5] to u_lb_read.staged[1][62]_reg         0.055   u_core_cfg_rx.acknowledge_reg to an hclk
+                        (estimate)                                               acknowledge synchronizer
 =====  ======  =======  ===============================================  ======  ============================================
 
-The sign-off checks that judge the constraints all passed in run r:
+The sign-off checks that judge the constraints all passed in run y:
 sdc 32 of 32, constrained 26 of 26, exceptions 3 of 3 (24 exceptions),
-crossings 8 of 8, clocks 21 of 21 (clock-pin slew at tt 124 ps at worst,
-port skew at ss 0.186 ns on clk_core, 0.250 ns on clk_pix and 0.012 ns on
-hclk), slack 72 of 72 (the table above) and electrical 28 of 28 (no pin
-over the transition or capacitance limit of section 3 in any mode or
-corner).
+crossings 8 of 8, clocks 21 of 21 (clock-pin slew at tt 127 ps at worst,
+port skew at ss 0.141 ns on clk_core, 0.036 ns on clk_pix and 0.010 ns on
+hclk, and 0.220 ns on clk_scan in shift and capture), slack 72 of 72 (the
+table above) and electrical 28 of 28 (no pin over the transition or
+capacitance limit of section 3 in any mode or corner).

@@ -328,12 +328,7 @@ within 2.30 ns and 0.363 ns of skew. clk_scan spreads over 1.345 ns at ss
 in shift. A clkbuf_16 chain stage that drives about 1 mm of met3 takes
 0.43 to 0.82 ns at ss from input to output, about 0.64 ns a millimetre,
 so the 3.5 ns target is out of reach at ss for sinks 3.2 to 3.9 mm from
-their ports (record of runs k to m, section 5). The database of run r
-(release 1.1, signed off), which keeps run m's trees and adds the ECO
-rounds, gave clk_core 3.321 to 4.084 ns (skew 0.763 ns) and clk_pix
-3.303 to 4.106 ns (skew 0.803 ns) at ss, and clk_scan 1.620 ns in shift;
-the func ECO split a clk_pix spine stage that was over the slew limit,
-which brought the sinks before the split earlier.
+their ports (record of runs k to m, section 5).
 
 The inverter spines of run s, on run m's placement, measured on the
 flow's extraction after the clock steps and the func ECO round, gave
@@ -341,8 +336,12 @@ clk_core 2.957 to 3.291 ns (skew 0.334 ns) and clk_pix 2.913 to 3.136 ns
 (skew 0.223 ns) at ss, and clk_scan 0.393 ns in shift, with the three
 trees' latest sinks within 0.085 ns of each other (record of run s,
 section 4). Its spine nets, routed at twice the met3 spacing, extracted
-at 0.105 to 0.167 pF a millimetre. These figures are not yet those of a
-final database's view SPEF.
+at 0.105 to 0.167 pF a millimetre. The final database of run y
+(release 1.2, signed off), built on these spines, gave clk_core 2.959 to
+3.338 ns (skew 0.379 ns) and clk_pix 2.905 to 3.144 ns (skew 0.239 ns)
+at ss on its view SPEF, and clk_scan 0.379 ns in shift, with the three
+trees' latest sinks within 0.100 ns of each other (run y, own clock
+report).
 
 7 Power grid
 ============
@@ -468,9 +467,9 @@ The final database of run h was not built, so its utilisation_pct row has
 not been seen. On the final database of run g the script gave 63.78%, the
 utilisation_pct that sign-off reported for that run. On the final database
 of run m (release 1.0), on the same outline, it gave 47.96% with a cell
-density of 14.6%, from a start of 44.94%, and on that of run r (release
-1.1) 48.22% with a cell density of 15.0%, as sign-off's utilisation_pct
-of run r.
+density of 14.6%, from a start of 44.94%, and on that of run y (release
+1.2) 48.21% with a cell density of 15.0%, from a start of 44.93%, as
+sign-off's utilisation_pct of run y.
 
 scripts/check_floorplan.tcl (make check-floorplan, run in CI) reads the
 placed database of the build folder (FLOW_DIR, as make exports it), the

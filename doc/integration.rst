@@ -5,7 +5,7 @@
 1 Placement in the SoC
 ======================
 
-The block is a strip of 4,939.94 x 1,234.88 um (run r, the signed-off database), long axis
+The block is a strip of 4,939.94 x 1,234.88 um (run y, the signed-off database), long axis
 east-west, between the ISP to the north and the video encoder to the south.
 Its long edges carry no pins. The pixel port, clk_pix and rst_pix_n are on
 the west edge on met3. The DMA link, the AHB-Lite slave, clk_core,
@@ -13,8 +13,8 @@ rst_core_n, hclk, hresetn and the test port are on the east edge. Signals
 inside the block use met1 to met4, so the SoC may route met5 over it only
 where it joins the block's supply straps.
 
-The pins of the abstract are counted by edge in the following table (run r;
-run m, release 1.0, has the same counts).
+The pins of the abstract are counted by edge in the following table (run y;
+runs m and r, releases 1.0 and 1.1, have the same counts).
 A supply pin counts each of its shapes.
 
 ===================  ====================  ======
@@ -36,17 +36,16 @@ open along the north and south edges below met5 (see section 6).
 ==========
 
 The block's supply pins are the ends of its horizontal met5 straps at the
-west and east edges (VDD and VSS). In runs m and r VDD has 44 straps and VSS 45,
-of 3.2 um at a
-pitch of 27.2 um, and each strap ends in a pin of 3.2 x 3.2 um at both
-edges. The SoC grid must feed them at both edges, because the static drop
-budget of the block assumes those feeds and 5 mW for each SRAM macro. The
-IR-drop limit of 3% per rail is shared between the block and the SoC grid,
-since their drops add.
+west and east edges (VDD and VSS). In run y, as in runs m and r, VDD has
+44 straps and VSS 45, of 3.2 um at a pitch of 27.2 um, and each strap
+ends in a pin of 3.2 x 3.2 um at both edges. The SoC grid must feed them
+at both edges, because the static drop budget of the block assumes those
+feeds and 5 mW for each SRAM macro. The IR-drop limit of 3% per rail is
+shared between the block and the SoC grid, since their drops add.
 
-Sign-off computed the block's static drop of run r as 9.85 mV (0.547%)
-on VDD and 9.64 mV (0.536%) on VSS, with the strap ends as the only
-feeds, at 131.7 mW in all, of which 71.8 mW is the macros' (release 1.0,
+Sign-off computed the block's static drop of run y as 9.79 mV (0.544%)
+on VDD and 9.66 mV (0.537%) on VSS, with the strap ends as the only
+feeds, at 131.5 mW in all, of which 71.8 mW is the macros' (release 1.0,
 run m: 9.8 mV and 9.6 mV at 131 mW). In run g it took each macro at 9.0 mW,
 the macro Liberty's power at the workload's activity, which is more than
 the 5 mW assumed. The SoC grid therefore has 2.5% of the 3% up to the
@@ -68,7 +67,7 @@ drives all three trees through the clock muxes at the domain roots in the
 scan modes.
 
 The insertion delay of each clock from its pin is listed in the following
-table (run r, rising edge, flat timing on the view netlist and SPEF). The
+table (run y, rising edge, flat timing on the view netlist and SPEF). The
 earliest and latest arrival cover every register and macro clock pin. The
 mean covers flops and latches only, and it is the arrival from which the
 DMA and AHB budgets count. The pin is driven by an ideal edge, so the SoC
@@ -78,27 +77,27 @@ about 0.04 ns at ss.
 ==========  ======  ===========  ===========  ==========  ================
 Clock       Corner  Earliest     Latest       Mean        Macro clock pins
 ==========  ======  ===========  ===========  ==========  ================
-clk_core    ss      3.284        4.047        3.803       3.284 to 3.723
-clk_core    tt      1.877        2.256        2.119       1.877 to 2.088
-clk_core    ff      1.258        1.516        1.415       1.258 to 1.401
-clk_pix     ss      3.267        4.070        3.729       3.541 to 3.868
-clk_pix     tt      1.841        2.277        2.103       1.976 to 2.146
-clk_pix     ff      1.238        1.538        1.413       1.333 to 1.447
-clk_scan    ss      5.849        7.469        6.997       6.122 to 6.987
-clk_scan    tt      3.323        4.204        3.948       3.459 to 3.954
-clk_scan    ff      2.229        2.807        2.618       2.324 to 2.625
-hclk        ss      3.786        3.810        3.797       none
-hclk        tt      2.104        2.120        2.111       none
-hclk        ff      1.424        1.435        1.429       none
+clk_core    ss      2.866        3.245        3.012       2.993 to 3.064
+clk_core    tt      1.609        1.836        1.699       1.699 to 1.756
+clk_core    ff      1.089        1.255        1.155       1.163 to 1.202
+clk_pix     ss      2.831        3.069        2.961       2.877 to 3.005
+clk_pix     tt      1.615        1.759        1.689       1.635 to 1.721
+clk_pix     ff      1.111        1.214        1.159       1.122 to 1.180
+clk_scan    ss      4.738        5.117        4.897       4.865 to 5.019
+clk_scan    tt      2.699        2.940        2.799       2.788 to 2.902
+clk_scan    ff      1.835        2.021        1.910       1.909 to 1.988
+hclk        ss      2.475        2.495        2.485       none
+hclk        tt      1.443        1.457        1.450       none
+hclk        ff      0.992        1.002        0.997       none
 ==========  ======  ===========  ===========  ==========  ================
 
 The same figures stand in the Liberty view of each corner as the clock
-pin's minimum and maximum clock tree path. In run r the latest sinks of
-clk_core and clk_pix exceed the insertion target of 3.5 ns at ss (4.047
-and 4.070 ns), and clk_core and clk_pix spread over 0.763 and 0.803 ns at
-ss against the skew target of 0.6 ns; at tt and ff both trees meet both
-targets. clk_scan spreads over 1.620 ns at ss. The SoC's clock generator must allow for
-these delays where it balances the block against its neighbours.
+pin's minimum and maximum clock tree path. In run y the latest sinks of
+clk_core and clk_pix meet the insertion target of 3.5 ns at ss (3.245
+and 3.069 ns), and clk_core and clk_pix spread over 0.379 and 0.238 ns at
+ss against the skew target of 0.6 ns. clk_scan spreads over 0.379 ns at
+ss. The SoC's clock generator must allow for these delays where it
+balances the block against its neighbours.
 
 3.2 Resets
 ----------
@@ -126,40 +125,40 @@ Section 2.2 of the interface description gives every budget. The pixel and
 test budgets count from the clock at the pin, and the DMA and AHB budgets
 from the mean arrival of section 3.1.
 
-What the block needs at its pins is listed in the following table (run r,
+What the block needs at its pins is listed in the following table (run y,
 ns, worst port of each group, no derate or uncertainty). Setup and hold are
 the time that an input needs before and after the clock edge at the block's
 clock pin, and the output columns give the latest and earliest output change
 after that edge at 10 fF. The Liberty view of each corner gives the same
-figures within 3 ps.
+figures within 2 ps.
 
 =====  ========  ===========  ===========  ===========  ===========  ===========  ===========
 Group  Clock     Setup ss     Hold ss      Hold tt      Hold ff      Out max ss   Out min ff
 =====  ========  ===========  ===========  ===========  ===========  ===========  ===========
-pix    clk_pix   1.330        -0.445       -0.069       -0.056       none         none
-dma    clk_core  -0.270       3.108        1.782        1.218        6.570        1.884
-ahb    hclk      0.877        2.991        1.732        1.206        7.862        1.712
-scan   clk_scan  4.503        6.491        3.701        2.477        11.682       3.113
+pix    clk_pix   0.952        -0.196       0.016        0.020        none         none
+dma    clk_core  0.844        2.092        1.248        0.882        5.599        1.574
+ahb    hclk      2.041        1.801        1.109        0.783        5.342        1.277
+scan   clk_scan  5.795        4.270        2.492        1.724        9.676        2.355
 =====  ========  ===========  ===========  ===========  ===========  ===========  ===========
 
 The slack of each group against its budget, under the mode's SDC view with
-its derates and uncertainty, is listed in the following table (run r, ns).
+its derates and uncertainty, is listed in the following table (run y, ns).
 The hold columns give the worst corner.
 
 =====  =======  ==============  =============  ==============  =============
 Group  Mode     In setup ss     In hold min    Out setup ss    Out hold min
 =====  =======  ==============  =============  ==============  =============
-pix    func     6.911           0.796 (tt)     none            none
-dma    func     0.281           0.307 (ff)     3.941           0.102 (ff)
-ahb    func     4.104           0.035 (ff)     5.133           0.219 (ff)
-scan   shift    31.006          1.081 (ss)     14.491          2.920 (ff)
-scan   capture  21.310          1.081 (ss)     14.491          2.920 (ff)
+pix    func     7.429           0.750 (tt)     none            none
+dma    func     0.030           0.416 (ff)     4.144           0.053 (ff)
+ahb    func     4.384           0.070 (ff)     6.402           0.216 (ff)
+scan   shift    30.033          3.416 (ss)     16.597          2.200 (ff)
+scan   capture  20.135          3.416 (ss)     16.597          2.200 (ff)
 =====  =======  ==============  =============  ==============  =============
 
-In run r every group meets its budget in every mode and corner. The least
-margins are the DMA input setup (0.281 ns at ss), the DMA output hold
-(0.102 ns at ff) and the AHB input hold (0.035 ns at ff); run m's were
-0.284, 0.097 and 0.036 ns. Run g had
+In run y every group meets its budget in every mode and corner. The least
+margins are the DMA input setup (0.030 ns at ss), the DMA output hold
+(0.053 ns at ff) and the AHB input hold (0.070 ns at ff); run r's
+(release 1.1) were 0.281, 0.102 and 0.035 ns. Run g had
 missed four budgets (dma_ready setup by 1.94 ns, pix_data hold by
 0.30 ns, dma_data output hold by 0.18 ns and scan_in hold by 0.97 ns).
 The SoC must not plan on margin beyond the budgets.
@@ -193,9 +192,9 @@ from scan_in[k] to scan_out[k]. Chain 4 holds the 698 clk_pix flops, chain
 (sky130_fd_sc_hd__dlxtn), and the others hold clk_core flops only. The
 chain order is written by the flow to build/flow/reports/scan_chains.rpt.
 The flow balances clk_scan at the three clock muxes through a copy of its
-trunk. In run r the extracted clk_scan arrivals spread from 5.849 to
-7.469 ns at ss (section 3.1), and scan_in meets the tester's hold with
-1.081 ns to spare (section 3.3).
+trunk. In run y the extracted clk_scan arrivals spread from 4.738 to
+5.117 ns at ss (section 3.1), and scan_in meets the tester's hold with
+3.416 ns to spare (section 3.3).
 
 5 Estimates
 ===========
@@ -259,13 +258,15 @@ rails, 10.64 um inside the north and south edges; with release 1.0's
 abstract the parent must keep its routing out of those bands on met1 to
 met4. The abstract script now obstructs the whole outline, and on run o
 (commit b59a65b, not a release) every item of the views check passed,
-with a cover of 1.000 on nwell to met4 and 0.998 on met5. On run r (the
-signed-off database) make views-check ran with SIGNOFF_REPORT set to its
-sign-off report: all 112 items passed, the cover is 1.000 on nwell to
-met4 and 0.998 on met5, the Liberty figures match flat timing to within
-3 ps, and the worst slack of each mode and corner to within 8 ps of
-sign-off's. The tables of sections 1, 3.1 and 3.3 are copied from the
-figures at the end of run r's report.
+with a cover of 1.000 on nwell to met4 and 0.998 on met5. On run y (the
+signed-off database of release 1.2) make views-check ran with
+SIGNOFF_REPORT set to its sign-off report: all 112 items passed, the
+cover is 1.000 on nwell to met4 and 0.998 on met5, the Liberty figures
+match flat timing to within 2 ps, and the worst slack of each mode and
+corner to within 19 ps of sign-off's (setup in func at ss, where the SDC
+view counts the DMA budget from the register nearest the mean arrival at
+tt). The tables of sections 1, 3.1 and 3.3 are copied from the figures
+at the end of run y's report.
 
 7 What the SoC must guarantee
 =============================

@@ -384,8 +384,8 @@ Cell density outside the keep-outs     9.6%
 The sign-off command's utilisation_pct is read on the final layout, with
 scan, tree and repair cells, and comes to about 48% (47.98% on the routed
 database of run h, before fill, and 47.96% on the final database of run m,
-release 1.0, whose floorplan equals run h's; 48.22% on run r, release
-1.1, after the ECO rounds). It is reported in a row of its own, and
+release 1.0, whose floorplan equals run h's; 48.21% on run y, release
+1.2, after the ECO rounds). It is reported in a row of its own, and
 the standard-cell density outside the macros and their keep-outs beside
 it, as information. That density cannot reach 45% on a 4:1 strip with two
 macro rows, since the rows and their bands fix the die height near 1 mm.
@@ -400,13 +400,14 @@ mux, and an out-and-back copy of that trunk feeds the two east muxes, so
 all three see clk_scan at one time at every corner. Releases 1.0 and 1.1
 (runs m and r) build the spines of clkbuf_16 in segments of at most
 1.25 mm, a stage costing about 0.64 ns a millimetre at ss (record of runs
-k to m, section 5), and reach their latest sinks at 4.082 and 4.106 ns
-(run m) and 4.084 and 4.106 ns (run r) at ss on extracted parasitics,
-above the 3.5 ns target, which tt and ff meet. The flow now builds them
-of single clkinv_16 repeaters, far stages of up to 1.5 mm without taps
-and tap stages of up to 1.2 mm, each tap and gate fed with the clock's
-sense (floorplan description, section 6). The trees are balanced
-against each other for the scan modes, clk_core and clk_pix by whole
+k to m, section 5), and reach their latest sinks above the 3.5 ns target
+at ss on extracted parasitics (4.082 and 4.106 ns on run m), which tt
+and ff meet. The flow now builds them of single clkinv_16 repeaters, far
+stages of up to 1.5 mm without taps and tap stages of up to 1.2 mm, each
+tap and gate fed with the clock's sense (floorplan description, section
+6). Release 1.2 (run y) reaches its latest sinks at 3.338 ns on clk_core
+and 3.144 ns on clk_pix at ss on its view SPEF, within the target. The
+trees are balanced against each other for the scan modes, clk_core and clk_pix by whole
 delay stages after their muxes and hclk by a pad of inverter stages.
 
 After routing, a clock step measures every tree's heads on the
