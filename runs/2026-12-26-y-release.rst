@@ -239,6 +239,6 @@ all to func, and the starting utilization is 44.93%.
   three commits (section 1 to 4), and the stages before the slew round
   had the macro clock pins' setup uncertainty at 0.500 and 0.360 ns where
   sign-off checked 0.600 ns.
-* No views check (`make views-check`) and no rebuild of any stage.
-* The integration notes' and constraints description's result tables were
-  not read again from this run.
+* No rebuild of any stage. The views check (`make -o
+  build/flow/8_final.odb views-check` with the sign-off report) passed
+  112 of 112 items, slack within 19 ps of sign-off's.

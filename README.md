@@ -89,9 +89,8 @@ Open:
 * The release bars (`signoff run --release`) on run y's database were
   running when this README was written; releases.rst gives their verdict
   once known.
-* The integration notes and the constraints description still give
-  release 1.1's figures (run r) in their result tables; they have not been
-  read again from run y, and no views check has run on run y.
+* The integration notes' estimate of the port driver's delay (about
+  0.04 ns at ss) names no run and was not measured again on run y.
 
 Known limits of the design as built are described in the description of
 the reference model, section 7 (range error beyond the specified sigma),
