@@ -232,6 +232,16 @@ was still listed in signoff/pending, whose row was then removed. The hold
 report credits 157 hold buffers (1,492.7 um2, 0.276% of the cell area),
 all to func, and the starting utilization is 44.93%.
 
+The release bars on the same database, `signoff run signoff/gdr.toml
+--release -j 14` in the same clone, against the figures just recorded:
+
+::
+
+   PASS  rtl          6 of 6 items passed, 2122 s
+   PASS  drc          3 of 3 items passed, 2188 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 6 Not run or not checked
 ========================
 

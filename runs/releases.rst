@@ -28,7 +28,7 @@ following table.
    * - 1.2
      - 2026-12-26-y
      - e3f7b6b, 4a7272b and 39394f8 by stage
-     - SIGNOFF PASS, own checks pass; release bars running
+     - SIGNOFF PASS, release bars SIGNOFF PASS, own checks pass
 
 2 Release 1.0
 =============
@@ -224,8 +224,9 @@ are listed in the following table, and its record is
      - runs/signoff.csv (setup +0.049 ns at ss, hold +0.048 ns at ff,
        131.54 mW, 31,990 cells)
    * - Release bars
-     - `signoff run signoff/gdr.toml --release` was running at the time of
-       this table
+     - `signoff run signoff/gdr.toml --release`: SIGNOFF PASS, 30 passed
+       (record 16 of 16 against runs/signoff.csv); not applicable: frozen,
+       rebuilt, levels, faults
    * - Run record
      - 2026-12-26-y-release.rst, layout picture 2026-12-26-y-route.png
 

@@ -12,10 +12,12 @@ OpenROAD Tcl flow, one script a stage, is driven by make.
 
 ![Routed layout of run 2026-12-26-y, release 1.2: the eight SRAM macros centred in two rows, the four lanes east of them, the output packer and registers at the east edge](runs/2026-12-26-y-route.png)
 
-Run 2026-12-26-y is signed off: the sign-off command passed on its final
-database (SIGNOFF PASS, 29 checks passed), and the project's own clock
-report meets insertion delay and skew in every mode at ss, tt and ff. Its
-record is `runs/2026-12-26-y-release.rst`.
+Release 1.2 is the routed database of run 2026-12-26-y, and it is signed
+off: the sign-off command passed on its final database (SIGNOFF PASS, 29
+checks passed), so did its release bars (30 passed), and every one of the
+project's own checks passes, the clock report included, which meets
+insertion delay and skew in every mode at ss, tt and ff. Its record is
+`runs/2026-12-26-y-release.rst`.
 
 ## Targets and results
 
@@ -86,9 +88,6 @@ Open:
   pins (0.500 and 0.360 ns in the stages before the slew round). No single
   build from synthesis at 39394f8 has been made; run z (a clean clone,
   4 threads) was started for it and had reached the func round.
-* The release bars (`signoff run --release`) on run y's database were
-  running when this README was written; releases.rst gives their verdict
-  once known.
 * The integration notes' estimate of the port driver's delay (about
   0.04 ns at ss) names no run and was not measured again on run y.
 
@@ -107,7 +106,7 @@ changes between them and the RTL freeze are described in
 |---|---|---|---|
 | 1.0, run m | 400ea63 | SIGNOFF OPEN (26 passed, drc and electrical open), release bars fail | first release, every stage built on a clean clone |
 | 1.1, run r | 12be098 (sign-off), flow scripts of 444ebf2 | SIGNOFF PASS (28 passed), release bars pass (29), own clock report open at ss | fill beside and2_0 and conb_1, electrical repair in the ECO, the slew round, an abstract over the whole outline; run m's placement, trees and routing kept |
-| 1.2, run y | 39394f8 (antenna stage onward), 4a7272b (slew to capture round), e3f7b6b (synthesis to func round) | SIGNOFF PASS (29 passed), own checks pass; release bars running | inverter clock spines and the clock steps; lost frame start after a reset kept; 0.150 ns hold uncertainty at the macro inputs; pins on met3; setup repair in the slew round; antenna stage |
+| 1.2, run y | 39394f8 (antenna stage onward), 4a7272b (slew to capture round), e3f7b6b (synthesis to func round) | SIGNOFF PASS (29 passed), release bars pass (30, record 16 of 16), own checks pass | inverter clock spines and the clock steps; lost frame start after a reset kept; 0.150 ns hold uncertainty at the macro inputs; pins on met3; setup repair in the slew round; antenna stage |
 
 Release 1.1 is rebuilt by `make signoff SIGNOFF_ARGS=--record` at commit
 12be098, whose flow, Makefile, constraints and RTL are those of 444ebf2
