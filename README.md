@@ -86,8 +86,11 @@ Open:
   39394f8 (record, sections 1 to 4). Their flow inputs differ in the slew
   round, the antenna stage and the setup uncertainty of the macro clock
   pins (0.500 and 0.360 ns in the stages before the slew round). No single
-  build from synthesis at 39394f8 has been made; run z (a clean clone,
-  4 threads) was started for it and had reached the func round.
+  build from synthesis at 39394f8 has been made. Run z (a clean clone at
+  4 threads, from synthesis, taken to 39394f8 before its ECO stages) was
+  in its slew round at the time of this README; its make had read the
+  Makefile before the antenna stage was added, so it needs the same make
+  command once more to build that stage.
 * The integration notes' estimate of the port driver's delay (about
   0.04 ns at ss) names no run and was not measured again on run y.
 
