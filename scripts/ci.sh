@@ -79,6 +79,10 @@ step model_accuracy  $python model/check_accuracy.py
 step model_schedule  $python model/check_schedule.py
 step model_cases     $python model/make_cases.py --check
 
+# The GDS antenna check on a layout that breaks the rule and one that
+# does not
+step antenna_gds_cases $python tests/antenna_gds/run_cases.py $out/antenna_gds
+
 # --------------------------------------------------------------
 #  Flow through placement, early sign-off, floorplan targets
 # --------------------------------------------------------------

@@ -88,6 +88,17 @@ hold_buffers() {
     ODB=$B/8_final.odb HOLD_STAGES="$stages" REPORT=$OUT/hold.rpt openroad_check scripts/hold_report.tcl
 }
 
+# Antenna ratios on the final GDS, with the metal and gates inside the
+# macros and cells that check_antennas does not see
+antenna_gds() {
+    local kit=$PDK_ROOT/${PDK:-sky130A}/libs.ref
+    "${PYTHON_EXE:-python3}" scripts/antenna_gds.py --gds $B/8_final.gds --def $B/8_final.def --top gdr \
+        --tech-lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+        --lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+        --lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+        --jobs $(( THREADS < 6 ? THREADS : 6 )) --report $OUT/antenna_gds.rpt
+}
+
 start_utilization() {
     ODB=$B/2_floorplan.odb REPORT=$OUT/utilization_start.rpt openroad_check scripts/utilization.tcl
 }
@@ -98,6 +109,7 @@ check xcheck                scripts/xcheck.sh $B/8_final.v
 check clock_tree            clock_tree
 check macro_pins            macro_pins
 check hold_buffers          hold_buffers
+check antenna_gds           antenna_gds
 check floorplan_utilization start_utilization
 
 for stage in 5_place 6_3_capture 7_route 8_final; do
