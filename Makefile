@@ -36,12 +36,13 @@ ROUTE_VARS     := $(KIT_VARS) $(call block_vars,Routing) $(call block_vars,Place
 ECO_VARS       := $(KIT_VARS) $(call block_vars,Engineering change) $(call block_vars,Routing) \
                   $(call block_vars,Placement) $(call block_vars,Hand-off views) SYNTH_DONT_USE
 SLEW_VARS      := $(ECO_VARS) $(call block_vars,Slew repair)
+ANTENNA_VARS   := $(ECO_VARS) $(call block_vars,Antenna stage)
 CLOCK_VARS     := $(ECO_VARS) $(call block_vars,Clock tree)
 FINAL_VARS     := $(KIT_VARS) $(call block_vars,Final) $(call block_vars,Routing) IMAGE_WIDTH NPC_PADDED_CELLS
 VIEW_VARS      := $(KIT_VARS) $(call block_vars,Hand-off views) $(call block_vars,Final)
 
 export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS) \
-               $(ROUTE_VARS) $(ECO_VARS) $(SLEW_VARS) $(FINAL_VARS) $(VIEW_VARS))
+               $(ROUTE_VARS) $(ECO_VARS) $(SLEW_VARS) $(ANTENNA_VARS) $(FINAL_VARS) $(VIEW_VARS))
 
 # A stamp is rewritten only when the checksum of its inputs changes,
 # so a stage reruns after a change of content and never after a touch.
@@ -184,9 +185,10 @@ $(STAMPS)/eco_capture.md5: FORCE
 $(B)/7_3_eco_capture.odb: $(B)/7_2_eco_shift.odb $(STAMPS)/eco_capture.md5
 	$(call openroad,7_3_eco_capture,flow/eco.tcl,MODE=capture ECO_INPUT=7_2_eco_shift ECO_OUTPUT=7_3_eco_capture)
 
-# Nets still over an antenna rule, routed again
+# Nets still over an antenna rule by check_antennas or on the streamed
+# GDS, buffered beside their gates
 $(STAMPS)/eco_antenna.md5: FORCE
-	$(call stamp,$(B)/7_3_eco_capture.odb flow/load.tcl flow/eco.tcl flow/eco_antenna.tcl flow/eco_extract.tcl $(wildcard constraints/*.sdc),$(ECO_VARS))
+	$(call stamp,$(B)/7_3_eco_capture.odb flow/load.tcl flow/eco.tcl flow/eco_antenna.tcl flow/antenna_gds.tcl scripts/antenna_gds.py flow/stream.py flow/eco_extract.tcl $(wildcard constraints/*.sdc),$(ANTENNA_VARS))
 
 $(B)/7_4_eco_antenna.odb: $(B)/7_3_eco_capture.odb $(STAMPS)/eco_antenna.md5
 	$(call openroad,7_4_eco_antenna,flow/eco_antenna.tcl,MODE=func ECO_INPUT=7_3_eco_capture ECO_OUTPUT=7_4_eco_antenna)

@@ -324,6 +324,19 @@ ECO_SPLIT_BUFFER       = sky130_fd_sc_hd__buf_8
 ECO_SPLIT_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 
 # --------------------------------------------------------------
+#  Antenna stage
+# --------------------------------------------------------------
+
+# Rounds of the antenna stage (flow/eco_antenna.tcl), each buffering
+# beside the gates that check_antennas or the GDS check finds over a
+# rule, with its detailed route
+ANTENNA_STAGE_ROUNDS = 4
+
+# The GDS check in the stage fails a net this many percent below each
+# limit, so that a net is not left just under it
+ANTENNA_GDS_MARGIN   = 10
+
+# --------------------------------------------------------------
 #  Slew repair
 # --------------------------------------------------------------
 

@@ -18,8 +18,12 @@ synth = "$flow/1_synth.v"
 odb   = "$flow/8_final.odb"
 gds   = "$flow/8_final.gds"
 
+# The kit's LEF of the macro states no antenna values. The routing stage
+# writes a copy whose every input pin has 0.06 um2 of gate area, as the
+# flow's own antenna checks read it.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "$flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef"
 
 # --------------------------------------------------------------
 #  Modes
