@@ -83,6 +83,12 @@ step model_cases     $python model/make_cases.py --check
 # does not
 step antenna_gds_cases $python tests/antenna_gds/run_cases.py $out/antenna_gds
 
+# Every signal input of the kit's cell LEF states a gate area, and the
+# kit's macro LEF, which states none, fails the same script
+kit=$PDK_ROOT/${PDK:-sky130A}/libs.ref
+step lef_gate_areas bash -c "$python scripts/lef_gate_areas.py $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+    && { $python scripts/lef_gate_areas.py $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef; [ \$? -eq 1 ]; }"
+
 # --------------------------------------------------------------
 #  Flow through placement, early sign-off, floorplan targets
 # --------------------------------------------------------------

@@ -99,6 +99,13 @@ antenna_gds() {
         --jobs $(( THREADS < 6 ? THREADS : 6 )) --report $OUT/antenna_gds.rpt
 }
 
+# Gate area on every signal input of the cell LEF and of the flow's
+# copy of the macro LEF
+lef_gate_areas() {
+    "${PYTHON_EXE:-python3}" scripts/lef_gate_areas.py $PDK_ROOT/${PDK:-sky130A}/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+        $B/lef/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef
+}
+
 start_utilization() {
     ODB=$B/2_floorplan.odb REPORT=$OUT/utilization_start.rpt openroad_check scripts/utilization.tcl
 }
@@ -110,6 +117,7 @@ check clock_tree            clock_tree
 check macro_pins            macro_pins
 check hold_buffers          hold_buffers
 check antenna_gds           antenna_gds
+check lef_gate_areas        lef_gate_areas
 check floorplan_utilization start_utilization
 
 for stage in 5_place 6_3_capture 7_route 8_final; do
