@@ -164,15 +164,37 @@ if {$diode_master eq "NULL" || [$diode_master findMTerm DIODE] eq "NULL"} {
 set gates [antenna_checks before]
 set lef_before $lef_count
 set gds_before $gds_count
+# (flow/eco.tcl defines electrical_count below its repair section)
+proc pins_over_limits {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+set electrical [pins_over_limits]
+set electrical_before $electrical
 set rounds 0
+set upsized 0
 set drc_count 0
-while {[dict size $gates] > 0 && $rounds < $::env(ANTENNA_STAGE_ROUNDS)} {
+
+# A buffer's input (0.0133 pF for buf_16) at the end of a long wire can
+# take the wire's pins over the slew limit: in run aa the first form of
+# the stage left net5345 (a buf_12 wire buffer, 438 um of met4, seven
+# diodes) at 0.540 ns at ss against 0.5. Each round after the first is
+# extracted, and the drivers of pins over the slew or capacitance limit
+# at ss are upsized in the next round, one size a round.
+while {([dict size $gates] > 0 || $electrical > 0) && $rounds < $::env(ANTENNA_STAGE_ROUNDS)} {
     incr rounds
     begin_edit
+    if {$electrical > 0} {
+        incr upsized [upsize_slew_drivers 1]
+    }
     buffer_gates $gates
     lassign [place_edit] added resized rerouted
     route_changed $route_options
     set drc_count [drt::detailed_route_num_drvs]
+    write_db $flow_dir/$::env(ECO_OUTPUT)_round$rounds.odb
+    extract_corners $::env(ECO_OUTPUT)_round$rounds $eco_dir/$::env(ECO_OUTPUT)_round$rounds
+    set electrical [pins_over_limits]
+    flow_note [format "%-34s %12d" "pins over slew or capacitance ($rounds)" $electrical]
+    flow_note [slack_line "round $rounds ($mode)"]
     set gates [antenna_checks round_$rounds]
 }
 write_db $flow_dir/$::env(ECO_OUTPUT).odb
@@ -184,6 +206,9 @@ puts $summary [format "%-34s %12d" "rounds" $rounds]
 puts $summary [format "%-34s %12d" "buffers beside gates" $buffered]
 puts $summary [format "%-34s %12d" "nets left, check_antennas" $lef_count]
 puts $summary [format "%-34s %12d" "nets left, GDS check" $gds_count]
+puts $summary [format "%-34s %12d" "pins over slew or capacitance, before" $electrical_before]
+puts $summary [format "%-34s %12d" "drivers upsized" $upsized]
+puts $summary [format "%-34s %12d" "pins over slew or capacitance, after" $electrical]
 puts $summary [format "%-34s %12d" "router DRC violations" $drc_count]
 close $summary
 set file [open $report_dir/$::env(ECO_OUTPUT).rpt]
@@ -192,6 +217,6 @@ foreach line [split [string trimright [read $file]] \n] {
 }
 close $file
 
-if {$lef_count > 0 || $gds_count > 0 || $drc_count > 0} {
-    error "$lef_count nets over an antenna rule by check_antennas, $gds_count by the GDS check and $drc_count router DRC violations after the antenna stage"
+if {$lef_count > 0 || $gds_count > 0 || $drc_count > 0 || $electrical > 0} {
+    error "$lef_count nets over an antenna rule by check_antennas, $gds_count by the GDS check, $electrical pins over slew or capacitance and $drc_count router DRC violations after the antenna stage"
 }
