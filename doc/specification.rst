@@ -416,7 +416,13 @@ and in shift for the muxes' clk_scan inputs. Then an ECO stage repairs
 timing and antenna rules on the routed database, one round a mode
 (func, shift, capture), each on parasitics extracted per corner in a
 session of its own, and leaves the tree's stages as built. Only the nets
-that it changed are routed again.
+that it changed are routed again. A last antenna stage judges the
+routed layout twice, by check_antennas on the database, with the diode
+cell's gate area taken out of its LEF model (the kit's LEF states the
+diode's diffusion as gate area too), and by a measurement of the
+streamed GDS with the macros' and cells' layouts in it, and gives each
+gate over a limit in either a buffer of its own beside it, in rounds
+with their own detailed route (verification plan, section 9).
 
 The power grid has met1 rails, met4 vertical and met5 horizontal straps.
 The met5 straps cross the macros and join their met4 supply pins. The

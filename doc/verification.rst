@@ -519,8 +519,8 @@ of the netlist with the reset pin of u_out_pack.dma_valid_reg tied
 inactive (dma_valid unknown in 400 of 400 samples). The flush was seen to
 fail on links swapped within a chain (length 657 against 667) and between
 chains, and on an open SCD pin (102 unknown bits). scripts/own_checks.sh runs these
-checks, the clock report, the macro pin report, the hold report and the
-utilization on the final design under keys of the open list. A failing check is open while
+checks, the clock report, the macro pin report, the hold report, the GDS
+antenna check and the utilization on the final design under keys of the open list. A failing check is open while
 signoff/pending lists its key, and a listed key whose check passes fails
 the run; that was seen with scan_chains listed while the chains passed.
 Coverage of the RTL
@@ -537,6 +537,45 @@ clock pins, or below 3% of the period for setup. It was seen to fail on
 the repaired clock-tree database (6_3_capture) of run y (e3f7b6b),
 read with a copy of the constraints without the uncertainty lines of the
 macro clock pins.
+
+The GDS antenna check (scripts/antenna_gds.py) measures the antenna
+ratios of the final GDS, with the kit's layouts of the cells and the
+macros in it, against the technology LEF's rules. check_antennas reads
+the database, where a macro is only its LEF and a cell only its LEF's
+antenna areas; the kit's LEF gives the diode cell 0.4347 um2 of gate area
+beside its diffusion area, so check_antennas takes every diode on a net
+as gate area too, while the layout has no gate there. The check extracts
+the layout once for each routing layer, with the connections made up to
+that layer, so a driver or diode counts only from the layer that joins
+it to the gate, and for each net of the top cell it compares the side
+area of that layer's metal (perimeter times the LEF's thickness) and the
+area of the cut layer on it, over the gate area (poly over diffusion),
+with the LEF's piecewise-linear limit at the net's diffusion area. Nets
+inside a macro or a cell are left to the kit, and a net with over 1,000
+um2 of diffusion is a supply net (tie cells join their loads to the
+supply through poly) and is left out. On a single flop with a via stack
+and a met4 wire and a driver joined through met5 it gave the same ratios
+as check_antennas (1,929.7 on met4 against 400, 5,767.4 on met5 against
+2,956.4). CI builds two layouts of one flop whose D pin carries a met4
+wire without a driver (tests/antenna_gds/run_cases.py): the check fails
+the 400 um wire (ratio 5,085.7 against 400, naming the net and pin) and
+passes the 10 um one. On run aa's routed database it found 39 nets
+over a limit: the four nets that a GDS measurement had shown on a build
+of f10337a (net407 at u_out_pack.store[4][37]_reg/SCD, 4,714.8 on met4
+against 3,130.3; net5838, net5246 and net5603 at the D pins of
+u_lb_write.sram_wdata[153], [125] and [165]) and every net that
+check_antennas finds once the diode's gate area is taken out, except ten
+nets into macro inputs, whose layout has more gate than the 0.06 um2 that
+the flow's copy of the macro LEF states (record of run aa, section 2).
+The flow's antenna stage runs it with a 10% margin, and the own checks
+run it on the final GDS without one.
+
+scripts/lef_gate_areas.py lists the signal input pins of a LEF that
+state no ANTENNAGATEAREA, since check_antennas passes any wire into such
+a pin. Every input of the kit's cell LEF states one; the kit's macro LEF
+states none on its 59 inputs, and CI sees the script fail on it. The own
+checks run it on the cell LEF and on the routing stage's copy of the
+macro LEF, which gives each input 0.06 um2.
 
 The hold report (scripts/hold_report.tcl) takes every hold buffer of the
 final database, an instance that repair_timing named hold<N>. It assigns the

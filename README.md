@@ -80,6 +80,17 @@ The layout holds these changes against release 1.1:
 
 Open:
 
+* A GDS measurement of a build of commit f10337a (release 1.2's flow)
+  found four nets over the antenna rule on met4 that check_antennas, in
+  the flow and in sign-off, passed: the kit's LEF states the diode
+  cell's diffusion as gate area too, so every diode on a net cut the
+  ratio that check_antennas computed. The antenna stage now takes the
+  diode's gate area out of the database's model, also measures the
+  streamed GDS with the macros' and cells' layouts
+  (`scripts/antenna_gds.py`), and buffers beside every gate over a limit
+  in either (`runs/2026-12-27-aa-antenna.rst`). Run aa, a build of
+  f10337a's stages to the capture round with the new antenna stage, is
+  being signed off; release 1.2's database is not rebuilt.
 * Run y's stages were built at three commits, each stage at the commit
   current when it ran: synthesis to the func round at e3f7b6b, the slew
   round to the capture round at 4a7272b, the antenna stage onward at
@@ -127,6 +138,7 @@ and its record gives the inputs. None is needed by the present layout.
 
 | Script | What it does | Run at | Record |
 |---|---|---|---|
+| `antenna_gds_probe.tcl` | check_antennas and the GDS antenna check on one stage database | f10337a code on run aa's routed database (7_route) | `runs/2026-12-27-aa-antenna.rst`, section 2 |
 | `clean_routes_test.tcl` | the ECO's route cleanup on a database with router violations | d2946bb on run s's database (f69afee) | `runs/2026-12-25-t-release.rst`, section 6 |
 | `eco_electrical_margin.tcl` | pins over slew and capacitance at ss after each electrical step, unrouted | 400ea63 (run m's func ECO database) | `runs/2026-12-24-n-closure.rst`, section 2 |
 | `eco_electrical_trial.tcl` | pins over slew and capacitance on an ECO pass database, before and after upsizing | bfc068c (run k) | `runs/2026-12-23-k-release.rst`, sections 6 and 9 |
@@ -154,8 +166,10 @@ run of `make signoff` also passes the project's own checks.
 The test command is `make ci`. It runs `scripts/ci.sh`, which ends with a
 line `ci: N passed, M failed`: the model checks, the unit benches,
 `signoff run signoff/gdr.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement, `signoff run --early` on the placed database,
-the floorplan, chain, flush and four-state checks and `make sync-random`.
+the GDS antenna check on a layout that breaks the rule and one that does
+not (`tests/antenna_gds/run_cases.py`), the flow through placement,
+`signoff run --early` on the placed database, the floorplan, chain, flush
+and four-state checks and `make sync-random`.
 `.ci/run` installs the Debian packages that the checks use (make, python3,
 python3-numpy, git, coreutils) where they are missing, and calls `make ci`.
 The last CI rehearsal, at commit 39394f8 (the last change to code) on a
@@ -171,5 +185,5 @@ only when its inputs change, and `build/` is never committed.
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `repair`, `route`, `eco`, `final` | one flow stage each, a checkpoint in `build/flow/`; `eco` holds the clock steps in func and shift, the repair rounds on extracted parasitics with the slew round and the antenna stage, `final` the fill, netlist, DEF and GDS |
 | `make views`, `views-check` | hand-off views in `build/flow/views/` (LEF, Liberty and SPEF per corner, SDC per mode, netlists), read back and compared |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/gdr.toml` and `scripts/own_checks.sh` (`SIGNOFF_ARGS=--record` for a closing run) |
-| `make own-checks` | chain check, flush, four-state check, clock report, macro pin report, hold report, utilization |
+| `make own-checks` | chain check, flush, four-state check, clock report, macro pin report, hold report, antenna ratios on the GDS, utilization |
 | `make ci`, `units`, `sync-random` | every check of a landing; the unit benches alone; the crossing and reset runs with a random synchronizer model |
