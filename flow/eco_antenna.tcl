@@ -172,19 +172,27 @@ set electrical [pins_over_limits]
 set electrical_before $electrical
 set rounds 0
 set upsized 0
+set split_nets 0
 set drc_count 0
 
 # A buffer's input (0.0133 pF for buf_16) at the end of a long wire can
 # take the wire's pins over the slew limit: in run aa the first form of
 # the stage left net5345 (a buf_12 wire buffer, 438 um of met4, seven
-# diodes) at 0.540 ns at ss against 0.5. Each round after the first is
-# extracted, and the drivers of pins over the slew or capacitance limit
-# at ss are upsized in the next round, one size a round.
+# diodes) at 0.540 ns at ss against 0.5, and a buf_16 in place of the
+# buf_12 left it there. So each round is extracted, and in the next one
+# a net with input pins over the slew limit at ss is split at its
+# midpoint (split_slow_nets of flow/eco.tcl), which also halves the wire
+# that each gate sees; where no net could be split, the drivers of pins
+# over a limit are upsized one size.
 while {([dict size $gates] > 0 || $electrical > 0) && $rounds < $::env(ANTENNA_STAGE_ROUNDS)} {
     incr rounds
     begin_edit
     if {$electrical > 0} {
-        incr upsized [upsize_slew_drivers 1]
+        set count [split_slow_nets $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_CLOCK_BUFFER)]
+        incr split_nets $count
+        if {$count == 0} {
+            incr upsized [upsize_slew_drivers 1]
+        }
     }
     buffer_gates $gates
     lassign [place_edit] added resized rerouted
@@ -207,6 +215,7 @@ puts $summary [format "%-34s %12d" "buffers beside gates" $buffered]
 puts $summary [format "%-34s %12d" "nets left, check_antennas" $lef_count]
 puts $summary [format "%-34s %12d" "nets left, GDS check" $gds_count]
 puts $summary [format "%-34s %12d" "pins over slew or capacitance, before" $electrical_before]
+puts $summary [format "%-34s %12d" "slow nets split" $split_nets]
 puts $summary [format "%-34s %12d" "drivers upsized" $upsized]
 puts $summary [format "%-34s %12d" "pins over slew or capacitance, after" $electrical]
 puts $summary [format "%-34s %12d" "router DRC violations" $drc_count]
