@@ -171,4 +171,138 @@ that the stage put beside u_lb_write.sram_wdata[109]_reg/D; the buf_16
 input (0.0133 pF) replaced the flop's D pin (0.0017 pF). The run was
 stopped there, before its DRC and its own checks, and the stage was
 given an extraction after each round and an upsizing of the drivers of
-pins over a limit (0ce3ccf).
+pins over a limit (0ce3ccf). In that second form, round 1 gave the same
+34 buffers and the same eight pins over the limit (setup +0.047 ns at
+ss, hold +0.051 ns at ff on the round's extraction), and round 2 made
+the buf_12 a buf_16 and left the eight pins over the limit: the wire's
+RC with the load at its far end sets their slew, not the driver. It was
+stopped in round 2, and the stage now splits such a net at its
+midpoint before it upsizes anything (5567c15).
+
+5 Antenna stage, final database and sign-off
+=============================================
+
+With 5567c15 pulled into the clone, `make signoff SIGNOFF_ARGS=--record
+THREADS=12` found the inputs of every stage up to the capture round
+unchanged and rebuilt the antenna stage onward. The antenna stage took
+1,105 s in two rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Round
+     - check_antennas nets
+     - GDS check nets (10%)
+     - Pins over slew or capacitance
+     - Edit
+   * - before
+     - 18
+     - 27
+     - 0
+     -
+   * - 1
+     - 0
+     - 0
+     - 8
+     - 34 buffers beside gates
+   * - 2
+     - 0
+     - 0
+     - 0
+     - net5345 split at its midpoint (buf_8)
+
+Slack on the stage's last extraction was setup +0.047 ns at ss and hold
++0.051 ns at ff in func; the router ended with 0 violations. The final
+stage took 91 s (2,159 diodes in the final database).
+
+The sign-off command passed on the final database: SIGNOFF PASS, 29
+checks passed; not applicable: frozen, rebuilt, levels, faults, record
+(14 figures written to runs/signoff.csv). Its main figures are setup
++0.050 ns at ss (dma_ready to u_out_pack.dma_data[0]_reg/D), +2.125 tt,
++2.961 ff; hold in func +0.413 ns ss, +0.160 tt, +0.049 ff; in shift and
+capture setup +15.966 ns at ss and hold +0.460, +0.177, +0.056; antenna 1
+of 1; electrical 28 of 28 (worst slew at ss 0.4422 ns at a macro address
+pin); clocks 21 of 21 (clock slew 126.9 ps at tt, port skew 0.221 ns);
+drc 3 of 3; lvs 10 of 10; IR drop 0.544% (9.79 mV) at 131.57 mW.
+
+The own checks passed: chain check, flush, four-state check; the clock
+report at ss, tt and ff in every mode (ss clk_core 2.961 to 3.340 ns,
+skew 0.379; clk_pix 2.905 to 3.142, skew 0.237; hclk skew 0.021; tt skews
+0.229, 0.144, 0.013; ff 0.167, 0.102, 0.011; clk_scan 0.379, 0.241,
+0.186); the macro pin report (hold +0.460 ns ss, +0.195 tt, +0.084 ff,
+estimates); the hold report (157 buffers, 1,492.7 um2, 0.276%); the GDS
+antenna check on the final GDS without margin (0 nets over a limit on
+every layer); the LEF gate-area check.
+
+The release bars (`signoff run signoff/gdr.toml --release -j 8` in the
+same clone, beside the own checks) passed: SIGNOFF PASS, 30 passed,
+record 16 of 16 against the runs/signoff.csv that the run wrote; not
+applicable: frozen, rebuilt, levels, faults.
+
+The views check (`SIGNOFF_REPORT=build/flow/signoff/report.json make
+views-check THREADS=4`, after the sign-off) passed 112 of 112 items, its
+slack within 11 ps of sign-off's (setup in func at ss: 0.039 ns on the
+views against 0.050).
+
+Layout picture: 2026-12-27-aa-route.png (drawn by the final stage).
+
+6 Report excerpts
+=================
+
+Antenna stage summary (reports/7_4_eco_antenna.rpt):
+
+::
+
+    nets over a rule, check_antennas             18
+    nets over a rule, GDS check                  27
+    rounds                                        2
+    buffers beside gates                         34
+    nets left, check_antennas                     0
+    nets left, GDS check                          0
+    pins over slew or capacitance, before            0
+    slow nets split                               1
+    drivers upsized                               0
+    pins over slew or capacitance, after            0
+    router DRC violations                         0
+
+GDS check before the antenna stage, 10% margin (reports/7_4_eco_antenna_before_antenna_gds.rpt, first rows):
+
+::
+
+    li1      105365 nets with gates       0 over a limit    0 supply nets left out  (43 s)
+    met1      99249 nets with gates       2 over a limit    0 supply nets left out  (61 s)
+    met2      48361 nets with gates       0 over a limit    0 supply nets left out  (76 s)
+    met3      41262 nets with gates      20 over a limit    0 supply nets left out  (77 s)
+    met4      40128 nets with gates       5 over a limit   18 supply nets left out  (111 s)
+    met5      40128 nets with gates       0 over a limit    2 supply nets left out  (175 s)
+    layer      ratio     limit  gate um2  diff um2  net: gates
+    met4      4730.9    2977.6     0.159     1.771  net407: u_out_pack.store\[4\]\[37\]_reg/SCD
+    met4      4681.4    3615.3     0.159     3.542  net5838: u_lb_write.sram_wdata\[153\]_reg/D
+    met4      4612.1    3607.5     0.159     3.521  net5246: u_lb_write.sram_wdata\[125\]_reg/D
+    met4      4413.7    3458.8     0.159     3.108  net5603: u_lb_write.sram_wdata\[165\]_reg/D
+
+GDS check on the final GDS, no margin (own/antenna_gds.rpt). The final
+stage's decap cells tie gates to the supply rails, so pieces of the
+supply nets reach gates there and are left out as supply nets (64 up to
+met3, where the rails are not yet joined by the straps):
+
+::
+
+    # margin 0.0% below each limit
+    li1      107035 nets with gates       0 over a limit   64 supply nets left out  (70 s)
+    met1     100917 nets with gates       0 over a limit   64 supply nets left out  (92 s)
+    met2      50026 nets with gates       0 over a limit   64 supply nets left out  (108 s)
+    met3      42917 nets with gates       0 over a limit   64 supply nets left out  (117 s)
+    met4      40163 nets with gates       0 over a limit   18 supply nets left out  (190 s)
+    met5      40163 nets with gates       0 over a limit    2 supply nets left out  (362 s)
+    layer      ratio     limit  gate um2  diff um2  net: gates
+    layer checks over a limit: 0
+
+Sign-off and release bars:
+
+::
+
+    SIGNOFF PASS gdr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS gdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own checks: 9 passed, 0 open, 0 failed

@@ -29,6 +29,10 @@ following table.
      - 2026-12-26-y
      - e3f7b6b, 4a7272b and 39394f8 by stage
      - SIGNOFF PASS, release bars SIGNOFF PASS, own checks pass
+   * - 1.3
+     - 2026-12-27-aa
+     - f10337a to the capture round, 5567c15 from the antenna stage
+     - SIGNOFF PASS, release bars SIGNOFF PASS, own checks pass
 
 2 Release 1.0
 =============
@@ -236,17 +240,62 @@ failed in the slew round on a stopped route (record
 over the limit at tt on one leaf, and x lost its build folder at a
 session's end.
 
-6 RTL freeze
+6 Release 1.3
+=============
+
+Release 1.3 is the routed database of run 2026-12-27-aa. It differs from
+release 1.2 in its antenna stage, which takes the diode cell's gate area
+out of the database's model, measures the streamed GDS with the macros'
+and cells' layouts, and buffers beside every gate over a limit in either.
+Release 1.2's GDS breaks the antenna rule on four nets that
+check_antennas passed, and release 1.3 is its replacement. Its items are
+listed in the following table, and its record is
+2026-12-27-aa-antenna.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Value
+   * - Commits
+     - synthesis to the capture round at f10337a, on a clean clone beside
+       the locked limits; the antenna stage, final stage, views, sign-off
+       and own checks at 5567c15, where make found every earlier stage's
+       inputs unchanged (record, sections 1, 4 and 5)
+   * - Build
+     - `make route`, `make build/flow/7_3_eco_capture.odb`, then `make
+       signoff SIGNOFF_ARGS=--record THREADS=12`, all at 12 threads
+   * - Sign-off
+     - SIGNOFF PASS: 29 checks passed; not applicable: frozen, rebuilt,
+       levels, faults, record
+   * - Own checks
+     - 9 passed, 0 open, 0 failed: chain check, flush, four-state check,
+       clock report at ss, tt and ff in every mode, macro pin report, hold
+       report, GDS antenna check, LEF gate-area check, starting
+       utilization
+   * - Recorded figures
+     - runs/signoff.csv (setup +0.050 ns at ss, hold +0.049 ns at ff,
+       131.57 mW, 31,990 cells)
+   * - Release bars
+     - `signoff run signoff/gdr.toml --release -j 8` in the same clone
+       after the own checks: SIGNOFF PASS, 30 passed (record 16 of 16
+       against runs/signoff.csv); not applicable: frozen, rebuilt,
+       levels, faults
+   * - Run record
+     - 2026-12-27-aa-antenna.rst, layout picture 2026-12-27-aa-route.png
+
+7 RTL freeze
 ============
 
 The RTL (rtl/) is frozen at commit 4a7e9bd, the line-buffer writer's mend
 for a frame start lost while it waits for a frame after a reset. Releases
 1.0 and 1.1 are built from the RTL of commit 38138c0 with the assertion
 change of a38dfc6 (31,973 cells), release 1.2 from that of 4a7e9bd
-(31,990 cells). Coverage has been part of `make ci` since the first
+(31,990 cells), and so is release 1.3. Coverage has been part of `make ci` since the first
 freeze.
 
-7 CI rehearsals
+8 CI rehearsals
 ===============
 
 The rehearsals of `make ci` are listed in the following table, with the
@@ -321,6 +370,14 @@ conditions that were noted for each.
      - clean clone, empty HOME, lowest priority beside run y's sign-off and run z's four-thread ECO rounds
      - ci: 13 passed, 0 failed
      - 16
+   * - fe7ecea
+     - clean clone, empty HOME, lowest priority beside run aa's twelve-thread func round; adds the GDS antenna check's cases
+     - ci: 14 passed, 0 failed
+     - 15
+   * - 83a6e18
+     - clean clone, empty HOME, no PYTHON_EXE, lowest priority beside run aa's twelve-thread slew round; adds the LEF gate-area check
+     - ci: 15 passed, 0 failed
+     - 13
 
 Since commit 8d7e449 the function sign-off starts first on five jobs, the
 unit benches and the random-resolution bench run in the background on

@@ -253,3 +253,21 @@ fourth clock attempt in 2026-12-25-spine-trial.rst (not a flow run).
      - 0 (12.20% of capacity)
      - 0 (router in every stage, sign-off drc)
      - 2026-12-26-y-release.rst
+   * - 2026-12-26-z
+     - build of 39394f8 from synthesis on a clean clone at 4 threads; in its slew round at a session's end, and lost with the machine, so it did not finish
+     - 31,990 synthesized
+     -
+     -
+     -
+     -
+     -
+     - (none)
+   * - 2026-12-27-aa
+     - release 1.3: synthesis to the capture round at f10337a on a clean clone, antenna stage onward at 5567c15 (diode without gate area, GDS antenna check, buffers beside gates, split of a net over slew); 12 threads; SIGNOFF PASS (29) and own checks 9 of 9. Two earlier forms of its antenna stage (fe7ecea, 0ce3ccf) were stopped: sign-off electrical 25 of 28, then no convergence on slew
+     - 31,990 synthesized; 34 antenna buffers and 1 split in the antenna stage
+     - +0.050 at ss (sign-off)
+     - 0
+     - +0.049 at ff (sign-off)
+     - 0 (12.20% of capacity)
+     - 0 (router in every stage, sign-off drc)
+     - 2026-12-27-aa-antenna.rst
