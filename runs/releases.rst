@@ -378,6 +378,10 @@ conditions that were noted for each.
      - clean clone, empty HOME, no PYTHON_EXE, lowest priority beside run aa's twelve-thread slew round; adds the LEF gate-area check
      - ci: 15 passed, 0 failed
      - 13
+   * - 2c1ec1e
+     - clean clone, empty HOME, no PYTHON_EXE, machine otherwise idle; release 1.3's commit
+     - ci: 15 passed, 0 failed
+     - 14
 
 Since commit 8d7e449 the function sign-off starts first on five jobs, the
 unit benches and the random-resolution bench run in the background on

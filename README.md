@@ -177,11 +177,10 @@ not (`tests/antenna_gds/run_cases.py`), the flow through placement,
 and four-state checks and `make sync-random`.
 `.ci/run` installs the Debian packages that the checks use (make, python3,
 python3-numpy, git, coreutils) where they are missing, and calls `make ci`.
-The last CI rehearsal, at commit 83a6e18 on a clean clone with an empty
-HOME and no PYTHON_EXE, at low priority beside run aa's slew round,
-passed (`ci: 15 passed, 0 failed`) in about 13 minutes. Later commits
-change the antenna stage (flow/eco_antenna.tcl, which CI does not run),
-documents and records.
+The last CI rehearsal, at commit 2c1ec1e (release 1.3) on a clean clone
+with an empty HOME and no PYTHON_EXE, on an otherwise idle machine,
+passed (`ci: 15 passed, 0 failed`) in about 14 minutes. Later commits
+change only documents and records.
 
 The main make targets are listed in the following table. A stage reruns
 only when its inputs change, and `build/` is never committed.
